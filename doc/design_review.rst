@@ -1,0 +1,142 @@
+Gallarate-MME design review
+===========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it: ordinary operation, limits, errors and mode changes, and the
+budgets. Each fault below was shown by a failing case, and the plan was fixed
+for it. The last column names the test or run that covers it. A run named
+"top: X" is the top testbench run ``+test=X``, "tile: X" the tile
+testbench's.
+
+Found sound: the moduli (pairwise coprime, M about 2^125.2), the signed range
+at K = 4,096 with every operand at -2^53, int16 products and int32 sums, the
+Garner digits and the 128-bit partial, systolic alignment at every tile,
+two-cycle forwarding, the shadow swap on back-to-back passes, the cross-tile
+setup budget, insertion 230 + 350 <= 595 ps, the tile area at 57%, the pin
+counts per edge and the IR-drop split.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-1
+     - serious
+     - A round-robin collector emits (0,0), (0,8), (0,16), (0,24), (0,1) in
+       pass 16, and no FIFO of reasonable depth can restore row-major order.
+     - The collector takes C residues from chain 0, then C from chains 1, 2
+       and 3, one block row at a time.
+     - top: workload and top: stalls check every result at its row-major
+       position.
+   * - DR-2
+     - serious
+     - With an even read-to-write distance every read meets a write (563
+       cycles for 512 residues). With odd L and a strict round-robin, the
+       staggered chain starts lock reads onto the writes' banks (about
+       13,300 cycles a block at K = 512).
+     - Bank s mod B, L odd and not a multiple of B (asserted at elaboration),
+       the collector starts a pass only when its first segment waits, write
+       priority keeps data after a bubble.
+     - top: workload prints block_cycles, held to 16 x (K + 40) by the goal;
+       the elaboration check on L.
+   * - DR-3
+     - serious
+     - "Append after the north traffic" built as "send when the north input
+       is idle" lets tile (2,c) jump ahead of (1,c) after a one-cycle gap,
+       and output (4,0) is folded into (0,0)'s partial.
+     - ``tile_row`` input; tile row r forwards exactly 4C x r north residues
+       per pass before its own 4C; the collector counts 16C per chain.
+     - tile: north traffic early, late and with gaps; top: backpressure with
+       long ``res_ready`` stalls.
+   * - DR-4
+     - serious at C = 9, 10
+     - Banking by column parity puts 288 or 320 words into a 256-word bank
+       and leaves the third SRAM unused.
+     - Bank s mod B with B = ceil(64C/256), address s div B, L not a
+       multiple of B.
+     - Elaboration check in the top that a bank holds at most 256 words;
+       lint of the top at C = 6, 8 and 10.
+   * - DR-5
+     - serious
+     - A core reset clears the skid buffers while A holds two beats more
+       than B. After release A resumes at beat k+2 and B at beat k, the tags
+       agree in mid-pass, and every later block is wrong with no error.
+     - After a core reset or a tag error each stream discards on its own up
+       to its next block start, then joins.
+     - top: core_reset (skid buffers at different counts, then a bit-exact
+       block); top: tag_error.
+   * - DR-6
+     - minor
+     - A core reset while ``res_ready`` is low finds the shadow bank's gate
+       closed, and 32 stale residues drain into the next block.
+     - Every clock-gate enable includes the synchronized reset.
+     - top: drain_reset; tile: reset; the four-state Icarus run.
+   * - DR-7
+     - minor
+     - With the core held in reset, a cfg reset sets the cfg copy of the core
+       state to 'running', and the first core access waits forever.
+     - The copy resets to 'in reset', and the interface gives the value
+       returned.
+     - top: cfg_reset (core held in reset, access in the first cycle after
+       the cfg reset).
+   * - DR-8
+     - minor
+     - Tile budgets of output -max 450 ps and input -max 350 ps let the
+       launch take 520 ps and the receiver about 600 ps, 1,220 ps in a
+       970 ps window, so two tiles pass alone and fail together.
+     - Output -max 850 ps, input -max 220 ps, input -min -40 ps, output -min
+       0 ps.
+     - The cross-tile timing script at SS and FF, and flat timing of the
+       top (not run yet).
+   * - DR-9
+     - serious
+     - A core reset finds A's skid buffer holding the last beat of block n
+       and the first of n+1, and B's only the last of n. A discards up to
+       n+2 and B keeps n+1. Modulus, first and last agree, so A of n+2 is
+       joined with B of n+1, and every later block is wrong.
+     - Two-bit block numbers on both streams, compared at the join. During
+       realignment the older stream discards up to its next block start.
+     - top: core_reset (A one block ahead after the reset).
+   * - DR-10
+     - serious
+     - Results carried no block marker. A core reset after 200 of 512 results
+       of block n, or a tag error that drops block n, makes downstream
+       count the next block's output 0 as block n's output 200 or 0, with
+       the wrong scales.
+     - ``res_first`` and ``res_blk`` on the result stream. Downstream
+       abandons an incomplete block at a new ``res_first``.
+     - top: stalls and top: tag_error check both on every result.
+   * - DR-11
+     - serious
+     - The asynchronously cleared synchronizer flops gated the ports and the
+       clock-gate enables directly. A reset falling in the setup window of a
+       running stager could split a handshake, and an enable changing as an
+       ICG's latch closes could cut a clock pulse.
+     - Two plain flops after each synchronizer. Only their output feeds
+       resets, port gating and clock-gate enables, so assertion is on an
+       edge too.
+     - top: reset_edge (core reset asserted between edges, ``a_ready`` falls
+       only on an edge); sign-off's crossings check.
+   * - DR-12
+     - minor, not built yet
+     - The top reads the tile as LEF and timing model with no power data,
+       so the top's IR-drop run could see only 18,000 cells and two SRAMs
+       while the tiles draw nearly all the current.
+     - The top's IR-drop analysis must load every tile instance with the
+       tile's workload power at its M6 supply pins, and fails if a tile has
+       no current.
+     - The top's sign-off ir check (not run yet).
+   * - DR-13
+     - minor
+     - After a cfg reset alone the cfg copy of the core state reads 'in
+       reset' for two or three cycles, so a STATUS read in the first cycle
+       returns the reset value while the core runs with an error flag set,
+       and a write is dropped.
+     - After a cfg reset, core accesses wait three cfg_clk cycles for the
+       copy to refresh, then complete normally or with the reset value.
+     - top: cfg_reset (core running with a flag set, read in the first
+       cycle after the cfg reset).

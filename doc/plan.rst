@@ -1,0 +1,317 @@
+Gallarate-MME plan
+==================
+
+Gallarate-MME is a matrix engine that emulates an FP64 matrix product with
+int8 arithmetic. Upstream scales each row of A and each column of B by a power
+of two to signed 54-bit integers and sends their residues modulo 16 fixed
+moduli, one modulus per pass. A 4 x 4 grid of identical tiles multiplies and
+accumulates the residues of one pass, each tile reduces its sums modulo the
+pass's modulus, and the top folds every residue into a mixed-radix partial kept
+in SRAM. After the 16th pass the partial is the exact integer sum, which the
+top maps to a signed value and rounds to FP64. Downstream applies the scales.
+
+The engine is built on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). One tile,
+``gmme_tile``, is hardened and placed 16 times under the top, ``gmme_top``.
+What is seen at the ports is specified in the Gallarate-MME interface. This
+page is the specification of everything behind the ports.
+
+Arithmetic
+----------
+
+The moduli, in pass order, are 256, 255, 253, 251, 247, 241, 239, 233, 229,
+227, 223, 217, 199, 197, 193 and 191. They are pairwise coprime (256 = 2^8,
+255 = 3 x 5 x 17, 253 = 11 x 23, 247 = 13 x 19, 217 = 7 x 31, the rest prime),
+and their product M is about 2^125.23, a 126-bit number.
+
+Operands are signed 54-bit integers, so a product of two is at most 2^106 in
+magnitude, and a sum over K = 4,096 is at most 2^118. M/2 is about 2^124.2, so
+every sum has a unique representative in [-M/2, M/2) with six bits to spare.
+
+Within a pass every operand is an int8 residue. Products are int16 (at most
+2^14 in magnitude, from -128 x -128) and sums are int32. At K = 4,096 a sum
+stays within 2^26, so the accumulator cannot overflow for K below 2^17.
+
+The tile reduces each sum to r = sum mod m in [0, m). For a signed 32-bit
+sum with bytes b0 to b3 (b3 read as unsigned) and sign bit s, we fold:
+
+    r = (b0 + b1 w1 + b2 w2 + b3 w3 - s w4) mod m,   w_j = 256^j mod m
+
+which leaves a small number that one more fold and a conditional subtraction
+bring into [0, m).
+
+Reconstruction follows Garner's method. With M_p the product of the moduli
+ahead of pass p and inv_p the inverse of M_p modulo m_p, pass p turns its
+residue r into the digit
+
+    v = ((r - X mod m_p) inv_p) mod m_p
+
+and replaces the partial X by X + v M_p, starting from X = 0 (so pass 0 just
+stores r, because M_0 = 1). After pass p the partial is the unique integer in
+[0, M_0 ... M_p) with the right residues, so after pass 15 it is the sum
+modulo M. Every constant (m_p, inv_p, M_p and the byte weights 256^j mod m_p)
+is computed in the package by constant functions from the list of moduli, so
+the moduli are typed in once. For example inv_15 = 115 and M_15 is a 118-bit
+number.
+
+X mod m_p is folded by bytes in the same way as in the tile: the 16 bytes of
+X, each times 256^j mod m_p, add up to less than 2^20, and two more folds
+bring that into [0, m_p).
+
+The converter takes X in [0, M). If X is at least M/2 the value is X - M.
+The magnitude (at most 125 bits) is normalized by a leading-zero count, and
+the 53 bits below the leading one are rounded to nearest, ties to even, using
+the guard bit and the OR of the bits below it. A zero sum gives +0.0.
+
+The reference model (model/gmme_model.py) uses exact Python integers, and its
+FP64 conversion is Python's float(int), which rounds to nearest even.
+
+Tile
+----
+
+A tile is an output-stationary array of 4 x C multiply-accumulate cells, with
+C = ``MAC_COLS``. MAC (i, j) of tile (r, c) computes output row 4r + i and
+column Cc + j of the block.
+
+Operands enter at the west (A, four int8 lanes) and north (B, C int8 lanes)
+edges, are captured in input registers there, used by the MACs from those
+registers, and leave from output registers at the east and south edges. Every
+lane leaves exactly two cycles after it entered, tags and valid included, so
+the operand latency is the same on every lane and within the specification's
+three cycles.
+
+Pass control rides on the A lanes. Each MAC registers its int16 product in
+cycle 1 and accumulates in cycle 2. ``first`` starts a new sum, and ``last``
+moves the final sums, with the pass's modulus index, into the shadow bank. The
+next pass can start accumulating at once. The top holds each ``last`` until
+the shadow bank of every tile is free, and the tile asserts that it is.
+
+The reducer takes the shadow sums one at a time in row-major order and sends
+the residues south on an 8-bit drain chain. A residue carries no address, so
+its place in the chain is its identity. Tile row r therefore forwards exactly
+4C x r residues from the north in each pass before it sends its own 4C. This
+puts every chain in tile-row order, north first, whatever the timing of the
+north traffic. The ``tile_row`` input, tied by the top, gives r. Every drain
+hop has a registered valid and ready with a two-entry buffer, so no
+combinational path crosses a tile.
+
+Clock gates are placed by valid on the operand registers and the product and
+accumulator banks, and by load or drain on the shadow bank. Every enable
+includes the synchronized reset, so that the synchronous reset reaches every
+flop behind a closed gate.
+
+Top
+---
+
+Data flows from the west and north edges through the grid to the south band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ingress
+     - two-entry skid buffers for A and B, join, tag check and realignment
+   * - sequencer
+     - pass and block tracking, hold of each pass's ``last``, error flags
+   * - skew
+     - delays A for tile row r by 2r cycles and B for tile column c by 2c
+   * - collector
+     - takes C residues from each chain in turn, one block row at a time
+   * - reconstruction
+     - SRAM read, fold, digit, constant product, 128-bit add, write back
+   * - converter
+     - signed mapping, normalization and rounding to FP64
+   * - egress
+     - result FIFO with credits back to the reconstruction issue stage
+   * - registers
+     - cfg_clk register file and its handshake to core_clk
+
+The skew registers make the A and B beats of one k meet at tile (r, c) after
+2(r + c) cycles, since each tile forwards with two cycles of latency.
+
+The collector takes C residues from chain 0, then C from chains 1, 2 and 3.
+That is one row of the block, so the residues reach the reconstruction in
+row-major order, which is the order the results leave in. It counts 16C
+residues per chain per pass, and it starts a pass only when the first segment
+is waiting, so that an unbroken pass is issued without bubbles.
+
+In steady state a pass takes max(K, 64C) cycles plus the drain latency, so a
+block takes about 16 x (K + 40) cycles for K of at least 64C.
+
+Partial storage
+~~~~~~~~~~~~~~~
+
+Outputs are numbered s = 0 to 64C - 1 in row-major order. With
+B = ceil(64C / 256) single-port SRAMs, output s lies in bank s mod B at address
+s div B. B is 2 for C up to 8 and 3 for C = 9 and 10, and each bank holds at
+most 256 words (checked at elaboration).
+
+The read for output s is issued when its residue arrives, and the write
+follows exactly L cycles later. L is odd for two banks, and in general not a
+multiple of B, so that in an unbroken run every write meets the other bank
+than the read issued in the same cycle. The write has priority, so a read that
+would meet a write on its bank waits. A bubble in the middle of a pass then
+costs cycles but never data. The same output returns only after at least 64C
+cycles, which is more than L, so there is no read-after-write hazard. Pass 0
+reads nothing and pass 15 writes nothing and feeds the converter.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (1.0 GHz) clocks the tiles and the data path. ``cfg_clk``
+(250 MHz, asynchronous) clocks the register file. In the shift mode both run
+at 100 MHz with ``scan_en`` high.
+
+The top distributes ``core_clk`` as a balanced tree to identical pin positions
+on the 16 tiles, and balances its own registers to the tile's internal
+latency. The budgets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - plan
+   * - insertion delay inside a tile
+     - 350 ps
+     - 250 ps
+   * - top pin to tile clock pin
+     - 230 ps
+     - 230 ps
+   * - top pin to any register
+     - 595 ps
+     - 580 ps (230 + 350)
+   * - skew inside a tile
+     - 80 ps
+     - 40 ps
+   * - skew across tiles
+     - 100 ps
+     - 40 ps between neighbours
+
+The SRAM clock pins hang on the register tree, not on a macro tree, so that
+the SRAMs are clocked with the reconstruction registers around them.
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. The synchronizer's output passes through two plain flops, and
+only their output drives the synchronous resets, the gating of the ports and
+the clock-gate enables. Assertion then also reaches the logic on a clock
+edge, so a reset that falls inside the setup window of a running register can
+neither split a handshake nor cut a clock pulse short. The tiles receive the
+core reset already synchronized.
+
+The register file keeps a copy of the core reset state, synchronized into
+cfg_clk. It resets to 'in reset', and after a cfg reset a core access waits
+three cfg_clk cycles for the copy to refresh, so that an access just after a
+cfg reset neither waits on a core that is held nor gets the reset value from
+one that runs.
+
+Cross-tile timing
+-----------------
+
+A forwarded operand leaves one tile, crosses a channel and is captured by the
+next tile within a cycle. The budgets count against the mean clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - setup at SS
+   * - launch flop to tile pin
+     - 120 ps
+   * - channel and receiving input buffer
+     - 60 ps
+   * - neighbour skew
+     - 40 ps
+   * - uncertainty
+     - 30 ps
+   * - setup
+     - 20 ps
+   * - left for the receiving tile's input logic
+     - 730 ps
+
+Hold is the risk. At FF a tile output changes about 25 ps after the clock,
+against 8 ps of uncertainty, 40 ps of skew and the flop's hold time, so each
+receiving input path carries about 40 ps of delay inside the tile. The tile's
+constraints therefore set output -max 850 ps (launch within 150 ps of the
+clock, 120 ps of it budgeted), input -max 220 ps (120 + 60 + 40), input -min
+-40 ps and output -min 0 ps, so that the receiving tile owns hold and the two
+sides add up to one cycle. Top-to-tile and tile-to-top paths use the same
+budgets.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - content
+     - first size
+   * - tile
+     - near-square, 57% utilization, M1 to M6
+     - about 90 x 90 um
+   * - grid
+     - 4 x 4 tiles, channels at most 10 um
+     - about 390 um square
+   * - west strip
+     - A ingress and A skew
+     - 25 um
+   * - north strip
+     - B ingress, B skew, sequencer in the north-west corner
+     - 25 um
+   * - east strip
+     - register file, synchronizers, clock and test pins
+     - 20 um
+   * - south band
+     - collector, reconstruction, two SRAMs, converter, egress
+     - 60 um
+
+The tile is about 27,000 cells. At about 0.17 um2 a cell on average in
+ASAP7, that is about 4,600 um2 of cells, and at 57% utilization a core of
+about 8,100 um2, or 90 um square. The grid is then 4 x 90 + 3 x 10 = 390 um.
+
+Inside the tile the MACs lie as they are addressed, four rows by C columns.
+A lanes run west to east along the rows and B lanes north to south down the
+columns. The input registers sit at the west and north edges, the output
+registers at the east and south edges, and the reducer and the drain stage at
+the south edge. Each east pin sits at the same offset and on the same layer as
+its west partner, and likewise south and north, so that placed side by side
+the tiles' pins face each other across the channel.
+
+A third of the tile's M6 tracks are kept free as horizontal bands under
+routing blockages, and the LEF abstract shows them open, because the top
+routes its result spine and control east-west over the grid on M6 and
+north-south on M7. The tile's power uses M1 and M2 rails with M5 and M6
+straps, and its supply pins are on M6. The top adds M8 and M9 straps, joined
+down through M7.
+
+The SRAMs lie in the south band with their pin edge facing the
+reconstruction datapath.
+
+Power
+-----
+
+The static IR-drop limit of 3% is shared between the levels, because their
+drops add: 1% inside the tile and 2% in the top. The top is fed from bump
+sites, each rail on a 50 um grid with 16 um pads, recorded in the integration
+notes as an assumption for the die owner. Each SRAM is taken at 6 mW.
+
+Test
+----
+
+Every flop but the reset synchronizers has a synchronous reset, because the
+kit's scan flop (SDFH, QN only) has no asynchronous one. Before placement a
+script swaps each flop for the scan flop, and after global placement another
+stitches chains by location in each clock domain, at most 400 flops each.
+Because SDFH has only QN, each chain inverts once per flop. A tile has
+``TILE_SCAN_CHAINS`` chains, and the top brings every tile chain and its own
+``TOP_SCAN_CHAINS`` to ``scan_in`` and ``scan_out``. Clock gates are the kit's
+ICG with SE on ``scan_en``. ``test_mode`` bypasses the reset synchronizers.
+
+Sizes
+-----
+
+The architecture allows C from 6 to 10. C sets the outputs (64C), the MACs
+per cycle (64C), the B beat (4C int8) and the SRAM count (B above). Full rate
+needs K of at least 64C, because the reconstruction takes one residue a cycle
+and a pass has 64C of them.
