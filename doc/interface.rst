@@ -179,7 +179,8 @@ At the join, the A and B beats must agree in ``mod``, ``first``, ``last`` and
 A beat that fails the first rule sets ``STATUS.tag_mismatch``, and one that
 fails the second sets ``STATUS.order_error``. In both cases the block in
 flight is dropped, the failing beats are not used, and the streams are
-realigned (below). The dropped block gives no result at all, because results
+realigned (below). A failing beat that is itself a block start is kept, and
+its block starts afresh if realignment pairs it. The dropped block gives no result at all, because results
 leave only in pass 15. Passes of the dropped block that had already finished
 change nothing that is seen.
 
@@ -293,10 +294,13 @@ Requests that meet
 - A write of 1 to a sticky flag in the same core_clk cycle as a new error of
   that kind leaves the flag set.
 - A read of ``STATUS`` gives the value at one core_clk edge between the start
-  and the completion of the request. Which edge is not defined.
-- A core reset during a core request completes it either normally or with the
-  reset value above. A write that meets a core reset may or may not act, and
-  the flags are cleared by the reset in either case.
+  and the completion of the request, and a write acts at one such edge.
+  Which edge is not defined.
+- A core reset during a core request completes it normally, with the reset
+  value above, or, for a read whose data is captured in the same cycle as the
+  reset clears ``STATUS``, with any mix of the old bits and zeros. A write
+  that meets a core reset may or may not act, and the flags are cleared by
+  the reset in either case.
 - A cfg reset during an open request abandons it with no ``cfg_ack``. The core
   side finishes its half of the handshake on its own, and a new request
   waits until it has.
