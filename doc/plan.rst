@@ -94,6 +94,31 @@ north traffic. The ``tile_row`` input, tied by the top, gives r. Every drain
 hop has a registered valid and ready with a two-entry buffer, so no
 combinational path crosses a tile.
 
+The tile's pipeline, counted from the cycle a beat is on ``a_in``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 1
+     - edge input registers
+   * - 2
+     - product registers, and the output registers at the east and south
+       edges
+   * - 3
+     - accumulators, and on ``last`` the shadow bank
+   * - 4 to 7
+     - shadow read and the reducer's four stages (bit-weight fold of the
+       low 20 bits, fold of the high 12, second fold below 7m, subtraction
+       of the largest multiple of m)
+   * - 8
+     - the first residue of tile row 0 on ``drain_out``
+
+The shadow bank is read row-major without a 32-way multiplexer. Each row of
+shadow registers shifts towards column 0 while that row is being drained, and
+a 4:1 multiplexer picks the row. A forwarded residue takes two cycles a hop.
+
 Clock gates are placed by valid on the operand registers and the product and
 accumulator banks, and by load or drain on the shadow bank. Every enable
 includes the synchronized reset, so that the synchronous reset reaches every
@@ -138,6 +163,17 @@ is waiting, so that an unbroken pass is issued without bubbles.
 In steady state a pass takes max(K, 64C) cycles plus the drain latency, so a
 block takes about 16 x (K + 40) cycles for K of at least 64C.
 
+The sequencer holds a pass's ``last`` beat at the join while the previous
+pass's record is still open, and the record closes when the collector takes
+that pass's last residue, s = 64C - 1. Every residue of every tile has then
+left its shadow bank, so every shadow bank is free before the next ``last``
+reaches it. An earlier point would need the tiles' internal state, and
+residues further down a chain can be held up for any time by ``res_ready``,
+so no count or time bound would be safe. The hold costs one cycle, and the
+path from the join to the collector's first residue 15 more, so a pass takes
+64C + 16 cycles for K up to 64C. At K = 512 a block takes 16 x 528 = 8,448
+cycles against the 16 x 552 = 8,832 of the specification.
+
 Partial storage
 ~~~~~~~~~~~~~~~
 
@@ -149,11 +185,57 @@ most 256 words (checked at elaboration).
 The read for output s is issued when its residue arrives, and the write
 follows exactly L cycles later. L is odd for two banks, and in general not a
 multiple of B, so that in an unbroken run every write meets the other bank
-than the read issued in the same cycle. The write has priority, so a read that
+than the read issued in the same cycle. Across a pass boundary the read of
+s = 0 meets the write of s = 64C - L, so a run without stalls also needs
+L - 64C not to be a multiple of B. For B = 2 both rules say L is odd. At
+C = 10 (B = 3, 640 outputs) the built L = 7 breaks the second rule, and each
+pass boundary would cost a stall (15 cycles a block, data exact), so C = 10
+would need L = 8. The write has priority, so a read that
 would meet a write on its bank waits. A bubble in the middle of a pass then
 costs cycles but never data. The same output returns only after at least 64C
 cycles, which is more than L, so there is no read-after-write hazard. Pass 0
 reads nothing and pass 15 writes nothing and feeds the converter.
+
+Reconstruction pipeline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 0
+     - issue: SRAM read of bank s mod B at address s div B
+   * - 1
+     - read data registered, bank selected, forced to 0 in pass 0
+   * - 2
+     - fold: 15 bytes of X and the residue, each times a per-pass 8-bit
+       weight, summed to four rows
+   * - 3
+     - 20-bit add, upper nibbles replaced by their value modulo m_p
+   * - 4
+     - 10-bit add, one more table, choice among three candidates gives v
+   * - 5
+     - X + v M_p in carry-save form
+   * - 6
+     - 128-bit Kogge-Stone add
+   * - 7
+     - SRAM write (passes 0 to 14) or converter input (pass 15)
+
+So L = 7. The fold weights already include inv_p, because
+v = (r inv_p - X inv_p) mod m_p, so the digit needs no multiplier. Only 118
+bits of a partial are stored, because every stored partial is below M_15.
+The plan split the 128-bit add over two stages. Splitting it at bit 64
+pushed the product stage to about 950 ps, so the product is kept in
+carry-save form instead and one stage holds the whole 128-bit add (about
+590 ps at SS).
+
+The converter takes three stages (sign and magnitude, normalization by 64,
+32 and 16, then by 8, 4, 2 and 1 with a sticky bit) and rounds to nearest
+even on the way into the result FIFO. The FIFO holds 14 results (13 slots and
+the output register), because a credit is out for 14 cycles from issue to the
+cycle after its result leaves the port. A pass-15 residue is issued only
+against a free credit, so nothing behind the issue stage ever stalls.
 
 Clocks and resets
 -----------------
