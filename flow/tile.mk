@@ -1,0 +1,89 @@
+# gmme_tile: synthesis, floorplan, placement, views and the CI checks
+
+TILE := build/gmme_tile
+TILE_JSON := designs/gmme_tile.json
+TILE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TILE_JSON)"))["files"]))')
+TILE_SETTINGS := flow/common/settings.tcl flow/tile/settings.tcl
+TILE_SDC := constraints/gmme_tile_func.sdc constraints/gmme_tile_shift.sdc /opt/signoff/sdc.tcl
+TILE_CORNERS ?= SS
+
+.PHONY: tile-synth tile-floorplan tile-global tile-place tile-views tile-image
+.PHONY: tile-fn tile-early tile-check tile-check-case tile-ci
+
+tile-synth: $(TILE)/synth.v
+tile-floorplan: $(TILE)/floorplan.odb
+tile-global: $(TILE)/global.odb
+tile-place: $(TILE)/place.odb
+tile-views: $(TILE)/views/gmme_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE)/views/gmme_tile_$(corner).lib)
+
+# Synthesis
+$(TILE)/synth.inputs: FORCE
+	$(call stamp,$(TILE_JSON) $(TILE_RTL) flow/tile/synth.tcl flow/common/synth_report.tcl $(TILE_SETTINGS),$(TOOL_VERSIONS))
+
+$(TILE)/synth.v: $(TILE)/synth.inputs $(LIB_READY)
+	$(call run,env DESIGN_JSON=$(TILE_JSON) $(YOSYS) -c flow/tile/synth.tcl,$(TILE)/logs/synth.log)
+
+# Floorplan, scan swap, pins and power grid
+$(TILE)/floorplan.inputs: FORCE
+	$(call stamp,flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/regions.tcl flow/tile/pdn.tcl \
+		flow/common/scan_swap.tcl flow/common/report.tcl $(TILE_SETTINGS),$(TOOL_VERSIONS))
+
+$(TILE)/floorplan.odb: $(TILE)/synth.v $(TILE)/floorplan.inputs
+	$(call run,$(OPENROAD) flow/tile/floorplan.tcl,$(TILE)/logs/floorplan.log)
+
+# Global placement and scan chains
+$(TILE)/global.inputs: FORCE
+	$(call stamp,flow/tile/global_place.tcl flow/common/scan_stitch.tcl flow/common/report.tcl \
+		$(TILE_SDC) $(TILE_SETTINGS),$(TOOL_VERSIONS))
+
+$(TILE)/global.odb: $(TILE)/floorplan.odb $(TILE)/global.inputs
+	$(call run,$(OPENROAD) flow/tile/global_place.tcl,$(TILE)/logs/global.log)
+
+# Repair and detailed placement
+$(TILE)/place.inputs: FORCE
+	$(call stamp,flow/tile/place.tcl flow/common/report.tcl $(TILE_SDC) $(TILE_SETTINGS),$(TOOL_VERSIONS))
+
+$(TILE)/place.odb: $(TILE)/global.odb $(TILE)/place.inputs
+	$(call run,$(OPENROAD) flow/tile/place.tcl,$(TILE)/logs/place.log)
+
+# Views for the top, one corner per session
+# The timing model is written without the driving cell, which would otherwise be counted
+# into every arc of the model.
+$(TILE)/views.inputs: FORCE
+	$(call stamp,flow/tile/views.tcl $(TILE_SDC) $(TILE_SETTINGS),$(TOOL_VERSIONS))
+
+$(TILE)/views/gmme_tile.lef: $(TILE)/place.odb $(TILE)/views.inputs
+	$(call run,env VIEW=lef $(OPENROAD) flow/tile/views.tcl,$(TILE)/logs/views_lef.log)
+
+$(TILE)/views/gmme_tile_views.sdc: $(TILE)/views.inputs
+	@mkdir -p $(@D)
+	grep -v set_driving_cell constraints/gmme_tile_func.sdc > $@
+
+$(TILE)/views/gmme_tile_%.lib: $(TILE)/place.odb $(TILE)/views/gmme_tile_views.sdc
+	$(call run,env VIEW=liberty VIEW_CORNER=$* $(OPENROAD) flow/tile/views.tcl,$(TILE)/logs/views_$*.log)
+
+# Layout picture of a stage
+TILE_IMAGE_STAGE ?= place
+tile-image: $(TILE)/$(TILE_IMAGE_STAGE).odb
+	$(call run,env IMAGE_DB=$< IMAGE_BOXES=$(TILE)/$(TILE_IMAGE_STAGE).boxes $(OPENROAD) flow/common/image.tcl,$(TILE)/logs/image.log)
+	klayout -zz -r flow/common/picture.py -rd boxes=$(TILE)/$(TILE_IMAGE_STAGE).boxes -rd png=$(TILE)/$(TILE_IMAGE_STAGE).png
+
+# CI
+tile-fn:
+	$(SIGNOFF) run signoff/gmme_tile.toml --only lock,design,bench --out build/signoff/tile-fn
+
+tile-early: $(TILE)/global.odb
+	$(SIGNOFF) run signoff/gmme_tile.toml --early $(TILE)/global.odb --out build/signoff/tile-early
+
+tile-check: $(TILE)/global.odb
+	$(OPENROAD_PYTHON) scripts/check_placed.py tile $(TILE)/global.odb
+
+# The check must refuse the settings in tests/cases
+tile-check-case: $(TILE)/global.odb
+	@if $(OPENROAD_PYTHON) scripts/check_placed.py tile $(TILE)/global.odb \
+		--settings tests/cases/check_placed_bad_settings.tcl > $(TILE)/logs/check_case.log 2>&1; then \
+		cat $(TILE)/logs/check_case.log; echo "check_placed passed a bad case"; exit 1; fi
+	@grep FAIL $(TILE)/logs/check_case.log
+	@echo "check_placed refused tests/cases/check_placed_bad_settings.tcl"
+
+tile-ci: tile-fn tile-early tile-check tile-check-case

@@ -1,0 +1,33 @@
+# gmme_tile repair and detailed placement
+source flow/common/settings.tcl
+source flow/tile/settings.tcl
+
+source $platform_dir/liberty_suppressions.tcl
+foreach lib [liberty_files SS] {
+    read_liberty $lib
+}
+read_db $build_dir/global.odb
+read_sdc $sdc_func
+source $rc_script
+set_dont_use $place_dont_use
+set_max_fanout $max_fanout [current_design]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# Port buffers and electrical repair
+buffer_ports -inputs -outputs -buffer_cell [lindex $pass_buffer 0]
+repair_design
+
+# Setup repair
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+source flow/common/report.tcl
+stage_report place
+write_db $build_dir/place.odb
+write_verilog $build_dir/place.v

@@ -1,0 +1,249 @@
+# gmme_top floorplan: the tile grid, the SRAMs, rows and taps, pins and the power grid
+source flow/common/settings.tcl
+source flow/top/settings.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_lef $sram_lef
+read_lef $::env(TILE_LEF)
+source $platform_dir/liberty_suppressions.tcl
+foreach lib [liberty_files SS] {
+    read_liberty $lib
+}
+read_liberty $sram_liberty
+read_verilog $build_dir/synth.v
+link_design $design
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value step} {
+    return [expr {round($value / $step) * $step}]
+}
+
+# Grid arithmetic
+set tile_master [$db findMaster gmme_tile]
+set tile_width [um [$tile_master getWidth]]
+set tile_height [um [$tile_master getHeight]]
+set channel_x [expr {floor($channel_max / $origin_step_x) * $origin_step_x}]
+set channel_y [expr {floor($channel_max / $origin_step_y) * $origin_step_y}]
+set pitch_x [expr {$tile_width + $channel_x}]
+set pitch_y [expr {$tile_height + $channel_y}]
+set grid_width [expr {$grid_size * $tile_width + ($grid_size - 1) * $channel_x}]
+set grid_height [expr {$grid_size * $tile_height + ($grid_size - 1) * $channel_y}]
+set grid_x [snap $west_strip $origin_step_x]
+set grid_y [snap $south_band $origin_step_y]
+set die_width [expr {ceil(($grid_x + $grid_width + $east_strip) / $site_width) * $site_width}]
+set die_height [expr {ceil(($grid_y + $grid_height + $north_strip) / $row_height) * $row_height}]
+puts [format "grid: tile %.3f x %.3f um, channels %.3f x %.3f um, grid %.3f x %.3f um at (%.3f, %.3f)" \
+    $tile_width $tile_height $channel_x $channel_y $grid_width $grid_height $grid_x $grid_y]
+puts [format "grid: die %.3f x %.3f um" $die_width $die_height]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $tracks_script
+
+# Tile positions
+# A tile's grid position follows from its neighbours: the tile that drives its A lanes
+# lies to the west, and the one that drives its B lanes to the north.
+proc upstream_tile {tile pin} {
+    set net [[$tile findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {[$iterm isOutputSignal] && [[$other getMaster] getName] eq "gmme_tile"} {
+            return $other
+        }
+    }
+    return ""
+}
+
+proc hops {tile pin} {
+    set count 0
+    while {[set tile [upstream_tile $tile $pin]] ne ""} {
+        incr count
+    }
+    return $count
+}
+
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "gmme_tile"} {
+        lappend tiles $inst
+    }
+}
+if {[llength $tiles] != $grid_size * $grid_size} {
+    error "floorplan: found [llength $tiles] tiles, expected [expr {$grid_size * $grid_size}]"
+}
+
+set tile_at [dict create]
+foreach tile $tiles {
+    set row [hops $tile b_in_valid]
+    set column [hops $tile a_in_valid]
+    if {[dict exists $tile_at $row,$column]} {
+        error "floorplan: two tiles at row $row column $column"
+    }
+    dict set tile_at $row,$column $tile
+    set x [expr {$grid_x + $column * $pitch_x}]
+    set y [expr {$grid_y + ($grid_size - 1 - $row) * $pitch_y}]
+    place_macro -macro_name [$tile getName] -location [list $x $y] -orientation R0 -exact
+    $tile setPlacementStatus FIRM
+}
+
+# SRAMs
+# Turned R270 the pin edge faces north, towards the reconstruction above them. The pair
+# sits against the south edge of the core, centred under the grid.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        lappend srams $inst
+    }
+}
+set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
+set sram_length [um [[$db findMaster $sram_master] getHeight]]
+set sram_depth [um [[$db findMaster $sram_master] getWidth]]
+set row_length [expr {[llength $srams] * $sram_length + ([llength $srams] - 1) * $sram_gap}]
+set x [snap [expr {$grid_x + ($grid_width - $row_length) / 2}] $origin_step_x]
+foreach sram $srams {
+    place_macro -macro_name [$sram getName] -location [list $x $core_margin] -orientation R270 -exact
+    $sram setPlacementStatus FIRM
+    set x [expr {$x + $sram_length + $sram_gap}]
+}
+set sram_left [snap [expr {$grid_x + ($grid_width - $row_length) / 2}] $origin_step_x]
+set sram_right [expr {$sram_left + $row_length}]
+set sram_top [expr {$core_margin + $sram_depth}]
+
+# Rows and taps
+# Rows shorter than 14 um between macros get no taps, so the vertical channels carry
+# routing only. The channels between tile rows keep their rows, for repeaters.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $tile_halo -halo_width_y $tile_halo -row_min_width $row_min_width
+
+# The placer keeps the top's logic in the strips, and legalization may still put
+# repeaters into the channels.
+create_blockage -soft -region [list $grid_x $grid_y [expr {$grid_x + $grid_width}] [expr {$grid_y + $grid_height}]]
+
+# Pins
+proc port_names {pattern} {
+    set names {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$term getName]]} {
+            lappend names [$term getName]
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+proc pin_region {names side low high} {
+    if {![llength $names]} {
+        error "floorplan: no ports for the $side region $low-$high"
+    }
+    set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side $low $high]
+}
+
+proc tile_of_port {name} {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "gmme_tile"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set grid_top [expr {$grid_y + $grid_height}]
+set grid_right [expr {$grid_x + $grid_width}]
+
+# A lanes on the west, beside their tile row; the stream's control in the north strip's span
+for {set row 0} {$row < $grid_size} {incr row} {
+    set y [expr {$grid_y + ($grid_size - 1 - $row) * $pitch_y}]
+    set lanes {}
+    for {set bit [expr {32 * $row}]} {$bit < 32 * ($row + 1)} {incr bit} {
+        lappend lanes "a_data\[$bit\]"
+    }
+    pin_region $lanes left $y [expr {$y + $tile_height}]
+}
+pin_region [concat a_valid a_ready a_first a_last [port_names a_mod*] [port_names a_blk*]] \
+    left $grid_top [expr {$die_height - $pin_corner_avoidance}]
+
+# B lanes on the north, above their tile column; the stream's control over the west strip
+for {set column 0} {$column < $grid_size} {incr column} {
+    set x [expr {$grid_x + $column * $pitch_x}]
+    set lanes {}
+    for {set bit [expr {64 * $column}]} {$bit < 64 * ($column + 1)} {incr bit} {
+        lappend lanes "b_data\[$bit\]"
+    }
+    pin_region $lanes top $x [expr {$x + $tile_width}]
+}
+pin_region [concat b_valid b_ready b_first b_last [port_names b_mod*] [port_names b_blk*]] \
+    top $pin_corner_avoidance $grid_x
+
+# Results on the south, east of the SRAMs
+pin_region [port_names res_*] bottom [expr {$sram_right + $sram_halo}] [expr {$sram_right + 90.0}]
+
+# East edge: tile chains beside their tile row, the register port in the north strip's
+# span, clocks and resets at the middle of the grid and the top's own chains in the south band
+set tile_chains [dict create]
+foreach name [concat [port_names scan_in*] [port_names scan_out*]] {
+    set tile [tile_of_port $name]
+    if {$tile eq ""} {
+        dict lappend tile_chains top $name
+        continue
+    }
+    dict for {key placed} $tile_at {
+        if {$placed eq $tile} {
+            dict lappend tile_chains [lindex [split $key ,] 0] $name
+        }
+    }
+}
+for {set row 0} {$row < $grid_size} {incr row} {
+    set y [expr {$grid_y + ($grid_size - 1 - $row) * $pitch_y}]
+    pin_region [dict get $tile_chains $row] right $y [expr {$y + $tile_height}]
+}
+pin_region [concat [dict get $tile_chains top] scan_en test_mode] right $pin_corner_avoidance $grid_y
+pin_region [concat [port_names cfg_*]] right $grid_top [expr {$die_height - $pin_corner_avoidance}]
+set middle [expr {$grid_y + $grid_height / 2}]
+pin_region {core_clk core_rst_n} right [expr {$middle - 2.0}] [expr {$middle + 2.0}]
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -corner_avoidance $pin_corner_avoidance
+
+# Power grid
+source flow/top/pdn.tcl
+
+# Scan flops
+source flow/common/scan_swap.tcl
+
+# Reports
+set report [open $build_dir/floorplan_grid.rpt w]
+puts $report [format "die_um           %.3f %.3f" $die_width $die_height]
+puts $report [format "tile_um          %.3f %.3f" $tile_width $tile_height]
+puts $report [format "channel_um       %.3f %.3f" $channel_x $channel_y]
+puts $report [format "grid_um          %.3f %.3f %.3f %.3f" $grid_x $grid_y $grid_right $grid_top]
+puts $report [format "west_strip_um    %.3f" $grid_x]
+puts $report [format "east_strip_um    %.3f" [expr {$die_width - $grid_right}]]
+puts $report [format "south_band_um    %.3f" $grid_y]
+puts $report [format "north_strip_um   %.3f" [expr {$die_height - $grid_top}]]
+puts $report [format "sram_row_um      %.3f %.3f %.3f" $sram_left $sram_right $sram_top]
+dict for {key tile} $tile_at {
+    puts $report "tile $key [$tile getName]"
+}
+close $report
+puts [exec cat $build_dir/floorplan_grid.rpt]
+
+source flow/common/report.tcl
+stage_report floorplan
+write_db $build_dir/floorplan.odb

@@ -1,0 +1,62 @@
+# gmme_top settings by stage
+
+set design gmme_top
+set design_json design.json
+if {[info exists ::env(DESIGN_JSON)]} {
+    set design_json $::env(DESIGN_JSON)
+}
+set build_dir build/gmme_top
+set sdc_func constraints/gmme_top_func.sdc
+set sdc_shift constraints/gmme_top_shift.sdc
+set sram_master fakeram_256x128
+set sram_lef $platform_dir/lef/fakeram_256x128.lef
+set sram_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
+
+# Synthesis
+set abc_delay_ps 850
+
+# Floorplan
+# Tile origins sit on a 0.576 um grid in x (M3, M5 and M7 tracks) and 0.192 um in y
+# (M4 and M6 tracks), so the tile's pins and free M6 bands land on the top's tracks.
+# The channels are the widest multiples of those steps that stay within 10 um.
+set grid_size 4
+set channel_max 10.0
+set origin_step_x 0.576
+set origin_step_y 0.192
+set west_strip 25.0
+set north_strip 25.0
+set east_strip 20.0
+set south_band 60.0
+set core_margin 1.08
+set tile_halo 1.08
+set sram_halo 2.16
+set sram_gap 4.32
+set row_min_width 14.0
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_avoidance 5.0
+
+# Power grid
+# M8 and M9 carry power under the bump pads, M7 joins them to the tiles' M6 pins.
+# Each net's straps repeat at the pitch, and the other net's sit halfway between.
+# Cut pitches above M6 keep pdngen's via arrays within the kit's cut spacing.
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set m8_strap_width 1.6
+set m8_strap_pitch 12.5
+set m9_strap_width 1.6
+set m9_strap_pitch 12.5
+set m6_m7_cut_pitch {0.078 0.078}
+set m8_m9_cut_pitch {0.114 0.114}
+
+# Placement
+# Units talk across the die (sequencer to collector and registers, 350 um and more),
+# so long nets get repeaters at least every 100 um.
+set place_density 0.55
+set max_wire_length 100
+set max_routing_layer M7
+set setup_margin_ps 0
+# The reconstruction's deepest stages are beyond repair, so the passes are bounded.
+set repair_passes 20

@@ -1,0 +1,8 @@
+run,date,commit,level,stage,wns_ps,tns_ps,worst_hold_ps,overflow,drc,area_um2,utilization_pct
+tile_place_1,2026-12-21,uncommitted,tile,global,-418.1,-251239.6,-51.5,n/a,n/a,3481.8,57.16
+tile_place_2,2026-12-21,uncommitted,tile,place,-1.4,-12.3,-32.7,n/a,n/a,3488.7,57.28
+tile_place_3,2026-12-21,uncommitted,tile,place,-2.0,-15.5,-32.9,n/a,n/a,3491.7,57.33
+tile_place_4,2026-12-21,uncommitted,tile,place,-0.8,-0.9,-33.5,n/a,n/a,3480.7,57.15
+tile_place_5,2026-12-21,uncommitted,tile,place,-20.9,-55.8,-33.5,n/a,n/a,3468.8,56.95
+top_place_1,2026-12-21,uncommitted,top,place,-485.1,-8655.8,30.1,n/a,n/a,4721.6,7.32
+top_place_2,2026-12-21,uncommitted,top,place,-218.7,-134134.2,32.1,n/a,n/a,4614.4,7.07
