@@ -274,15 +274,105 @@ The SRAM clock pins hang on the register tree, not on a macro tree, so that
 the SRAMs are clocked with the reconstruction registers around them.
 
 Each reset is asserted asynchronously and released through a synchronizer in
-its own domain. The synchronizer's output passes through two plain flops, and
-only their output drives the synchronous resets, the gating of the ports and
-the clock-gate enables. Assertion then also reaches the logic on a clock
-edge, so a reset that falls inside the setup window of a running register can
-neither split a handshake nor cut a clock pulse short. The tiles receive the
-core reset already synchronized.
+its own domain. Inside the synchronizer two plain flops follow the two that
+are cleared asynchronously, so assertion also reaches the logic on a clock
+edge, and a reset that falls inside the setup window of a running register can
+neither split a handshake nor cut a clock pulse short. Only plain flops after
+the synchronizer drive the synchronous resets, the gating of the ports and the
+clock-gate enables. The tiles receive the core reset already synchronized.
+
+Core reset tree
+~~~~~~~~~~~~~~~
+
+The core reset reaches about 5,100 flops, every clock-gate enable, the 16 tile
+reset pins and the ready flops of both operand ports, spread over the whole
+406 x 426 um die. The synchronizer sits in the east strip, level with the
+middle of the grid, while ``a_ready`` and ``b_ready`` leave the die at the
+north-west corner, about 590 um of wire away. With the 400 ps output budget
+and 30 ps of uncertainty, a gate at the pin leaves 570 ps for the flop, that
+wire and the buffer tree of the whole fan-out. The placed design missed that
+by 219 ps while one flop drove it all. The tile pins are no easier, because
+the tile needs its reset 558 ps before the clock edge. We therefore distribute
+the core reset as a registered tree of two levels, in which every hop crosses
+at most about half the die in a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - copy
+     - drives
+   * - 1
+     - west
+     - the ingress A and skew A copies, and the ``a_ready`` flop
+   * - 1
+     - north
+     - the ingress B, skew B and sequencer copies, and the ``b_ready`` flop
+   * - 1
+     - one per tile row
+     - the copies of the four tiles of the row
+   * - 1
+     - south
+     - the collector, reconstruction and result-port copies, and the
+       collector's ready flops
+   * - 1
+     - east
+     - the copy of the core registers
+   * - 2
+     - one per unit
+     - the synchronous resets and clock-gate enables of ingress A, ingress B,
+       skew A, skew B, the sequencer (with the join and the realignment
+       beside it), the collector, the reconstruction (``rst_n`` of
+       ``gmme_recon``) and the core registers, the ``res_valid`` gate, and the
+       ``core_rst_n`` pin of each tile
+
+Every unit copy sits two registers after the synchronizer, so all core logic
+enters and leaves reset at the same edge. No unit can then leave reset before
+the units that feed it, and none is still in reset while a unit upstream sends
+to it. The ports are aligned with the logic behind them one level earlier.
+``a_ready`` and ``b_ready`` are the ready flops of the skid buffers, reset by
+the regional copy that also feeds the buffer's own copy. A ready therefore
+falls in the same cycle as its buffer's reset, is low exactly in the cycles
+that end with the buffer cleared, and runs from one flop straight to its pin.
+The collector's ready flops on the drain chains work the same way.
+``res_valid`` is the reconstruction's output register gated by the result-port
+copy, which switches with the reconstruction's own copy but has no other load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edge after core_rst_n falls
+     - edge after core_rst_n rises
+   * - synchronizer output
+     - 2
+     - 4
+   * - regional copies
+     - 3
+     - 5
+   * - unit copies, ``a_ready``, ``b_ready`` and the ``res_valid`` gate
+     - 4
+     - 6
+   * - first edge that clears the logic, or runs it again
+     - 5
+     - 7
+
+Edges are core_clk rising edges, counted from the first one after the pin
+changes. The tree adds two edges to what the synchronizer alone gives, and the
+ports follow it. They change at edge 4 after assertion, and the first transfer
+after a release can happen at edge 7. For example, a source that offers beats
+throughout a reset can still transfer at edges 1 to 4, and those beats enter
+the skid buffer and are dropped with it at edge 5.
+
+Synthesis would merge copies of equal function into one flop, so each copy is
+a process of its own marked ``keep``. The netlist holds 33 copies, 16 of them
+on the tile pins. In test mode the pin bypasses the synchronizer but still
+passes the two levels of the tree, whose flops are scan flops like any other.
 
 The register file keeps a copy of the core reset state, synchronized into
-cfg_clk. It resets to 'in reset', and after a cfg reset a core access waits
+cfg_clk. The core side sets it from a flop on the copy of the core registers,
+so it reads 'running' only from the cycle after those registers have left
+reset. It resets to 'in reset', and after a cfg reset a core access waits
 three cfg_clk cycles for the copy to refresh, so that an access just after a
 cfg reset neither waits on a core that is held nor gets the reset value from
 one that runs.
@@ -348,9 +438,14 @@ Floorplan
      - collector, reconstruction, two SRAMs, converter, egress
      - 60 um
 
-The tile is about 27,000 cells. At about 0.17 um2 a cell on average in
-ASAP7, that is about 4,600 um2 of cells, and at 57% utilization a core of
-about 8,100 um2, or 90 um square. The grid is then 4 x 90 + 3 x 10 = 390 um.
+The first floorplan took the tile at about 90 um square. With the placed
+cell area of 3,481 um2 (section Sizes) and 57% utilization the core is
+6,091 um2, and the tile is 82.944 x 77.760 um. Its height is nine periods of
+8.64 um, each holding one free M6 band, and its width is a multiple of
+1.728 um so that sites and tracks stay on grid. With channels of 9.792 um
+(x) and 9.984 um (y), the steps on which the tiles' pins and bands land on the
+top's tracks, the grid is 361.2 x 341.0 um and the top 406.0 x 426.3 um
+(Gallarate-MME integration notes, section Floorplan).
 
 Inside the tile the MACs lie as they are addressed, four rows by C columns.
 A lanes run west to east along the rows and B lanes north to south down the
@@ -397,3 +492,45 @@ The architecture allows C from 6 to 10. C sets the outputs (64C), the MACs
 per cycle (64C), the B beat (4C int8) and the SRAM count (B above). Full rate
 needs K of at least 64C, because the reconstruction takes one residue a cycle
 and a pass has 64C of them.
+
+C was set from the first synthesis of both levels (flow/tile/synth.tcl and
+flow/top/synth.tcl, ASAP7 at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - C
+     - tile cells
+     - top's own cells
+     - total, 16 tiles and the top
+     - against 450,000
+   * - 8
+     - 25,040 (2,918 flops)
+     - 27,505 (5,104 flops)
+     - 428,145
+     - 4.9% under
+   * - 9
+     - 27,846 (3,255 flops)
+     - about 28,000 (estimate, third SRAM and wider B lanes)
+     - about 473,500
+     - 5.2% over
+
+C = 8 comes nearest, so ``MAC_COLS`` stays at 8. The C = 9 tile was
+synthesized with the same script, and the C = 9 top was estimated from the
+C = 8 top by its B lanes and SRAM count.
+
+The tile is close to its estimate of 27,000 cells, and its placed area is
+3,481 um2 of cells (0.139 um2 a cell) in a core of 6,091 um2 at 57%, so the
+tile is 82.9 x 77.8 um rather than the 90 um of the first floorplan. The
+top's own logic is not: it is 27,505 cells against the 18,000 of the first
+plan, because the reconstruction path alone is about 19,900 cells (the fold
+of 16 bytes by per-pass weights is about 6,600 and the carry-save product
+about 4,400, and the synchronous resets of its wide data registers cost
+about 2,400 AND gates). The planned size of the top's own logic is therefore
+corrected to about 28,000 cells, and the planned total to about 430,000
+cells plus two SRAMs. The locked ceiling of 36,000 cells for the top's own
+logic still holds.
+
+The tile holds 2,918 flops, which gives ``TILE_SCAN_CHAINS`` = 8 (about 350
+flops a chain, 364 or 365 in the layout). The top's own 5,104 flops give 15
+chains on core_clk and one on cfg_clk, so ``TOP_SCAN_CHAINS`` = 16.

@@ -5,7 +5,7 @@ TILE_JSON := designs/gmme_tile.json
 TILE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TILE_JSON)"))["files"]))')
 TILE_SETTINGS := flow/common/settings.tcl flow/tile/settings.tcl
 TILE_SDC := constraints/gmme_tile_func.sdc constraints/gmme_tile_shift.sdc /opt/signoff/sdc.tcl
-TILE_CORNERS ?= SS
+TILE_CORNERS ?= SS TT FF
 
 .PHONY: tile-synth tile-floorplan tile-global tile-place tile-views tile-image
 .PHONY: tile-fn tile-early tile-check tile-check-case tile-ci

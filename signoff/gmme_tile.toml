@@ -55,3 +55,8 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "the chains are stitched by location after global placement, and scan_en low keeps every scan flop on D"
+
+# Coverage
+[[coverage.exclude]]
+module = "gmme_pkg"
+reason = "the tile calls only byte_weight; the package's other constant functions serve the top's reconstruction and are evaluated only at its elaboration"

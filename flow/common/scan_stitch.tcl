@@ -3,10 +3,8 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set scan_masters {}
-foreach {plain scan} $scan_swap {
-    lappend scan_masters $scan*
-}
+# Every drive of SDFH counts, because the resizer may upsize a scan flop after the swap
+set scan_masters [list SDFH*]
 
 proc is_scan_flop {inst} {
     foreach pattern $::scan_masters {

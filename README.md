@@ -1,0 +1,73 @@
+# Gallarate-MME
+
+Gallarate-MME is a matrix engine that computes a 16 x 32 block of an FP64
+matrix product exactly, with int8 arithmetic. Upstream scales A and B to
+signed 54-bit integers and sends their residues modulo 16 fixed moduli, one
+modulus per pass. A 4 x 4 grid of identical tiles (4 x 8 int8 MACs each)
+accumulates every pass and reduces its sums to residues, and the top rebuilds
+each exact sum by Garner's method in two SRAMs and rounds it to FP64. The
+block is built on ASAP7 for 1.0 GHz at SS (0.63 V, 100 C): the tile
+`gmme_tile` is hardened once and placed 16 times under `gmme_top`.
+
+![placed tile](runs/tile_place_4.png)
+
+The placed tile above is 82.9 x 77.8 um: 32 MAC fences in four rows and eight
+columns, the nine free M6 bands across it (light blue), the reducer and drain
+at the south edge.
+
+## State
+
+This is the trial netlist: both levels are synthesized at full size and
+placed on their designed floorplans at 1.0 GHz. Nothing is routed yet, so
+nothing is signed off. The sign-off command `signoff` (installed on the
+build machine) is the project's sign-off, and only its SIGNOFF PASS at both
+levels signs the block off.
+
+| target (specification) | limit | measured | run, commit |
+|---|---|---|---|
+| throughput at K = 512 | 16 x (K + 40) = 8,832 cycles a block | 8,448 | top bench `+test=workload` |
+| results | bit-exact | bit-exact in every run (10 top, 12 tile) | `signoff --only design,bench` |
+| tile cells | about 27,000 | see table below | |
+| tile utilization | 57% | 57.15% | runs/tile_place_4 |
+| tile setup after placement (ideal clocks) | within about 50 ps | -0.8 ps | runs/tile_place_4 |
+| top setup after placement (ideal clocks) | within about 50 ps | see runs | runs/ |
+| channels between tiles | at most 10 um | 9.792 (x), 9.984 (y) | runs/top_place_2 |
+| SLVT share | at most 35% of cells | tile 21.0%, top 15.8% | runs/tile_place_4, top_place_2 |
+| scan chains | at most 400 flops | tile 8 x 364-365 | runs/tile_place_4 |
+| operand latency | at most 3 cycles, equal on every lane | 2 cycles, every lane | tile bench, every run |
+| mutants | 26 of 30, 14 of 20 | see `doc/verification.rst` | `signoff --only mutants` |
+| coverage | 90% lines and branches | tile and top pass | `signoff --only coverage` |
+
+Not measured yet (they need the clock tree, routing or the hand-off views):
+insertion delay and skew at both levels, static IR drop, pin matching on the
+final LEF, cross-tile setup and hold at SS and FF, Liberty against flat
+timing, the free M6 share after routing. The tile's LEF and Liberty in
+`build/gmme_tile/views` are estimates from the placed tile with ideal clocks.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `gmme_pkg.sv` holds `MAC_COLS` and the moduli |
+| `tb/` | the tile and top testbenches |
+| `model/` | the exact-integer reference model and the generator of `tests/cases` |
+| `constraints/` | SDC for each level and mode (`func`, `shift`) |
+| `flow/` | one Tcl script per stage, driven by make |
+| `signoff/` | sign-off configurations and the specification's limits |
+| `scripts/` | the project's own checks of the placed design |
+| `doc/` | the plan (specification), the interface, the design review, integration notes, test plans |
+| `runs/` | the run table and a record of each run that decided something |
+
+## Building and testing
+
+Tools: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, KLayout and
+`signoff`, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+    make test          # what CI runs: bench, mutants, the tile through global placement, early checks
+    make model         # model self-check (K = 4,096 at the extremes) and test cases
+    make tile-place    # tile through detailed placement
+    make tile-views    # the tile's LEF and Liberty (SS, TT, FF) for the top
+    make top-place     # top through detailed placement on the tile's views
+
+Every stage writes a database under `build/` and is redone when the content
+of its inputs changes.
