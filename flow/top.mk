@@ -39,7 +39,7 @@ $(TOP)/abstract/gmme_tile.lef: $(TILE)/floorplan.odb $(TOP)/abstract.inputs
 	$(call run,env OUT_DIR=$(@D) TILE_FLOORPLAN=$(TILE)/floorplan.odb $(OPENROAD) flow/top/tile_abstract.tcl,$(TOP)/logs/abstract.log)
 
 # Floorplan, scan swap, pins and power grid
-$(TOP)/floorplan.inputs: FORCE
+$(TOP)/floorplan.inputs: FORCE $(TOP_TILE_LEF)
 	$(call stamp,flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/common/report.tcl \
 		$(TOP_TILE_LEF) $(TOP_SETTINGS),$(TOOL_VERSIONS))
 
