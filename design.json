@@ -71,6 +71,7 @@
       "+test=workload",
       "+test=stalls",
       "+test=backpressure",
+      "+test=result_bursts",
       "+test=extremes",
       "+test=reset_skid",
       "+test=reset_drain",
@@ -90,8 +91,7 @@
   "flow": {
     "config": "flow/top.mk",
     "sdc": [
-      "constraints/gmme_top_func.sdc",
-      "constraints/gmme_top_shift.sdc"
+      "constraints/gmme_top_func.sdc"
     ]
   },
   "goal": {

@@ -50,8 +50,9 @@ counts per edge and the IR-drop split.
        and output (4,0) is folded into (0,0)'s partial.
      - ``tile_row`` input; tile row r forwards exactly 4C x r north residues
        per pass before its own 4C; the collector counts 16C per chain.
-     - tile: north traffic early, late and with gaps; top: backpressure with
-       long ``res_ready`` stalls.
+     - tile: early, late, gaps and stalls (north traffic early, late and
+       gapped, long drain stalls); top: backpressure (long ``res_ready``
+       stalls).
    * - DR-4
      - serious at C = 9, 10
      - Banking by column parity puts 288 or 320 words into a 256-word bank
@@ -67,14 +68,17 @@ counts per edge and the IR-drop split.
        agree in mid-pass, and every later block is wrong with no error.
      - After a core reset or a tag error each stream discards on its own up
        to its next block start, then joins.
-     - top: core_reset (skid buffers at different counts, then a bit-exact
-       block); top: tag_error.
+     - top: reset_skid (skid buffers at different counts, then a bit-exact
+       block); top: tag_errors.
    * - DR-6
      - minor
      - A core reset while ``res_ready`` is low finds the shadow bank's gate
        closed, and 32 stale residues drain into the next block.
      - Every clock-gate enable includes the synchronized reset.
-     - top: drain_reset; tile: reset; the four-state Icarus run.
+     - top: reset_drain; tile: reset. Neither bench can single out the reset
+       term of the shadow control gate, because the reset also frees the
+       reducer, which opens that gate. The four-state Icarus run is not built
+       yet.
    * - DR-7
      - minor
      - With the core held in reset, a cfg reset sets the cfg copy of the core
@@ -100,7 +104,7 @@ counts per edge and the IR-drop split.
        joined with B of n+1, and every later block is wrong.
      - Two-bit block numbers on both streams, compared at the join. During
        realignment the older stream discards up to its next block start.
-     - top: core_reset (A one block ahead after the reset).
+     - top: reset_skid (A one block ahead after the reset, d = 1 and d = 3).
    * - DR-10
      - serious
      - Results carried no block marker. A core reset after 200 of 512 results
@@ -109,7 +113,7 @@ counts per edge and the IR-drop split.
        the wrong scales.
      - ``res_first`` and ``res_blk`` on the result stream. Downstream
        abandons an incomplete block at a new ``res_first``.
-     - top: stalls and top: tag_error check both on every result.
+     - top: stalls and top: tag_errors check both on every result.
    * - DR-11
      - serious
      - The asynchronously cleared synchronizer flops gated the ports and the

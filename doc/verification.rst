@@ -18,9 +18,10 @@ it), the Garner digit and the partial below M, the signed mapping and
 ``float(int)``, which rounds to nearest even. Its self-check compares this path
 with the exact integer product on random blocks and on K = 4,096 with every
 operand at -2^53, every operand at 2^53 - 1, A at -2^53 against B at 2^53 - 1,
-and mixed extremes. It also holds the tag check and realignment rules of the
-interface as a beat-level ingress model, and checks the restart rule below
-against it on 300 random restart positions.
+and mixed extremes, and on one block of wide operands with K = 1. It also holds
+the tag check and realignment rules of the interface as a beat-level ingress
+model, and checks the restart rule below against it on 300 random restart
+positions.
 
 ``make model`` runs the self-check (about 30 s) and then ``model/gen_cases.py``,
 which writes one case file per run into ``tests/cases``.
@@ -52,12 +53,18 @@ block, which the bench compares with its own (a mismatch is a bench failure).
      - bits 63:56 of w as int8
    * - zero
      - 0
+   * - wide
+     - bits 63:1 of w as a signed 63-bit integer
 
-Each block has one mode for A and one for B. A residue is normally the
-symmetric one. In a wild block, bit p + 3 of the operand chooses, in pass p,
-the other int8 of the same residue class where one exists (for example 100
-instead of -91 for m = 191), so about a third of the beats leave the symmetric
-range while the result stays the same.
+Each block has one mode for A and one for B. Wide operands lie outside the
+54-bit range, but the interface still promises an exact result for any sum
+whose magnitude is below M/2. We use them only with K = 1, where every sum is a
+single product below 2^124 and so below M/2 (about 2^124.2).
+
+A residue is normally the symmetric one. In a wild block, bit p + 3 of the
+operand chooses, in pass p, the other int8 of the same residue class where one
+exists (for example 100 instead of -91 for m = 191), so about a third of the
+beats leave the symmetric range while the result stays the same.
 
 Case files
 ----------
@@ -135,6 +142,13 @@ d = (A block - B block) mod 4 is not 0, B moves one block on for d = 1 or 2 and
 A for d = 3. For example A restarting at block 3 beat 1 and B at block 3 beat 0
 gives block 4.
 
+From a random start, as in gate-level and mutant simulation, ``a_ready`` and
+``b_ready`` can be high at the first edges, before the power-on reset reaches
+the logic. A handshake there is dropped by the reset, so the sources count no
+transfer until the port checks start and offer the same beat again. Without
+this rule most runs fail from a random start, because the bench takes the
+first block to have started before the reset.
+
 Runs
 ----
 
@@ -169,17 +183,27 @@ the workload use K of 1 to 64.
      - ``res_ready`` low for 2,400 of every 3,200 cycles, and at least one A
        beat held off for 200 cycles or more
      - DR-3
+   * - ``result_bursts``
+     - 2 (8)
+     - ``res_ready`` low for 16 to 39 cycles and high for 1 to 12, so the
+       result buffers fill and drain dozens of times a block, at varying read
+       positions
+     - interface, Results (nothing is lost while ``res_ready`` is low)
    * - ``extremes``
-     - 5 (48 and 8): min x min, max x max, min x max, mixed extremes, zero x
-       random
-     - sums near ±K x 2^106, wild residues, +0.0 results
+     - 6 (48, 8 and 1): min x min, max x max, min x max, mixed extremes, zero x
+       random, wide x wide
+     - sums near ±K x 2^106, wide sums up to 2^124 in magnitude, wild residues,
+       +0.0 results
      - interface, Results
    * - ``reset_skid``
-     - 9 random (16)
-     - four core resets, each followed by a bit-exact block: B held until A is
+     - 11 random (16)
+     - five core resets, each followed by a bit-exact block: B held until A is
        two beats ahead, then a reset in mid-pass; a reset with A holding the
        last beat of a block and the first of the next and B only the last;
-       A restarting one block ahead of B (d = 1); B one block ahead of A (d = 3)
+       A restarting one block ahead of B (d = 1); B one block ahead of A
+       (d = 3); A held at a block start while B is two beats into the same
+       block, so B seeks past the first beats of passes 1 to 15 and A then drops
+       the block (d = 3)
      - DR-5, interface, Realignment
    * - ``reset_drain``
      - 5 random (32)
@@ -203,8 +227,11 @@ the workload use K of 1 to 64.
        60 cycles before to 36 after a crafted mismatch
      - interface, Register port and Requests that meet
    * - ``tag_errors``
-     - 6 (16): good, mod fault, good, skip fault, blk fault, good
-     - flags read and cleared one at a time, no result from the faulty blocks
+     - 8 (16): good, mod fault, good, skip fault, blk fault, good, mod fault
+       on the first beat, good
+     - flags read and cleared one at a time, no result from the faulty blocks;
+       the last fault leaves a block start at the head of A, which is kept
+       while B seeks to the next block
      - DR-5, interface, Tag check
    * - ``cfg_reset``
      - 3 (16, 64, 16), block 0 with a first fault
@@ -225,9 +252,9 @@ apart from a write acting one cycle later.
 Results
 -------
 
-All ten runs pass on the current RTL, with the kit's clock gate and a fakeram
-model that replaces the word on a write. Together they take about 13 s in
-Verilator (signoff's ``rtl_simulation_s``).
+All eleven runs pass on the RTL, with the kit's clock gate and a fakeram model
+that replaces the word on a write, from a zero start and from a random start.
+Together they take about 14 s in Verilator (signoff's ``rtl_simulation_s``).
 
 .. list-table::
    :header-rows: 1
@@ -237,18 +264,21 @@ Verilator (signoff's ``rtl_simulation_s``).
      - wall time
    * - ``workload``
      - 35,000
-     - 1.7 s
+     - 0.9 s
    * - ``stalls``
      - 36,000
-     - 1.2 s
+     - 0.8 s
    * - ``backpressure``
      - 29,000
-     - 0.9 s
+     - 0.5 s
+   * - ``result_bursts``
+     - 21,000
+     - 0.4 s
    * - ``extremes``
-     - 43,000
-     - 1.5 s
+     - 51,000
+     - 1.7 s
    * - ``reset_skid``
-     - 44,000
+     - 53,000
      - 1.4 s
    * - ``reset_drain``
      - 19,000
@@ -260,21 +290,127 @@ Verilator (signoff's ``rtl_simulation_s``).
      - 24,000
      - 0.8 s
    * - ``tag_errors``
-     - 27,000
-     - 0.9 s
+     - 36,000
+     - 0.8 s
    * - ``cfg_reset``
      - 18,000
-     - 0.7 s
+     - 0.4 s
 
 The workload measures 8,448 cycles a block at K = 512, which is 16 x 528
 against the goal of 16 x (512 + 40) = 8,832.
 
+Mutants
+-------
+
+The sign-off mutant check runs the bench on 30 mutants drawn over the whole
+RTL and 20 more in control logic, and a mutant is caught when a run fails or
+hangs. A survivor gets a better test where some legal input shows it. The
+ones left are listed below with the reason that no input the interface allows
+can show them.
+
+.. list-table:: Caught mutants
+   :header-rows: 1
+
+   * - draw
+     - all
+     - control
+   * - default, previous bench
+     - 27 of 30
+     - 19 of 20 (1 more proved equivalent)
+   * - default, this bench
+     - 29 of 30
+     - 19 of 20 (1 more proved equivalent)
+   * - seed 1, this bench
+     - 25 of 30
+     - 20 of 20 (4 more proved equivalent)
+
+The seed 1 draw stays one short of its bar of 26 in the whole-RTL group.
+Four of its five survivors change nothing that a legal input can show and
+the fifth needs 256 blocks, but the proof that would replace them does not
+finish on a design of this size.
+
+Three mutants needed new tests:
+
+- Ingress, ``b_start`` with bit 1 of the B head's ``mod`` stuck at 0 (default
+  draw, 2). While B seeks, the first beats of passes 2 and 3 then look like
+  block starts. The blk comparison hides this unless A holds the start of the
+  block that B is in, so ``reset_skid`` now resets with A held at the start of
+  block 9 and B two beats into it, and ``tag_errors`` sends a mismatch on the
+  first beat of block 6, where A keeps its block start. In both the mutant
+  pairs A's pass 0 with B's pass 2 and repeats the mismatch until the watchdog
+  ends the run.
+- Converter, the prefix node that carries partial bits 92 to 123 into magnitude
+  bit 124 of M - X stuck at 1 (default draw, 29). It changes a negative result
+  only when its magnitude modulo 2^124 is above M mod 2^124 (about 2^122.5),
+  which 54-bit operands never reach (4,096 x 2^106 = 2^118 at most). The wide
+  block in ``extremes`` has 80 such results. A bit-level model of the negation
+  shows that the other cases together with this block give a visible result
+  change for every prefix node that feeds magnitude bits 0 to 124.
+- Egress, the load enable of slot 12 without ``push`` (seed 1, 12). The slot
+  under the write pointer then reloads the converter's held output every cycle,
+  which overwrites the oldest result only when the buffers are full and both
+  pointers are at slot 12. ``result_bursts`` fills the buffers at every read
+  position.
+
+.. list-table:: Survivors
+   :header-rows: 1
+
+   * - draw, number
+     - change
+     - why no legal input shows it
+   * - default, 4
+     - fold tree, level 5 counter 6, bit 4 of ``y & z`` stuck at 0
+     - The counter's inputs at bit 4 come from partial bytes 10 to 14 only,
+       and the mutant needs x = 0, y = z = 1 there. Yosys ``sat`` on
+       ``gmme_recon_fold`` finds such partials in passes 4, 7, 8, 12 and 13
+       when the partial is free, and none in passes 1 to 15 once it is below
+       M_p, which the Garner recurrence guarantees (pass 0 reads 0).
+   * - default, 108
+     - tile (3,3) reducer, ``advance`` reduced to ``out_ready``
+     - The reducer then stops with an empty pipeline while the drain forwards
+       the 96 north residues and refills in 4 cycles when the tile's own
+       segment starts. Values and order do not change, and the collector asks
+       for that first own residue (row 12, column 24) at least 26 cycles after
+       the switch in every pass of every run, because it reads chain 3 for 8
+       of every 32 residues. The ports carry the same values at every edge
+       with and without the mutant in all runs. The tile bench passes with the
+       same change in its reducer, because its offer check allows 40 cycles.
+   * - seed 1, 2
+     - skew, B valid of column 3 held at 1 after stage 5
+     - B valid only opens the clock gates of the B registers below it, which
+       then reload the value they already hold, and ``b_out_valid`` of tile
+       row 3 has no load.
+   * - seed 1, 5
+     - egress, a credit spent on every residue instead of pass 15 only
+     - The 4-bit credit count wraps during passes 0 to 14 and comes back to
+       the right value, because only whole passes of 512 residues (a multiple
+       of 16) reach the reconstruction between two pass-15 phases. A pass that
+       has started always delivers all 512, and a core reset restores the
+       count.
+   * - seed 1, 14
+     - fold weight of partial byte 14 in pass 12, one bit inverted
+     - The partial read in pass 12 is below M_12 < 2^95, so byte 14 (bits 112
+       to 117) is always 0.
+   * - seed 1, 19
+     - ``blocks_done`` increment, bit 8 stuck at 0
+     - Shows after 256 completed blocks, at least 2.1 million cycles (8,448 a
+       block), far beyond the bench's 40 s.
+   * - seed 1, 26
+     - bank 1 SRAM write enable held at 1
+     - A read then also writes the write stage's word to the address being
+       read. The RAM returns the old word, and the same pass writes the right
+       partial to that address 7 cycles later (pass 15 writes nothing, but the
+       next block's pass 0 writes every word before any read).
+
+For the seed 1 survivors 2, 5 and 26 the ports carry the same values at every
+edge with and without the mutant in all runs.
+
 Open points
 -----------
 
-The bench does not drive ``scan_en`` or ``test_mode``, covers only
-``MAC_COLS`` = 8 and K up to 512 (K = 4,096 is covered by the model alone),
-and never injects a fault at a block start. The interface leaves open whether
-a failing beat that is itself a block start is kept for realignment, so no run
-depends on it. ``STATUS.busy`` is checked only where a block is surely in
-flight or surely done.
+The bench does not drive ``scan_en`` or ``test_mode`` and covers only
+``MAC_COLS`` = 8 and K up to 512 (K = 4,096 is covered by the model alone).
+Sums above 2^118 in magnitude come only from the single wide block of one
+beat. ``STATUS.busy`` is checked only where a block is surely in flight or
+surely done. ``blocks_done`` is read only at small counts, so its upper bits
+are not checked.

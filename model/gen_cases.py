@@ -13,7 +13,8 @@ from gmme_model import Block
 HEADER_WORDS = 64
 MAGIC = 0x474D4D45
 
-R, X, N, P, S, Z = gm.MODE_RANDOM, gm.MODE_EXTREME, gm.MODE_MIN, gm.MODE_MAX, gm.MODE_SMALL, gm.MODE_ZERO
+R, X, N, P, S, Z, W = (gm.MODE_RANDOM, gm.MODE_EXTREME, gm.MODE_MIN, gm.MODE_MAX, gm.MODE_SMALL, gm.MODE_ZERO,
+                       gm.MODE_WIDE)
 
 # Blocks each run's sources send, in order; blk is the index modulo 4
 RUNS = {
@@ -25,14 +26,16 @@ RUNS = {
         Block(2003, 64, S, R),
     ],
     "backpressure": [Block(3000 + n, 64, R, R, wild=n & 1) for n in range(3)],
+    "result_bursts": [Block(11000, 8, R, R), Block(11001, 8, X, R, wild=1)],
     "extremes": [
         Block(4000, 48, N, N, wild=1),
         Block(4001, 48, P, P),
         Block(4002, 48, N, P, wild=1),
         Block(4003, 48, X, X, wild=1),
         Block(4004, 8, Z, R),
+        Block(4005, 1, W, W, wild=1),
     ],
-    "reset_skid": [Block(5000 + n, 16, R, R, wild=n & 1) for n in range(9)],
+    "reset_skid": [Block(5000 + n, 16, R, R, wild=n & 1) for n in range(11)],
     "reset_drain": [Block(6000 + n, 32, R, R) for n in range(5)],
     "reset_edge": [Block(7000, 8, R, R), Block(7001, 8, X, R, wild=1)],
     "registers": [Block(8000, 16, R, R), Block(8001, 16, R, X)],
@@ -43,6 +46,8 @@ RUNS = {
         Block(9003, 16, R, R, fault=gm.FAULT_SKIP, fault_pass=2),
         Block(9004, 16, R, R, fault=gm.FAULT_BLK, fault_pass=0, fault_k=5),
         Block(9005, 16, X, R),
+        Block(9006, 16, R, R, fault=gm.FAULT_MOD, fault_pass=0, fault_k=0),
+        Block(9007, 16, R, R, wild=1),
     ],
     "cfg_reset": [
         Block(10000, 16, R, R, fault=gm.FAULT_FIRST, fault_pass=0, fault_k=2),

@@ -46,6 +46,7 @@ MODE_MIN = 2
 MODE_MAX = 3
 MODE_SMALL = 4
 MODE_ZERO = 5
+MODE_WIDE = 6
 EXTREMES = (OPERAND_MIN, OPERAND_MAX, 0, 1, -1)
 
 # Stream faults, injected into one block
@@ -100,6 +101,9 @@ def operand(word, mode):
         return value - 256 if value >> 7 else value
     if mode == MODE_ZERO:
         return 0
+    if mode == MODE_WIDE:
+        value = word >> 1
+        return value - (1 << 63) if value >> 62 else value
     raise ValueError(f"unknown operand mode {mode}")
 
 
@@ -369,6 +373,9 @@ def check_generator():
     assert min(values) < -(1 << 52) and max(values) > 1 << 52
     picks = {operand(stream.next(), MODE_EXTREME) for _ in range(200)}
     assert picks == set(EXTREMES)
+    assert operand(0xFFFF_FFFF_FFFF_FFFF, MODE_WIDE) == -1
+    assert operand(0x8000_0000_0000_0000, MODE_WIDE) == -(1 << 62)
+    assert operand(0x7FFF_FFFF_FFFF_FFFF, MODE_WIDE) == (1 << 62) - 1
 
 
 def check_residues(rng):
@@ -409,6 +416,7 @@ def check_blocks(rng, quick):
         Block(3, 64, MODE_EXTREME, MODE_EXTREME, wild=1),
         Block(4, 33, MODE_SMALL, MODE_RANDOM),
         Block(5, 16, MODE_ZERO, MODE_RANDOM),
+        Block(7, 1, MODE_WIDE, MODE_WIDE, wild=1),
         Block(6, 512, MODE_RANDOM, MODE_RANDOM),
     ]
     blocks += [Block(100 + n, rng.randint(1, 96), rng.choice((0, 1, 4)), rng.choice((0, 1, 4)),
@@ -430,6 +438,9 @@ def check_blocks(rng, quick):
             assert all(s == K_MAX * OPERAND_MIN * OPERAND_MAX for s in exact)
         if block.mode_a == MODE_ZERO:
             assert all(r == 0 for r in block_results(block))
+        if block.mode_a == block.mode_b == MODE_WIDE:
+            # K = 1 keeps every product below 2^124, inside M/2
+            assert block.k == 1 and max(map(abs, exact)) > 1 << 123
 
 
 def check_ingress(rng):
