@@ -58,7 +58,9 @@ counts per edge and the IR-drop split.
      - Banking by column parity puts 288 or 320 words into a 256-word bank
        and leaves the third SRAM unused.
      - Bank s mod B with B = ceil(64C/256), address s div B, L not a
-       multiple of B.
+       multiple of B. Neither may L - 64C be, or the read of s = 0 meets
+       the last writes of the previous pass at every pass boundary (15
+       cycles a block at C = 10 with L = 7); L is 10 and 11 at C = 9 and 10.
      - Elaboration check in the top that a bank holds at most 256 words;
        lint of the top at C = 6, 8 and 10.
    * - DR-5

@@ -280,7 +280,8 @@ A read of any other address returns 0, and a write to it is acknowledged and
 has no effect. Writes to read-only registers are likewise ignored.
 
 ``STATUS.busy`` is set while any beat of a block is inside the block (from
-the join to the last result at the port). ``tag_mismatch`` and
+the join to the last result at the port), as seen two core_clk cycles
+later. ``tag_mismatch`` and
 ``order_error`` are sticky and are cleared by writing 1 to them.
 ``blocks_done`` counts, modulo 65,536, the blocks whose last result has left
 the result port. A core reset clears ``STATUS``.
@@ -309,11 +310,34 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a synchronizer
-in their own domain. The synchronized reset is then passed through two more
-flops, so that both its assertion and its release reach the logic on a clock
-edge. Both clocks must run during reset, and a reset must be held low for at
-least 4 cycles of its own clock. With ``test_mode`` high the synchronizers
-are bypassed and the reset pins act directly.
+in their own domain: two flops cleared asynchronously, then two plain flops,
+so that both assertion and release reach the logic on a clock edge. Both
+clocks must run during reset, and a reset must be held low for at least 8
+cycles of its own clock. With ``test_mode`` high the synchronizers are
+bypassed and the reset pins drive their output directly.
+
+In the core domain the synchronized reset then passes two levels of
+registered copies, one for each region of the die and one for each unit, so
+that it reaches every unit in one cycle. Counting the rising edges of
+core_clk after the pin changes (one more if it changes inside the setup
+window of the first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_rst_n
+     - ``a_ready``, ``b_ready`` and ``res_valid`` held low
+     - the logic behind them
+   * - falls
+     - from edge 4
+     - cleared at edge 5
+   * - rises
+     - free again from edge 6
+     - runs from edge 7
+
+In the cfg domain the synchronizer's output acts directly: ``cfg_ack`` is held
+low from the second rising edge of cfg_clk after ``cfg_rst_n`` falls, and the
+register file runs from the fifth after it rises.
 
 No port accepts or offers a transfer while the logic behind it is in reset:
 ``a_ready``, ``b_ready`` and ``res_valid`` are low while the core domain is in

@@ -115,6 +115,12 @@ The tile's pipeline, counted from the cycle a beat is on ``a_in``:
    * - 8
      - the first residue of tile row 0 on ``drain_out``
 
+The reducer fills its pipeline while the drain stage forwards north traffic,
+so the drain sends at one residue a cycle while ``drain_out_ready`` is high:
+when the tile's own residues are ready before the last north residue of the
+pass has passed, the first own residue follows it in the next cycle, and the
+rest follow one a cycle.
+
 The shadow bank is read row-major without a 32-way multiplexer. Each row of
 shadow registers shifts towards column 0 while that row is being drained, and
 a 4:1 multiplexer picks the row. A forwarded residue takes two cycles a hop.
@@ -145,7 +151,8 @@ Data flows from the west and north edges through the grid to the south band.
    * - reconstruction
      - SRAM read, fold, digit, constant product, 128-bit add, write back
    * - converter
-     - signed mapping, normalization and rounding to FP64
+     - normalization and rounding to FP64 of the magnitude and sign that
+       the reconstruction gives in pass 15
    * - egress
      - result FIFO with credits back to the reconstruction issue stage
    * - registers
@@ -164,14 +171,20 @@ In steady state a pass takes max(K, 64C) cycles plus the drain latency, so a
 block takes about 16 x (K + 40) cycles for K of at least 64C.
 
 The sequencer holds a pass's ``last`` beat at the join while the previous
-pass's record is still open, and the record closes when the collector takes
-that pass's last residue, s = 64C - 1. Every residue of every tile has then
-left its shadow bank, so every shadow bank is free before the next ``last``
-reaches it. An earlier point would need the tiles' internal state, and
-residues further down a chain can be held up for any time by ``res_ready``,
-so no count or time bound would be safe. The hold costs one cycle, and the
-path from the join to the collector's first residue 15 more, so a pass takes
-64C + 16 cycles for K up to 64C. At K = 512 a block takes 16 x 528 = 8,448
+pass's record is still open, and the record closes one cycle after the
+collector takes that pass's last residue, s = 64C - 1. Every residue of every
+tile has then left its shadow bank, so every shadow bank is free before the
+next ``last`` reaches it. An earlier point would need the tiles' internal
+state, and residues further down a chain can be held up for any time by
+``res_ready``, so no count or time bound would be safe.
+
+The sequencer sits in the north-west corner and the collector in the south
+band, more than 400 um apart, so the pass record crosses the die flop to flop.
+The sequencer sends a registered push with the pass's modulus index and block
+number, the collector keeps its own copy of the record, and its registered
+done closes the sequencer's. The hold then costs two cycles, and the path
+from the join to the collector's first residue 15 more, so a pass takes
+64C + 17 cycles for K up to 64C. At K = 512 a block takes 16 x 529 = 8,464
 cycles against the 16 x 552 = 8,832 of the specification.
 
 Partial storage
@@ -187,12 +200,10 @@ follows exactly L cycles later. L is odd for two banks, and in general not a
 multiple of B, so that in an unbroken run every write meets the other bank
 than the read issued in the same cycle. Across a pass boundary the read of
 s = 0 meets the write of s = 64C - L, so a run without stalls also needs
-L - 64C not to be a multiple of B. For B = 2 both rules say L is odd. At
-C = 10 (B = 3, 640 outputs) the built L = 7 breaks the second rule, and each
-pass boundary would cost a stall (15 cycles a block, data exact), so C = 10
-would need L = 8. The write has priority, so a read that
-would meet a write on its bank waits. A bubble in the middle of a pass then
-costs cycles but never data. The same output returns only after at least 64C
+L - 64C not to be a multiple of B. For B = 2 both rules say L is odd, and
+for B = 3 they give L = 10 at C = 9 and L = 11 at C = 10. The write has
+priority, so a read that would meet a write on its bank waits. A bubble in
+the middle of a pass then costs cycles but never data. The same output returns only after at least 64C
 cycles, which is more than L, so there is no read-after-write hazard. Pass 0
 reads nothing and pass 15 writes nothing and feeds the converter.
 
@@ -204,38 +215,99 @@ Reconstruction pipeline
 
    * - stage
      - work
+     - logic depth (ps)
    * - 0
      - issue: SRAM read of bank s mod B at address s div B
+     - SRAM inputs
    * - 1
-     - read data registered, bank selected, forced to 0 in pass 0
+     - read data registered, bank selected, forced to 0 in pass 0, fold
+       weights of the pass looked up and registered
+     - 390
    * - 2
-     - fold: 15 bytes of X and the residue, each times a per-pass 8-bit
-       weight, summed to four rows
+     - fold: 15 bytes of X and the residue, each times its per-pass 8-bit
+       weight, summed to six rows, and X compared with SIGN_REST in 16-bit
+       blocks
+     - 480
    * - 3
-     - 20-bit add, upper nibbles replaced by their value modulo m_p
+     - sum: six rows to two and a 20-bit add, block comparisons combined
+     - 430
    * - 4
-     - 10-bit add, one more table, choice among three candidates gives v
+     - reduce: upper nibbles replaced by their value modulo m_p, four rows
+       added to a 10-bit sum
+     - 460
    * - 5
-     - X + v M_p in carry-save form
+     - digit: one more table and a choice among three candidates give v,
+       and in pass 15 the sign of the result
+     - 430
    * - 6
-     - 128-bit Kogge-Stone add
+     - product: X + v M_p in carry-save form, less M + 1 for a negative
+       result
+     - 400
    * - 7
+     - low add, bits 0 to 63
+     - 530
+   * - 8
+     - high add, bits 64 to 127 with the low carry, inverted for a negative
+       result
+     - 540
+   * - 9
      - SRAM write (passes 0 to 14) or converter input (pass 15)
+     - SRAM inputs
 
-So L = 7. The fold weights already include inv_p, because
+So L = 9 with two banks. The depths are those of each stage's logic mapped
+for speed at SS, without wires, and stage 1 includes the SRAM's own 240 ps.
+They leave about 400 ps of every cycle for the scan flop, setup, uncertainty,
+wires and the slower cells that synthesis picks where a path has room.
+
+The fold weights already include inv_p, because
 v = (r inv_p - X inv_p) mod m_p, so the digit needs no multiplier. Only 118
 bits of a partial are stored, because every stored partial is below M_15.
-The plan split the 128-bit add over two stages. Splitting it at bit 64
-pushed the product stage to about 950 ps, so the product is kept in
-carry-save form instead and one stage holds the whole 128-bit add (about
-590 ps at SS).
+The weights of the next pass are read from their 16-entry table in stage 1,
+which has time to spare behind the SRAM, and the fold starts from a register.
+In a single stage the table and its fanout took about a quarter of the fold.
 
-The converter takes three stages (sign and magnitude, normalization by 64,
-32 and 16, then by 8, 4, 2 and 1 with a sticky bit) and rounds to nearest
-even on the way into the result FIFO. The FIFO holds 14 results (13 slots and
-the output register), because a credit is out for 14 cycles from issue to the
-cycle after its result leaves the port. A pass-15 residue is issued only
-against a free credit, so nothing behind the issue stage ever stalls.
+Pass 15 also gives the sign of the result, so that the converter receives a
+magnitude. The final X is X_14 + v M_15, where X_14 is the partial read in
+pass 15, and M/2 = 95 M_15 + M_15/2. X is therefore at least M/2 exactly when
+v > 95, or v = 95 and X_14 is at least SIGN_REST = M_15/2. Both constants
+come from the package functions. The comparison of X_14 with SIGN_REST is
+done block by block in stage 2 and combined in stage 3, and stage 5 checks v.
+For a negative result the product stage adds the constant ~M as a tenth
+row, so the adds give X - M - 1 modulo 2^128, and stage 8 inverts it to
+M - X. For example X = M/2 (the value -M/2) has v = 95 and X_14 = M_15/2,
+so it is negative with magnitude M/2. The SRAM never sees these values,
+because pass 15 writes nothing.
+
+The 128-bit add is split at bit 64. The low half's carry and the high half's
+two rows are registered, so the product stays in carry-save form and each add
+stage holds a 64-bit Kogge-Stone adder.
+
+With three banks (C = 9 and 10) the write distance is the first value from 9
+up that is neither a multiple of B nor congruent to 64C modulo B, which is
+L = 10 for C = 9 and L = 11 for C = 10. One or two registers after stage 8
+then only hold the partial, and no pass boundary stalls. Elaboration checks
+that L is not a multiple of B, that L - 64C is not a multiple of B, and that L
+is below 64C.
+
+The converter takes three stages. The first normalizes by 64, 32 and 16 bits,
+and the second by 8, 4, 2 and 1 with a sticky bit. Each stage takes its shift
+decisions from ORs of 16-bit blocks or nibbles of its input, computed in
+parallel, so that only the multiplexers are in series. The second stage also
+registers which 8-bit blocks of the fraction are all ones. The third rounds
+to nearest even into the register in front of the result FIFO, and the
+carry passes from block to block on those flags, not along the fraction.
+
+A credit is out for 16 cycles from issue to the cycle after its result leaves
+the port: the issue register, L = 9, three converter stages, a FIFO slot, the
+output register and the credit update. The FIFO therefore holds 16 results
+(15 slots and the output register), and with three banks one or two more. A pass-15 residue is issued only against
+a free credit, so nothing behind the issue stage ever stalls.
+
+The reconstruction takes its synchronous reset straight from the port. The
+tree to about 3,000 flops and 30 clock-gate enables is local to the south
+band, and placed alone it arrives within 550 ps of its source flop, so the
+path needs no copies of its own and enters and leaves reset on the same edge
+as the rest of the core.
 
 Clocks and resets
 -----------------

@@ -58,8 +58,10 @@ block, which the bench compares with its own (a mismatch is a bench failure).
 
 Each block has one mode for A and one for B. Wide operands lie outside the
 54-bit range, but the interface still promises an exact result for any sum
-whose magnitude is below M/2. We use them only with K = 1, where every sum is a
-single product below 2^124 and so below M/2 (about 2^124.2).
+whose magnitude is below M/2. We use them only where every sum stays below
+that bound (about 2^124.2): wide x wide with K = 1, where every sum is a
+single product below 2^124, and small x wide with K = 16, where every sum is
+below 2^73.
 
 A residue is normally the symmetric one. In a wild block, bit p + 3 of the
 operand chooses, in pass p, the other int8 of the same residue class where one
@@ -113,7 +115,8 @@ Checks in every run
    * - ``res_valid`` and the result held until the transfer
      - interface, Ports
    * - ``a_ready``, ``b_ready`` and ``res_valid`` low at every core edge at which
-       the core logic is in reset, and ``cfg_ack`` likewise for the cfg domain
+       the core logic is in reset, and ``cfg_ack`` low until the register file
+       runs (edge counts below)
      - interface, Resets
    * - core-domain outputs change only at a ``core_clk`` rising edge, and
        ``cfg_ack`` and ``cfg_rdata`` only at a ``cfg_clk`` rising edge
@@ -130,10 +133,31 @@ Checks in every run
    * - a watchdog ends the run with a failure after a fixed cycle count
      -
 
-The bench takes the logic of a domain to be in reset from the second rising
-edge after its pin falls to the fourth rising edge after it rises, which is the
-synchronizer and the two flops that the interface describes. At every edge in
-between, the port checks above apply.
+The bench models the reset path of the interface and counts rising edges of
+the domain's clock after the pin changes. In the core domain the synchronizer
+(two asynchronously cleared flops and two plain flops) is followed by two
+levels of registered copies, so the logic is cleared at every edge from the
+fifth after the pin falls to the sixth after it rises. The three core ports
+must be low after every edge from the fourth after the fall to the fifth after
+the rise, which is exactly where a transfer would meet cleared logic. In the
+cfg domain the synchronizer acts alone. ``cfg_ack`` must be low after every
+edge from the second after ``cfg_rst_n`` falls to the fourth after it rises,
+because the register file runs only from the fifth and so cannot complete a
+request before then. The pins change 0.2 to 2.9 ns after an edge of their own
+clock, never inside a setup window, so the extra edge that the interface
+allows for that case does not arise. Every reset is held
+for at least 8 cycles of its own clock, and a run fails if the bench holds one
+for less.
+
+We take the end of a core reset to be the sixth edge after the pin rises,
+after which the ports may be high again. The sources keep offering beats
+through every reset, so a beat waits on each operand port in the first cycle
+after that edge. In ``reset_edge`` a ``STATUS`` read also starts at the first
+cfg_clk edge after it. The RTL takes both beats at the seventh edge, the first
+that can take them. The bench only notes this edge, because the interface
+does not say that the ports must rise at the sixth. A cfg reset ends at the
+fourth cfg_clk edge after its pin rises, and ``cfg_reset`` drives each request
+from the release on, so it is waiting when the register file starts.
 
 After a core reset the bench predicts the first block from the positions of
 its sources, by the rule of the interface. Each stream goes to its next block
@@ -190,10 +214,11 @@ the workload use K of 1 to 64.
        positions
      - interface, Results (nothing is lost while ``res_ready`` is low)
    * - ``extremes``
-     - 6 (48, 8 and 1): min x min, max x max, min x max, mixed extremes, zero x
-       random, wide x wide
+     - 8 (48, 8, 1, 256 and 16): min x min, max x max, min x max, mixed
+       extremes, zero x random, wide x wide, small x small, small x wide
      - sums near ±K x 2^106, wide sums up to 2^124 in magnitude, wild residues,
-       +0.0 results
+       +0.0 results, and results whose leading one lies in 16-bit blocks 0, 1
+       and 4 of the magnitude, which the other runs do not reach
      - interface, Results
    * - ``reset_skid``
      - 11 random (16)
@@ -209,15 +234,17 @@ the workload use K of 1 to 64.
      - 5 random (32)
      - ``res_ready`` held low until the streams have stopped, so the drain
        chains are full, then a core reset with the sources restarting two
-       blocks apart (d = 2), a ``STATUS`` read from the first cycle after
-       release, and a bit-exact block
+       blocks apart (d = 2), a ``STATUS`` read from the first cfg_clk edge
+       after the pin rises, while the core is still in reset, and a
+       bit-exact block
      - DR-6
    * - ``reset_edge``
      - 2 (8)
-     - a core reset asserted 0.37 ns after an edge with both operand ports ready
-       and a result waiting: the three ports must still be high after the
-       first edge and low after the second; beats and a ``STATUS`` read are
-       offered from the first cycle after release
+     - a core reset asserted 0.37 ns after an edge with both operand ports
+       ready and a result waiting, and held for the minimum (8.2 cycles). The
+       three ports must still be high after edges 1 to 3 and low after edge
+       4. Beats are offered from the release on, and a ``STATUS`` read
+       starts at the first cfg_clk edge after edge 6
      - interface, Resets
    * - ``registers``
      - 2 (16)
@@ -252,9 +279,14 @@ apart from a write acting one cycle later.
 Results
 -------
 
-All eleven runs pass on the RTL, with the kit's clock gate and a fakeram model
-that replaces the word on a write, from a zero start and from a random start.
-Together they take about 14 s in Verilator (signoff's ``rtl_simulation_s``).
+All eleven runs pass on the RTL in the sign-off bench check, with the kit's
+clock gate and a fakeram model that replaces the word on a write. They also
+pass from random starts (Verilator ``+verilator+rand+reset+2``, seeds 3 and 7)
+with the RTL's assertions left out, as in gate-level and mutant simulation.
+With the assertions in, a random start stops at the first edge, because the
+assertions in ``gmme_recon`` and ``gmme_tile`` are qualified by a reset that
+has not reached them yet. Together the runs take about 15 s in Verilator
+(signoff's ``rtl_simulation_s``).
 
 .. list-table::
    :header-rows: 1
@@ -264,40 +296,56 @@ Together they take about 14 s in Verilator (signoff's ``rtl_simulation_s``).
      - wall time
    * - ``workload``
      - 35,000
-     - 0.9 s
+     - 2.0 s
    * - ``stalls``
      - 36,000
-     - 0.8 s
+     - 1.7 s
    * - ``backpressure``
      - 29,000
-     - 0.5 s
+     - 1.8 s
    * - ``result_bursts``
      - 21,000
-     - 0.4 s
+     - 1.3 s
    * - ``extremes``
-     - 51,000
-     - 1.7 s
+     - 68,000
+     - 3.4 s
    * - ``reset_skid``
      - 53,000
-     - 1.4 s
+     - 2.4 s
    * - ``reset_drain``
      - 19,000
-     - 0.5 s
+     - 1.1 s
    * - ``reset_edge``
      - 17,000
-     - 0.5 s
+     - 0.8 s
    * - ``registers``
      - 24,000
-     - 0.8 s
+     - 1.5 s
    * - ``tag_errors``
      - 36,000
-     - 0.8 s
+     - 2.0 s
    * - ``cfg_reset``
      - 18,000
-     - 0.4 s
+     - 0.9 s
 
-The workload measures 8,448 cycles a block at K = 512, which is 16 x 528
+The workload measures 8,464 cycles a block at K = 512, which is 16 x 529
 against the goal of 16 x (512 + 40) = 8,832.
+
+With the previous reset model (ports low from the second edge after the pin
+falls) ``reset_skid``, ``reset_drain`` and ``reset_edge`` failed on this RTL
+with lines such as::
+
+  FAIL reset_edge core cycle 8109: a port still high after the second edge after the reset
+  FAIL reset_edge core cycle 8109: a_ready high while the core is in reset
+
+Three copies of the RTL show that the new checks still fail where the ports
+break the interface. With ``a_ready`` reset by the unit copy, one edge late,
+``reset_edge`` reports the port still high after edge 4 and ``reset_skid``
+reports ``a_ready`` high in reset. With ``a_ready`` also reset by the
+synchronizer output, so that it falls at edge 3 and rises on time,
+``reset_edge`` reports that a port fell at edge 3. With ``b_ready`` reset by
+the synchronizer output alone, one edge early at both ends, the three reset
+runs fail at the first release with ``b_ready`` high in reset.
 
 Mutants
 -------
@@ -411,6 +459,9 @@ Open points
 The bench does not drive ``scan_en`` or ``test_mode`` and covers only
 ``MAC_COLS`` = 8 and K up to 512 (K = 4,096 is covered by the model alone).
 Sums above 2^118 in magnitude come only from the single wide block of one
-beat. ``STATUS.busy`` is checked only where a block is surely in flight or
+beat. No run gives a result whose leading one lies in 16-bit block 2 or 5 of
+the magnitude (2^32 to 2^48, 2^80 to 2^96), because no operand mode of the
+model gives products of that size, so the converter never normalizes a
+result from those two ranges in the bench. ``STATUS.busy`` is checked only where a block is surely in flight or
 surely done. ``blocks_done`` is read only at small counts, so its upper bits
 are not checked.

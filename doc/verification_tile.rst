@@ -80,6 +80,14 @@ Checks
        A refused ``drain_out`` offer must stay valid with the same data.
        ``drain_in_ready`` must be high while fewer than two north residues
        are inside the tile.
+   * - rate
+     - At every edge with ``drain_out_ready`` high, a residue must cross
+       ``drain_out`` once the next residue in chain order can have reached
+       it. A north residue can leave two edges after it crossed
+       ``drain_in``, and own residue k of a pass 8 + k edges after the
+       pass's ``last`` beat was taken (the plan's pipeline). So when the
+       own residues are ready before the pass's last north residue has
+       passed, the first own residue must leave at the edge after it.
    * - offer
      - The next residue in chain order must be offered on ``drain_out``
        within 40 cycles of reaching the tile (or of the previous transfer),
@@ -119,14 +127,14 @@ Cycles and times are those of the sign-off bench check (Verilator 5.046,
      - 400 short passes (K from 1 to 64), ready high, idle inputs held at 0
      -
      - 18,450
-     - 0.22
+     - 0.28
    * - ``+test=operands +row=1 +seed=2``
      - 1
      - 24 passes up to K = 200, 35% gaps with random data and tags, random
        modulus order, random ready
      -
      - 4,045
-     - 0.08
+     - 0.10
    * - ``+test=extremes +row=2 +seed=3``
      - 2
      - 16 passes of K = 4,096 with operands -128 and 127, modulus 0 to 15
@@ -138,51 +146,51 @@ Cycles and times are those of the sign-off bench check (Verilator 5.046,
      - 24 passes, north traffic offered from the start, random ready
      - DR-3
      - 4,516
-     - 0.05
+     - 0.13
    * - ``+test=late +row=1 +seed=5``
      - 1
      - 16 passes, every north segment late and gapped, long stalls
      - DR-3
      - 10,089
-     - 0.09
+     - 0.08
    * - ``+test=late +row=3 +seed=6``
      - 3
      - as above for row 3
      - DR-3
      - 12,949
-     - 0.12
+     - 0.17
    * - ``+test=gaps +row=2 +seed=7``
      - 2
      - 24 short passes, north gaps of 30 to 85%, operand gaps, random ready
      - DR-3
      - 9,420
-     - 0.12
+     - 0.14
    * - ``+test=stalls +row=0 +seed=8``
      - 0
      - 16 passes, ready low for up to 1,500 cycles half of the time
      -
      - 8,941
-     - 0.11
+     - 0.17
    * - ``+test=stalls +row=2 +seed=9``
      - 2
      - as above for row 2, early and late north traffic
      - DR-3
      - 21,682
-     - 0.17
+     - 0.26
    * - ``+test=backtoback +row=1 +seed=10``
      - 1
      - 32 passes with no idle cycle between them, K from 1 to 320, so many
        ``last`` beats wait for the drain
      -
      - 3,938
-     - 0.05
+     - 0.09
    * - ``+test=reset +row=0 +seed=11``
      - 0
      - ten segments ended by five mid-pass and four stalled-drain resets,
        then four bit-exact passes
      - DR-6
      - 2,516
-     - 0.05
+     - 0.03
    * - ``+test=reset +row=3 +seed=12``
      - 3
      - as above for row 3, with north traffic cut off by each reset
@@ -190,8 +198,15 @@ Cycles and times are those of the sign-off bench check (Verilator 5.046,
      - 3,572
      - 0.08
 
-The twelve runs take about 1.8 s together. The sign-off bench check, which
-also builds the bench, takes about 50 s.
+The twelve runs take about 2 s together (sign-off's ``rtl_simulation_s``
+gives 1.6 s), and the sign-off bench check, which also builds the bench,
+about 45 s.
+
+Each run prints at how many ready edges the rate check applied and how
+many of those were the first own residue right behind the north traffic.
+That case comes 7 to 23 times in each run of rows 1 to 3 except
+extremes, where the north residues of each pass have left long before the
+own residues are ready, and never in row 0, which has no north traffic.
 
 DR-3 is covered by the early, late, gaps and stalls runs of rows 1 to 3.
 DR-6 is covered by the stalled-drain resets. Note that the present RTL
@@ -231,12 +246,22 @@ below failed at least one run, and all twelve runs pass on the RTL itself.
    * - north buffer used as one entry while blocked
      - 4 of 12
      - ``drain_in_ready`` low with one north residue inside
+   * - reducer advance without ``!out_valid``, so the pipeline stays empty
+       while the drain forwards north traffic and refills in 4 cycles
+     - 8 of 12
+     - own residue 0 not sent at a ready edge
 
-In the sign-off mutant check (default draw) the bench catches 29 of 30
-mutants and 18 of 20 in control logic. The three survivors change only the
-product register of the MACs: its reset value, and the reset term of its
-clock gate. Every beat writes that register before the accumulator reads it,
-so no input sequence can show them.
+In the sign-off mutant check (default draw) the bench catches 30 of 30
+mutants and 20 of 20 in control logic, with no survivor. Six more were
+proved equivalent. Three were set aside by the check's rule and redrawn:
+the reset value of a MAC's product register (all, 16) and the reset term of
+the product clock gate (control, 92 and 109). Every beat writes that
+register before the accumulator reads it, so no input sequence can show
+them.
+
+The reducer's stall term (``advance`` without ``!out_valid``) is not in
+this draw. It is in the top's draw, where no top run can show it, and here
+the rate check catches it (table above).
 
 Assumptions
 -----------

@@ -8,6 +8,7 @@ TILE_SDC := constraints/gmme_tile_func.sdc constraints/gmme_tile_shift.sdc /opt/
 TILE_CORNERS ?= SS TT FF
 
 .PHONY: tile-synth tile-floorplan tile-global tile-place tile-views tile-image
+.PHONY: tile-cts tile-route tile-final
 .PHONY: tile-fn tile-early tile-check tile-check-case tile-ci
 
 tile-synth: $(TILE)/synth.v
@@ -15,6 +16,9 @@ tile-floorplan: $(TILE)/floorplan.odb
 tile-global: $(TILE)/global.odb
 tile-place: $(TILE)/place.odb
 tile-views: $(TILE)/views/gmme_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE)/views/gmme_tile_$(corner).lib)
+tile-cts: $(TILE)/cts.odb
+tile-route: $(TILE)/route.odb
+tile-final: $(TILE)/final.odb
 
 # Synthesis
 $(TILE)/synth.inputs: FORCE
@@ -45,6 +49,33 @@ $(TILE)/place.inputs: FORCE
 
 $(TILE)/place.odb: $(TILE)/global.odb $(TILE)/place.inputs
 	$(call run,$(OPENROAD) flow/tile/place.tcl,$(TILE)/logs/place.log)
+
+# Stages after placement, timed at SS and FF
+TILE_LATE := flow/tile/post_cts.tcl flow/common/report.tcl $(TILE_SDC) $(TILE_SETTINGS)
+
+# Clock tree and post-tree repair
+$(TILE)/cts.inputs: FORCE
+	$(call stamp,flow/tile/cts.tcl $(TILE_LATE),$(TOOL_VERSIONS))
+
+$(TILE)/cts.odb: $(TILE)/place.odb $(TILE)/cts.inputs $(LIB_READY)
+	$(call run,$(OPENROAD) flow/tile/cts.tcl,$(TILE)/logs/cts.log)
+
+# Global route with repair, then detailed route
+$(TILE)/route.inputs: FORCE
+	$(call stamp,flow/tile/route.tcl $(TILE_LATE),$(TOOL_VERSIONS))
+
+$(TILE)/groute.odb: $(TILE)/cts.odb $(TILE)/route.inputs
+	$(call run,env ROUTE_STEP=global $(OPENROAD) flow/tile/route.tcl,$(TILE)/logs/groute.log)
+
+$(TILE)/route.odb: $(TILE)/groute.odb
+	$(call run,env ROUTE_STEP=detail $(OPENROAD) flow/tile/route.tcl,$(TILE)/logs/route.log)
+
+# Fill, final database and GDS
+$(TILE)/final.inputs: FORCE
+	$(call stamp,flow/tile/finish.tcl $(TILE_LATE),$(TOOL_VERSIONS))
+
+$(TILE)/final.odb $(TILE)/final.gds &: $(TILE)/route.odb $(TILE)/final.inputs
+	$(call run,$(OPENROAD) flow/tile/finish.tcl,$(TILE)/logs/final.log)
 
 # Views for the top, one corner per session
 # The timing model is written without the driving cell, which would otherwise be counted

@@ -21,7 +21,7 @@ TOP_TILE_LIB := $(wildcard $(TILE)/views/gmme_tile_SS.lib)
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-global: $(TOP)/global.odb
-top-place: $(TOP)/place.odb
+top-place: $(TOP)/place.odb $(TOP)/place_hold.rpt
 
 # Synthesis
 $(TOP)/synth.inputs: FORCE
@@ -61,6 +61,10 @@ $(TOP)/place.inputs: FORCE
 
 $(TOP)/place.odb: $(TOP)/global.odb $(TOP)/place.inputs
 	$(call run,env TILE_LIB=$(TOP_TILE_LIB) $(OPENROAD) flow/top/place.tcl,$(TOP)/logs/place.log)
+
+# Hold at SS and FF on the placed design
+$(TOP)/place_hold.rpt: $(TOP)/place.odb flow/top/hold.tcl
+	$(call run,env TILE_VIEWS=$(TILE)/views $(OPENROAD) flow/top/hold.tcl,$(TOP)/logs/hold.log)
 
 # Layout picture of a stage
 TOP_IMAGE_STAGE ?= place

@@ -34,6 +34,8 @@ RUNS = {
         Block(4003, 48, X, X, wild=1),
         Block(4004, 8, Z, R),
         Block(4005, 1, W, W, wild=1),
+        Block(4006, 256, S, S, wild=1),
+        Block(4007, 16, S, W, wild=1),
     ],
     "reset_skid": [Block(5000 + n, 16, R, R, wild=n & 1) for n in range(11)],
     "reset_drain": [Block(6000 + n, 32, R, R) for n in range(5)],

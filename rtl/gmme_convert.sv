@@ -1,6 +1,6 @@
-// Final partial to FP64. The partial X in [0, M) stands for X - M when X >= M/2, so the first
-// stage forms sign and magnitude, the next two normalize in steps of 64/32/16 and 8/4/2/1 bits,
-// and the last rounds to nearest even. The last stage is combinational into the result FIFO.
+// Final magnitude to FP64. The add stages deliver pass 15 as sign and magnitude, so the first
+// stage normalizes in steps of 64/32/16 bits, the second in steps of 8/4/2/1 with a sticky bit,
+// and the third rounds to nearest even into the result register in front of the FIFO.
 module gmme_convert
   import gmme_pkg::*;
 (
@@ -8,7 +8,8 @@ module gmme_convert
   input  logic                    rst_n,
   input  logic                    scan_en,
   input  logic                    in_valid,
-  input  logic [PARTIAL_BITS-1:0] in_partial,
+  input  logic [PARTIAL_BITS-1:0] in_magnitude,
+  input  logic                    in_negative,
   input  logic                    in_first,
   input  logic                    in_last,
   input  logic [1:0]              in_blk,
@@ -38,79 +39,65 @@ module gmme_convert
   localparam int KEPT = FIELD - 59;
   localparam logic [10:0] TOP_EXPONENT = 11'(1023 + FIELD - 1);
 
-  // Sign and magnitude
-  logic                      negative;
-  logic [PARTIAL_BITS-1:0]   unused_compare;
-  logic [PARTIAL_BITS-1:0]   negated;
-  logic                      unused_negated_carry;
   logic [MAGNITUDE_BITS-1:0] magnitude;
+  logic                      unused_magnitude_bits;
 
-  gmme_recon_adder #(
-    .WIDTH (PARTIAL_BITS)
-  ) u_compare (
-    .a         (in_partial),
-    .b         (~HALF),
-    .carry_in  (1'b1),
-    .sum       (unused_compare),
-    .carry_out (negative)
-  );
-
-  gmme_recon_adder #(
-    .WIDTH (PARTIAL_BITS)
-  ) u_negate (
-    .a         (FULL),
-    .b         (~in_partial),
-    .carry_in  (1'b1),
-    .sum       (negated),
-    .carry_out (unused_negated_carry)
-  );
-
-  assign magnitude = negative ? negated[MAGNITUDE_BITS-1:0] : in_partial[MAGNITUDE_BITS-1:0];
-
-  logic unused_negated_high;
-  assign unused_negated_high = ^negated[PARTIAL_BITS-1:MAGNITUDE_BITS];
-
-  logic                      sign_valid;
-  logic                      sign_negative;
-  logic [MAGNITUDE_BITS-1:0] sign_magnitude;
-  logic                      sign_first;
-  logic                      sign_last;
-  logic [1:0]                sign_blk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      sign_valid <= 1'b0;
-    else
-      sign_valid <= in_valid;
-  end
-
-  gmme_recon_stage #(
-    .WIDTH (MAGNITUDE_BITS + 5)
-  ) u_sign_stage (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .enable  (in_valid),
-    .d       ({negative, in_first, in_last, in_blk, magnitude}),
-    .q       ({sign_negative, sign_first, sign_last, sign_blk, sign_magnitude})
-  );
+  assign magnitude = in_magnitude[MAGNITUDE_BITS-1:0];
+  assign unused_magnitude_bits = ^in_magnitude[PARTIAL_BITS-1:MAGNITUDE_BITS];
 
   // Coarse normalization
+  // The three shift decisions and the sticky bit come from ORs of the input taken in
+  // parallel, so that only the multiplexers are in series.
   logic [FIELD-1:0] field;
+  logic [7:1]       block_any;
   logic [FIELD-1:0] shift64;
   logic [FIELD-1:0] shift32;
   logic [FIELD-1:0] shift16;
   logic             zero64;
   logic             zero32;
   logic             zero16;
+  logic [3:0]       below_any;
+  logic             sticky;
+  logic             unused_shift_bits;
 
-  assign field = FIELD'(sign_magnitude);
-  assign zero64 = ~|field[FIELD-1 -: 64];
+  assign field = FIELD'(magnitude);
+
+  for (genvar block = 1; block < 8; block++) begin : g_block
+    assign block_any[block] = |field[16*block +: 16];
+  end
+
+  assign zero64 = !(|block_any[7:4]);
+  assign zero32 = zero64 ? !(|block_any[3:2]) : !(|block_any[7:6]);
+
+  always_comb begin
+    case ({zero64, zero32})
+      2'b00:   zero16 = !block_any[7];
+      2'b01:   zero16 = !block_any[5];
+      2'b10:   zero16 = !block_any[3];
+      default: zero16 = !block_any[1];
+    endcase
+  end
+
   assign shift64 = zero64 ? (field << 64) : field;
-  assign zero32 = ~|shift64[FIELD-1 -: 32];
   assign shift32 = zero32 ? (shift64 << 32) : shift64;
-  assign zero16 = ~|shift32[FIELD-1 -: 16];
   assign shift16 = zero16 ? (shift32 << 16) : shift32;
+  assign unused_shift_bits = ^shift16[FIELD-KEPT-1:0];
+
+  // Bits that a shift of 16s leaves below the kept window, for s = 0 to 3. Larger shifts
+  // leave none.
+  for (genvar step = 0; step < 4; step++) begin : g_below
+    assign below_any[step] = |field[FIELD-KEPT-1-16*step:0];
+  end
+
+  always_comb begin
+    case ({zero64, zero32, zero16})
+      3'b000:  sticky = below_any[0];
+      3'b001:  sticky = below_any[1];
+      3'b010:  sticky = below_any[2];
+      3'b011:  sticky = below_any[3];
+      default: sticky = 1'b0;
+    endcase
+  end
 
   logic             coarse_valid;
   logic             coarse_negative;
@@ -125,7 +112,7 @@ module gmme_convert
     if (!rst_n)
       coarse_valid <= 1'b0;
     else
-      coarse_valid <= sign_valid;
+      coarse_valid <= in_valid;
   end
 
   // Bits below the kept window can never reach the round bit after at most 15 more
@@ -136,14 +123,17 @@ module gmme_convert
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (sign_valid),
-    .d       ({sign_negative, sign_first, sign_last, sign_blk, zero64, zero32, zero16,
-               |shift16[FIELD-KEPT-1:0], shift16[FIELD-1 -: KEPT]}),
+    .enable  (in_valid),
+    .d       ({in_negative, in_first, in_last, in_blk, zero64, zero32, zero16,
+               sticky, shift16[FIELD-1 -: KEPT]}),
     .q       ({coarse_negative, coarse_first, coarse_last, coarse_blk, coarse_zeros,
                coarse_sticky, coarse_field})
   );
 
-  // Fine normalization
+  // Fine normalization, with the four decisions taken from the top 16 bits in parallel
+  logic [15:1]     top;
+  logic [3:1]      nibble_any;
+  logic [3:1]      nibble;
   logic [KEPT-1:0] shift8;
   logic [KEPT-1:0] shift4;
   logic [KEPT-1:0] shift2;
@@ -153,24 +143,58 @@ module gmme_convert
   logic            zero2;
   logic            zero1;
 
-  assign zero8 = ~|coarse_field[KEPT-1 -: 8];
+  assign top = coarse_field[KEPT-1 -: 15];
+
+  for (genvar index = 1; index < 4; index++) begin : g_nibble
+    assign nibble_any[index] = |top[4*index +: 4];
+  end
+
+  assign zero8 = !(nibble_any[3] | nibble_any[2]);
+  assign zero4 = zero8 ? !nibble_any[1] : !nibble_any[3];
+
+  always_comb begin
+    case ({zero8, zero4})
+      2'b00:   nibble = top[15:13];
+      2'b01:   nibble = top[11:9];
+      2'b10:   nibble = top[7:5];
+      default: nibble = top[3:1];
+    endcase
+  end
+
+  assign zero2 = !(nibble[3] | nibble[2]);
+  assign zero1 = zero2 ? !nibble[1] : !nibble[3];
+
   assign shift8 = zero8 ? (coarse_field << 8) : coarse_field;
-  assign zero4 = ~|shift8[KEPT-1 -: 4];
   assign shift4 = zero4 ? (shift8 << 4) : shift8;
-  assign zero2 = ~|shift4[KEPT-1 -: 2];
   assign shift2 = zero2 ? (shift4 << 2) : shift4;
-  assign zero1 = !shift2[KEPT-1];
   assign shift1 = zero1 ? (shift2 << 1) : shift2;
 
-  logic        fine_valid;
-  logic        fine_negative;
-  logic [6:0]  fine_zeros;
-  logic [52:0] fine_mantissa;
-  logic        fine_round;
-  logic        fine_sticky;
-  logic        fine_first;
-  logic        fine_last;
-  logic [1:0]  fine_blk;
+  // Which 8-bit blocks of the fraction are all ones, so that rounding needs no carry chain
+  // across the fraction in the next stage
+  localparam int BLOCKS = 7;
+
+  logic [51:0]       fraction;
+  logic [BLOCKS-1:0] ones;
+
+  assign fraction = shift1[KEPT-2 -: 52];
+
+  for (genvar block = 0; block < BLOCKS; block++) begin : g_ones
+    localparam int LOW = 8 * block;
+    localparam int SIZE = 52 - LOW < 8 ? 52 - LOW : 8;
+
+    assign ones[block] = &fraction[LOW +: SIZE];
+  end
+
+  logic              fine_valid;
+  logic              fine_negative;
+  logic [6:0]        fine_zeros;
+  logic [52:0]       fine_mantissa;
+  logic              fine_round;
+  logic              fine_sticky;
+  logic [BLOCKS-1:0] fine_ones;
+  logic              fine_first;
+  logic              fine_last;
+  logic [1:0]        fine_blk;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -180,45 +204,83 @@ module gmme_convert
   end
 
   gmme_recon_stage #(
-    .WIDTH (67)
+    .WIDTH (67 + BLOCKS)
   ) u_fine_stage (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .enable  (coarse_valid),
-    .d       ({coarse_negative, coarse_first, coarse_last, coarse_blk,
+    .d       ({coarse_negative, coarse_first, coarse_last, coarse_blk, ones,
                coarse_zeros, zero8, zero4, zero2, zero1,
                shift1[KEPT-1 -: 54], coarse_sticky | (|shift1[KEPT-55:0])}),
-    .q       ({fine_negative, fine_first, fine_last, fine_blk,
+    .q       ({fine_negative, fine_first, fine_last, fine_blk, fine_ones,
                fine_zeros, fine_mantissa, fine_round, fine_sticky})
   );
 
   // Round to nearest even
-  logic [10:0] exponent;
-  logic        round_up;
-  logic [62:0] rounded;
-  logic        unused_rounded_carry;
+  logic [10:0]       exponent;
+  logic              round_up;
+  logic [BLOCKS:0]   block_carry;
+  logic [51:0]       rounded_fraction;
+  logic [BLOCKS-1:0] unused_block_carry;
+  logic [10:0]       rounded_exponent;
+  logic              unused_exponent_carry;
+  logic [63:0]       result;
 
   assign exponent = TOP_EXPONENT - 11'(fine_zeros);
   assign round_up = fine_round & (fine_sticky | fine_mantissa[0]);
 
+  assign block_carry[0] = round_up;
+
+  for (genvar block = 0; block < BLOCKS; block++) begin : g_round
+    localparam int LOW = 8 * block;
+    localparam int SIZE = 52 - LOW < 8 ? 52 - LOW : 8;
+
+    assign block_carry[block+1] = block_carry[block] & fine_ones[block];
+
+    gmme_recon_adder #(
+      .WIDTH (SIZE)
+    ) u_increment (
+      .a         (fine_mantissa[LOW +: SIZE]),
+      .b         (SIZE'(0)),
+      .carry_in  (block_carry[block]),
+      .sum       (rounded_fraction[LOW +: SIZE]),
+      .carry_out (unused_block_carry[block])
+    );
+  end
+
   // A carry out of the fraction moves into the exponent, which is the right result
   gmme_recon_adder #(
-    .WIDTH (63)
-  ) u_round (
-    .a         ({exponent, fine_mantissa[51:0]}),
-    .b         (63'd0),
-    .carry_in  (round_up),
-    .sum       (rounded),
-    .carry_out (unused_rounded_carry)
+    .WIDTH (11)
+  ) u_exponent (
+    .a         (exponent),
+    .b         (11'd0),
+    .carry_in  (block_carry[BLOCKS]),
+    .sum       (rounded_exponent),
+    .carry_out (unused_exponent_carry)
   );
 
   // A zero magnitude has no leading one and gives +0.0
-  assign out_valid = fine_valid;
-  assign out_result = fine_mantissa[52] ? {fine_negative, rounded} : 64'd0;
-  assign out_first = fine_first;
-  assign out_last = fine_last;
-  assign out_blk = fine_blk;
-  assign busy = sign_valid | coarse_valid | fine_valid;
+  assign result = fine_mantissa[52] ? {fine_negative, rounded_exponent, rounded_fraction} : 64'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      out_valid <= 1'b0;
+    else
+      out_valid <= fine_valid;
+  end
+
+  gmme_recon_stage #(
+    .WIDTH (68)
+  ) u_round_stage (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (fine_valid),
+    .d       ({fine_first, fine_last, fine_blk, result}),
+    .q       ({out_first, out_last, out_blk, out_result})
+  );
+
+  assign busy = coarse_valid | fine_valid | out_valid;
 
 endmodule

@@ -12,7 +12,9 @@ module gmme_core_regs (
   output logic        core_active,
 
   // Events
-  input  logic        busy,
+  // unit_busy holds the registered busy of the sequencer, the collector and the
+  // reconstruction, each one cycle behind its unit.
+  input  logic [2:0]  unit_busy,
   input  logic        tag_error,
   input  logic        order_error,
   input  logic        block_done
@@ -69,7 +71,7 @@ module gmme_core_regs (
       order_mismatch <= 1'b0;
       blocks_done <= '0;
     end else begin
-      busy_q <= busy;
+      busy_q <= |unit_busy;
       tag_mismatch <= (tag_mismatch & !clear_tag) | tag_error;
       order_mismatch <= (order_mismatch & !clear_order) | order_error;
       if (block_done)

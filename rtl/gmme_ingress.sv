@@ -8,8 +8,14 @@ module gmme_ingress
   import gmme_pkg::*;
 (
   input  logic                clk,
-  input  logic                rst_n,
   input  logic                scan_en,
+
+  // Reset copies, each ready one register ahead of its buffer
+  input  logic                rst_n,
+  input  logic                a_rst_n,
+  input  logic                a_ready_rst_n,
+  input  logic                b_rst_n,
+  input  logic                b_ready_rst_n,
 
   // Operand ports
   input  logic                a_valid,
@@ -87,29 +93,31 @@ module gmme_ingress
   gmme_skid #(
     .WIDTH (A_WIDTH)
   ) u_a_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (a_valid),
-    .in_ready  (a_ready),
-    .in_data   ({a_blk, a_mod, a_last, a_first, a_data}),
-    .out_valid (a_head_valid),
-    .out_ready (a_pop),
-    .out_data  (a_head)
+    .clk         (clk),
+    .rst_n       (a_rst_n),
+    .ready_rst_n (a_ready_rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (a_valid),
+    .in_ready    (a_ready),
+    .in_data     ({a_blk, a_mod, a_last, a_first, a_data}),
+    .out_valid   (a_head_valid),
+    .out_ready   (a_pop),
+    .out_data    (a_head)
   );
 
   gmme_skid #(
     .WIDTH (B_WIDTH)
   ) u_b_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (b_valid),
-    .in_ready  (b_ready),
-    .in_data   ({b_blk, b_mod, b_last, b_first, b_data}),
-    .out_valid (b_head_valid),
-    .out_ready (b_pop),
-    .out_data  (b_head)
+    .clk         (clk),
+    .rst_n       (b_rst_n),
+    .ready_rst_n (b_ready_rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (b_valid),
+    .in_ready    (b_ready),
+    .in_data     ({b_blk, b_mod, b_last, b_first, b_data}),
+    .out_valid   (b_head_valid),
+    .out_ready   (b_pop),
+    .out_data    (b_head)
   );
 
   assign {a_head_blk, a_head_mod, a_head_last, a_head_first, a_head_data} = a_head;

@@ -2,7 +2,8 @@
 // digit to the partial of its output, which is read from bank s mod B at issue and written
 // back exactly WRITE_STAGE cycles later. A read that would meet that write on its bank is held
 // at in_ready, and a pass-15 residue is issued only against a free result FIFO slot, so
-// nothing behind issue ever stalls.
+// nothing behind issue ever stalls. In pass 15 the product and add stages also deliver the
+// result as sign and magnitude, because the sign follows from the last digit and the old partial.
 module gmme_recon
   import gmme_pkg::*;
 (
@@ -24,14 +25,30 @@ module gmme_recon
   output logic                        busy
 );
 
-  // Stages: issue (read), read data, fold, reduce, digit, product, add, write
+  // Stages: issue (read), read data, fold, sum, reduce, digit, product, low add, high add,
+  // then the write
   localparam int READ_STAGE = 1;
   localparam int FOLD_STAGE = 2;
-  localparam int REDUCE_STAGE = 3;
-  localparam int DIGIT_STAGE = 4;
-  localparam int PRODUCT_STAGE = 5;
-  localparam int ADD_STAGE = 6;
-  localparam int WRITE_STAGE = 7;
+  localparam int SUM_STAGE = 3;
+  localparam int REDUCE_STAGE = 4;
+  localparam int DIGIT_STAGE = 5;
+  localparam int PRODUCT_STAGE = 6;
+  localparam int LOW_ADD_STAGE = 7;
+  localparam int HIGH_ADD_STAGE = 8;
+
+  // The write follows the last add at once for two banks (L = 9). With three banks it is held
+  // back to the first distance that meets neither the read of the same cycle nor, across a
+  // pass boundary, the read of s = 0 (L = 10 for C = 9, 11 for C = 10).
+  function automatic int write_distance();
+    int distance;
+    distance = HIGH_ADD_STAGE + 1;
+    while (distance < OUTPUTS
+           && (distance % SRAM_BANKS == 0 || (distance - OUTPUTS) % SRAM_BANKS == 0))
+      distance++;
+    return distance;
+  endfunction
+
+  localparam int WRITE_STAGE = write_distance();
 
   // A credit is out from acceptance until the cycle after its result leaves the port. That is
   // the issue register, WRITE_STAGE, three converter stages, a FIFO slot, the output register
@@ -54,14 +71,31 @@ module gmme_recon
   endfunction
 
   // Only partials before pass 15 are stored, and they stay below M_15
-  localparam int STORED_BITS = bit_length(prefix_product(PASSES - 1));
+  localparam logic [PARTIAL_BITS-1:0] LAST_PREFIX = prefix_product(PASSES - 1);
+  localparam int STORED_BITS = bit_length(LAST_PREFIX);
   localparam int TERMS = (STORED_BITS + 7) / 8 + 1;
   localparam int FOLD_BITS = $clog2(TERMS * 255 * 255 + 1);
   localparam int REDUCED_BITS = $clog2(255 * ((FOLD_BITS - 8 + 3) / 4 + 1) + 1);
 
+  // The final X = X_14 + v M_15 is at least M/2 exactly when v > SIGN_DIGIT, or v equals it and
+  // X_14 is at least SIGN_REST, because M/2 = SIGN_DIGIT M_15 + SIGN_REST with SIGN_REST < M_15.
+  localparam logic [PARTIAL_BITS-1:0] FULL = full_product();
+  localparam logic [PARTIAL_BITS-1:0] HALF = FULL >> 1;
+  localparam logic [PARTIAL_BITS-1:0] SIGN_QUOTIENT = HALF / LAST_PREFIX;
+  localparam logic [7:0] SIGN_DIGIT = 8'(SIGN_QUOTIENT);
+  localparam logic [PARTIAL_BITS-1:0] SIGN_REST = HALF - SIGN_QUOTIENT * LAST_PREFIX;
+  localparam int COMPARE_BLOCK = 16;
+  localparam int COMPARE_BLOCKS = (STORED_BITS + COMPARE_BLOCK - 1) / COMPARE_BLOCK;
+  localparam int COMPARE_BITS = COMPARE_BLOCKS * COMPARE_BLOCK;
+  localparam int HALF_BITS = PARTIAL_BITS / 2;
+
   // Static checks on banking and write distance
   if (WRITE_STAGE % SRAM_BANKS == 0) begin : g_distance_check
     $error("write distance %0d is a multiple of the %0d banks", WRITE_STAGE, SRAM_BANKS);
+  end
+
+  if ((WRITE_STAGE - OUTPUTS) % SRAM_BANKS == 0) begin : g_boundary_check
+    $error("write distance %0d meets the first read of the next pass", WRITE_STAGE);
   end
 
   if (WRITE_STAGE >= OUTPUTS) begin : g_hazard_check
@@ -70,6 +104,10 @@ module gmme_recon
 
   if (SRAM_BANKS * SRAM_WORDS < OUTPUTS) begin : g_capacity_check
     $error("%0d banks of %0d words cannot hold %0d partials", SRAM_BANKS, SRAM_WORDS, OUTPUTS);
+  end
+
+  if (SIGN_QUOTIENT >= PARTIAL_BITS'(MODULUS[PASSES-1])) begin : g_sign_check
+    $error("sign digit %0d is not a digit of the last pass", SIGN_QUOTIENT);
   end
 
   typedef struct packed {
@@ -210,8 +248,8 @@ module gmme_recon
     .q       ({fold_residue, fold_partial})
   );
 
-  // Fold, leaving four rows so that the last two counter levels fall in the reduce stage
-  localparam int FOLD_ROWS = 4;
+  // Fold, leaving six rows so that the last three counter levels fall in the sum stage
+  localparam int FOLD_ROWS = 6;
 
   logic [FOLD_ROWS-1:0][FOLD_BITS-1:0] fold_rows;
 
@@ -220,77 +258,151 @@ module gmme_recon
     .WIDTH       (FOLD_BITS),
     .LEFT        (FOLD_ROWS)
   ) u_fold (
-    .pass      (control[FOLD_STAGE].pass),
-    .partial   (fold_partial),
-    .residue   (fold_residue),
-    .remaining (fold_rows)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .read_valid (control[READ_STAGE].valid),
+    .read_pass  (control[READ_STAGE].pass),
+    .partial    (fold_partial),
+    .residue    (fold_residue),
+    .remaining  (fold_rows)
   );
 
-  logic [STORED_BITS-1:0]              reduce_partial;
-  logic [FOLD_ROWS-1:0][FOLD_BITS-1:0] reduce_rows;
+  // Sign test on X_14, block by block here and across the blocks in the sum stage
+  logic [COMPARE_BITS-1:0]   compare_partial;
+  logic [COMPARE_BLOCKS-1:0] fold_above;
+  logic [COMPARE_BLOCKS-1:0] fold_equal;
+
+  localparam logic [COMPARE_BITS-1:0] COMPARE_REST = COMPARE_BITS'(SIGN_REST);
+
+  assign compare_partial = COMPARE_BITS'(fold_partial);
+
+  for (genvar block = 0; block < COMPARE_BLOCKS; block++) begin : g_compare
+    localparam logic [COMPARE_BLOCK-1:0] REST = COMPARE_REST[COMPARE_BLOCK*block +: COMPARE_BLOCK];
+
+    assign fold_above[block] = compare_partial[COMPARE_BLOCK*block +: COMPARE_BLOCK] > REST;
+    assign fold_equal[block] = compare_partial[COMPARE_BLOCK*block +: COMPARE_BLOCK] == REST;
+  end
+
+  logic [STORED_BITS-1:0]              sum_partial;
+  logic [FOLD_ROWS-1:0][FOLD_BITS-1:0] sum_rows;
+  logic [COMPARE_BLOCKS-1:0]           sum_above;
+  logic [COMPARE_BLOCKS-1:0]           sum_equal;
 
   gmme_recon_stage #(
-    .WIDTH (STORED_BITS + FOLD_ROWS * FOLD_BITS)
-  ) u_reduce_stage (
+    .WIDTH (STORED_BITS + FOLD_ROWS * FOLD_BITS + 2 * COMPARE_BLOCKS)
+  ) u_sum_stage (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .enable  (control[FOLD_STAGE].valid),
-    .d       ({fold_rows, fold_partial}),
-    .q       ({reduce_rows, reduce_partial})
+    .d       ({fold_above, fold_equal, fold_rows, fold_partial}),
+    .q       ({sum_above, sum_equal, sum_rows, sum_partial})
+  );
+
+  // Sum of the fold rows
+  logic [1:0][FOLD_BITS-1:0] sum_pair;
+  logic [FOLD_BITS-1:0]      total;
+  logic                      unused_total_carry;
+  logic                      sum_upper;
+
+  gmme_recon_compressor #(
+    .ROWS  (FOLD_ROWS),
+    .WIDTH (FOLD_BITS),
+    .LEFT  (2)
+  ) u_sum_tree (
+    .rows      (sum_rows),
+    .remaining (sum_pair)
+  );
+
+  gmme_recon_adder #(
+    .WIDTH (FOLD_BITS)
+  ) u_sum_add (
+    .a         (sum_pair[0]),
+    .b         (sum_pair[1]),
+    .carry_in  (1'b0),
+    .sum       (total),
+    .carry_out (unused_total_carry)
+  );
+
+  // X_14 is at least SIGN_REST unless the highest unequal block is below
+  always_comb begin
+    sum_upper = 1'b1;
+    for (int block = 0; block < COMPARE_BLOCKS; block++)
+      sum_upper = sum_above[block] || (sum_equal[block] && sum_upper);
+  end
+
+  logic [STORED_BITS-1:0] reduce_partial;
+  logic [FOLD_BITS-1:0]   reduce_total;
+  logic                   reduce_upper;
+
+  gmme_recon_stage #(
+    .WIDTH (STORED_BITS + FOLD_BITS + 1)
+  ) u_reduce_stage (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (control[SUM_STAGE].valid),
+    .d       ({sum_upper, total, sum_partial}),
+    .q       ({reduce_upper, reduce_total, reduce_partial})
   );
 
   // Reduce
-  logic [1:0][REDUCED_BITS-1:0] reduced;
+  logic [REDUCED_BITS-1:0] reduced;
 
   gmme_recon_reduce #(
-    .WIDTH      (FOLD_BITS),
-    .INPUT_ROWS (FOLD_ROWS),
-    .OUT_WIDTH  (REDUCED_BITS)
+    .WIDTH     (FOLD_BITS),
+    .OUT_WIDTH (REDUCED_BITS)
   ) u_reduce (
-    .pass     (control[REDUCE_STAGE].pass),
-    .sum_rows (reduce_rows),
-    .folded   (reduced)
+    .pass   (control[REDUCE_STAGE].pass),
+    .total  (reduce_total),
+    .folded (reduced)
   );
 
-  logic [STORED_BITS-1:0]       digit_partial;
-  logic [1:0][REDUCED_BITS-1:0] digit_pair;
+  logic [STORED_BITS-1:0]  digit_partial;
+  logic [REDUCED_BITS-1:0] digit_folded;
+  logic                    digit_upper;
 
   gmme_recon_stage #(
-    .WIDTH (STORED_BITS + 2 * REDUCED_BITS)
+    .WIDTH (STORED_BITS + REDUCED_BITS + 1)
   ) u_digit_stage (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .enable  (control[REDUCE_STAGE].valid),
-    .d       ({reduced, reduce_partial}),
-    .q       ({digit_pair, digit_partial})
+    .d       ({reduce_upper, reduced, reduce_partial}),
+    .q       ({digit_upper, digit_folded, digit_partial})
   );
 
   // Digit
   logic [7:0] digit;
+  logic       negative;
 
   gmme_recon_digit #(
     .WIDTH (REDUCED_BITS)
   ) u_digit (
-    .pass        (control[DIGIT_STAGE].pass),
-    .folded_pair (digit_pair),
-    .digit       (digit)
+    .pass   (control[DIGIT_STAGE].pass),
+    .folded (digit_folded),
+    .digit  (digit)
   );
+
+  assign negative = control[DIGIT_STAGE].pass == LAST_PASS
+                 && (digit > SIGN_DIGIT || (digit == SIGN_DIGIT && digit_upper));
 
   logic [STORED_BITS-1:0] product_partial;
   logic [7:0]             product_digit;
   logic [PASSES-1:0]      product_select;
+  logic                   product_negative;
 
   gmme_recon_stage #(
-    .WIDTH (STORED_BITS + 8 + PASSES)
+    .WIDTH (STORED_BITS + 8 + PASSES + 1)
   ) u_product_stage (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .enable  (control[DIGIT_STAGE].valid),
-    .d       ({PASSES'(1) << control[DIGIT_STAGE].pass, digit, digit_partial}),
-    .q       ({product_select, product_digit, product_partial})
+    .d       ({negative, PASSES'(1) << control[DIGIT_STAGE].pass, digit, digit_partial}),
+    .q       ({product_negative, product_select, product_digit, product_partial})
   );
 
   // Product in carry-save form
@@ -303,47 +415,106 @@ module gmme_recon
     .pass_select (product_select),
     .partial     (product_partial),
     .digit       (product_digit),
+    .complement  (product_negative),
     .sum         (product_sum),
     .carry       (product_carry)
   );
 
   logic [PARTIAL_BITS-1:0] add_sum;
   logic [PARTIAL_BITS-1:0] add_carry;
+  logic                    add_negative;
 
   gmme_recon_stage #(
-    .WIDTH (2 * PARTIAL_BITS)
-  ) u_add_stage (
+    .WIDTH (2 * PARTIAL_BITS + 1)
+  ) u_low_add_stage (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .enable  (control[PRODUCT_STAGE].valid),
-    .d       ({product_sum, product_carry}),
-    .q       ({add_sum, add_carry})
+    .d       ({product_negative, product_sum, product_carry}),
+    .q       ({add_negative, add_sum, add_carry})
   );
 
-  // Carry-propagate add
-  logic [PARTIAL_BITS-1:0] new_partial;
-  logic                    unused_add_carry;
+  // Low half
+  logic [HALF_BITS-1:0] low_sum;
+  logic                 low_carry;
 
   gmme_recon_adder #(
-    .WIDTH (PARTIAL_BITS)
-  ) u_add (
-    .a         (add_sum),
-    .b         (add_carry),
+    .WIDTH (HALF_BITS)
+  ) u_low_add (
+    .a         (add_sum[HALF_BITS-1:0]),
+    .b         (add_carry[HALF_BITS-1:0]),
     .carry_in  (1'b0),
-    .sum       (new_partial),
-    .carry_out (unused_add_carry)
+    .sum       (low_sum),
+    .carry_out (low_carry)
   );
 
+  logic [HALF_BITS-1:0] high_low_sum;
+  logic                 high_carry_in;
+  logic [HALF_BITS-1:0] high_a;
+  logic [HALF_BITS-1:0] high_b;
+  logic                 high_negative;
+
   gmme_recon_stage #(
-    .WIDTH (PARTIAL_BITS)
+    .WIDTH (3 * HALF_BITS + 2)
+  ) u_high_add_stage (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (control[LOW_ADD_STAGE].valid),
+    .d       ({add_negative, low_carry, add_carry[PARTIAL_BITS-1:HALF_BITS],
+               add_sum[PARTIAL_BITS-1:HALF_BITS], low_sum}),
+    .q       ({high_negative, high_carry_in, high_b, high_a, high_low_sum})
+  );
+
+  // High half
+  logic [HALF_BITS-1:0]    high_sum;
+  logic                    unused_high_carry;
+  logic [PARTIAL_BITS-1:0] new_partial;
+
+  gmme_recon_adder #(
+    .WIDTH (HALF_BITS)
+  ) u_high_add (
+    .a         (high_a),
+    .b         (high_b),
+    .carry_in  (high_carry_in),
+    .sum       (high_sum),
+    .carry_out (unused_high_carry)
+  );
+
+  // A negative result arrives as X - M - 1, and its inverse is M - X
+  assign new_partial = {high_sum, high_low_sum} ^ {PARTIAL_BITS{high_negative}};
+
+  // Write hold, present only with three banks, where the write distance exceeds the last add
+  localparam int WRITE_DELAY = WRITE_STAGE - HIGH_ADD_STAGE;
+
+  logic [PARTIAL_BITS:0] held [WRITE_DELAY];
+  logic                  write_negative;
+
+  assign held[0] = {high_negative, new_partial};
+
+  for (genvar stage = HIGH_ADD_STAGE + 1; stage < WRITE_STAGE; stage++) begin : g_hold
+    gmme_recon_stage #(
+      .WIDTH (PARTIAL_BITS + 1)
+    ) u_hold (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (control[stage-1].valid),
+      .d       (held[stage-HIGH_ADD_STAGE-1]),
+      .q       (held[stage-HIGH_ADD_STAGE])
+    );
+  end
+
+  gmme_recon_stage #(
+    .WIDTH (PARTIAL_BITS + 1)
   ) u_write_stage (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (control[ADD_STAGE].valid),
-    .d       (new_partial),
-    .q       (write_partial)
+    .enable  (control[WRITE_STAGE-1].valid),
+    .d       (held[WRITE_DELAY-1]),
+    .q       ({write_negative, write_partial})
   );
 
   // Converter and result FIFO
@@ -356,20 +527,21 @@ module gmme_recon
   logic        egress_busy;
 
   gmme_convert u_convert (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .in_valid   (control[WRITE_STAGE].valid && control[WRITE_STAGE].pass == LAST_PASS),
-    .in_partial (write_partial),
-    .in_first   (control[WRITE_STAGE].first),
-    .in_last    (control[WRITE_STAGE].last),
-    .in_blk     (control[WRITE_STAGE].blk),
-    .out_valid  (result_valid),
-    .out_result (result),
-    .out_first  (result_first),
-    .out_last   (result_last),
-    .out_blk    (result_blk),
-    .busy       (convert_busy)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .in_valid     (control[WRITE_STAGE].valid && control[WRITE_STAGE].pass == LAST_PASS),
+    .in_magnitude (write_partial),
+    .in_negative  (write_negative),
+    .in_first     (control[WRITE_STAGE].first),
+    .in_last      (control[WRITE_STAGE].last),
+    .in_blk       (control[WRITE_STAGE].blk),
+    .out_valid    (result_valid),
+    .out_result   (result),
+    .out_first    (result_first),
+    .out_last     (result_last),
+    .out_blk      (result_blk),
+    .busy         (convert_busy)
   );
 
   gmme_egress #(

@@ -4,9 +4,9 @@ module gmme_recon_digit
 #(
   parameter int WIDTH = 10
 ) (
-  input  logic [3:0]            pass,
-  input  logic [1:0][WIDTH-1:0] folded_pair,
-  output logic [7:0]            digit
+  input  logic [3:0]       pass,
+  input  logic [WIDTH-1:0] folded,
+  output logic [7:0]       digit
 );
 
   localparam int HIGH_BITS = WIDTH - 8;
@@ -40,21 +40,9 @@ module gmme_recon_digit
     $error("three candidates do not cover a modulus of %0d", smallest_modulus());
   end
 
-  logic [WIDTH-1:0] folded;
-  logic             unused_folded_carry;
-  logic [2:0][9:0]  candidate;
-  logic [2:0]       unused_candidate_carry;
-  logic             unused_candidate_bits;
-
-  gmme_recon_adder #(
-    .WIDTH (WIDTH)
-  ) u_folded (
-    .a         (folded_pair[0]),
-    .b         (folded_pair[1]),
-    .carry_in  (1'b0),
-    .sum       (folded),
-    .carry_out (unused_folded_carry)
-  );
+  logic [2:0][9:0] candidate;
+  logic [2:0]      unused_candidate_carry;
+  logic            unused_candidate_bits;
 
   // Candidates
   for (genvar k = 0; k < 3; k++) begin : g_candidate

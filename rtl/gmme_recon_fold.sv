@@ -1,4 +1,6 @@
-// Digit sum of r * inv_p - X * inv_p over the bytes of X, before reduction mod m_p
+// Digit sum of r * inv_p - X * inv_p over the bytes of X, before reduction mod m_p. The
+// per-pass weights are looked up one stage early, from the pass of the read stage, and held
+// in a register here, so that the fold starts from flops instead of a 16-way table.
 module gmme_recon_fold
   import gmme_pkg::*;
 #(
@@ -6,7 +8,11 @@ module gmme_recon_fold
   parameter int WIDTH = 20,
   parameter int LEFT = 4
 ) (
-  input  logic [3:0]                 pass,
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       read_valid,
+  input  logic [3:0]                 read_pass,
   input  logic [STORED_BITS-1:0]     partial,
   input  logic [7:0]                 residue,
   output logic [LEFT-1:0][WIDTH-1:0] remaining
@@ -35,12 +41,23 @@ module gmme_recon_fold
 
   localparam weight_table_t WEIGHT = weights();
 
-  logic [TERMS-1:0][7:0]         factor;
   logic [TERMS-1:0][7:0]         weight;
+  logic [TERMS-1:0][7:0]         factor;
   logic [8*TERMS-1:0][WIDTH-1:0] rows;
 
+  // Weights of the next pass
+  gmme_recon_stage #(
+    .WIDTH (8 * TERMS)
+  ) u_weight (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (read_valid),
+    .d       (WEIGHT[read_pass]),
+    .q       (weight)
+  );
+
   assign factor = {residue, (8 * BYTES)'(partial)};
-  assign weight = WEIGHT[pass];
 
   // Partial products
   for (genvar term = 0; term < TERMS; term++) begin : g_term

@@ -1,4 +1,4 @@
-// X + v * M_p in carry-save form
+// X + v * M_p in carry-save form, less M + 1 for a negative final result
 module gmme_recon_product
   import gmme_pkg::*;
 #(
@@ -7,6 +7,7 @@ module gmme_recon_product
   input  logic [PASSES-1:0]       pass_select,
   input  logic [STORED_BITS-1:0]  partial,
   input  logic [7:0]              digit,
+  input  logic                    complement,
   output logic [PARTIAL_BITS-1:0] sum,
   output logic [PARTIAL_BITS-1:0] carry
 );
@@ -22,8 +23,10 @@ module gmme_recon_product
 
   localparam product_table_t PREFIX = prefix_products();
 
+  localparam logic [PARTIAL_BITS-1:0] FULL = full_product();
+
   logic [PARTIAL_BITS-1:0]      weight;
-  logic [8:0][PARTIAL_BITS-1:0] rows;
+  logic [9:0][PARTIAL_BITS-1:0] rows;
   logic [1:0][PARTIAL_BITS-1:0] pair;
 
   // M_p from the one-hot pass, which keeps the select to one AND-OR level
@@ -39,8 +42,11 @@ module gmme_recon_product
     assign rows[k+1] = (weight & {PARTIAL_BITS{digit[k]}}) << k;
   end
 
+  // Adding ~M gives X + v M_p - M - 1, whose inverse is the magnitude M - X - v M_p
+  assign rows[9] = ~FULL & {PARTIAL_BITS{complement}};
+
   gmme_recon_compressor #(
-    .ROWS  (9),
+    .ROWS  (10),
     .WIDTH (PARTIAL_BITS),
     .LEFT  (2)
   ) u_tree (

@@ -1,18 +1,22 @@
-// First reduction of the digit sum, with every nibble above bit 8 replaced by its value mod m_p
+// Reduction of the digit sum to below 4 m_p: every nibble above bit 8 is replaced by its value
+// mod m_p from a per-pass table, and the low byte and the table values are added.
 module gmme_recon_reduce
   import gmme_pkg::*;
 #(
   parameter int WIDTH = 20,
-  parameter int INPUT_ROWS = 4,
   parameter int OUT_WIDTH = 10
 ) (
-  input  logic [3:0]                       pass,
-  input  logic [INPUT_ROWS-1:0][WIDTH-1:0] sum_rows,
-  output logic [1:0][OUT_WIDTH-1:0]        folded
+  input  logic [3:0]           pass,
+  input  logic [WIDTH-1:0]     total,
+  output logic [OUT_WIDTH-1:0] folded
 );
 
   localparam int CHUNKS = (WIDTH - 8 + 3) / 4;
   localparam int PADDED = 8 + 4 * CHUNKS;
+
+  if ((1 << OUT_WIDTH) <= 255 * (CHUNKS + 1)) begin : g_width_check
+    $error("%0d bits cannot hold the sum of %0d table values", OUT_WIDTH, CHUNKS + 1);
+  end
 
   typedef logic [CHUNKS-1:0][PASSES-1:0][15:0][7:0] chunk_table_t;
 
@@ -33,30 +37,10 @@ module gmme_recon_reduce
 
   localparam chunk_table_t CHUNK_WEIGHT = chunk_weights();
 
-  logic [1:0][WIDTH-1:0]          pair;
-  logic [WIDTH-1:0]               total;
-  logic                           unused_total_carry;
   logic [PADDED-1:0]              padded;
   logic [CHUNKS:0][OUT_WIDTH-1:0] rows;
-
-  gmme_recon_compressor #(
-    .ROWS  (INPUT_ROWS),
-    .WIDTH (WIDTH),
-    .LEFT  (2)
-  ) u_merge (
-    .rows      (sum_rows),
-    .remaining (pair)
-  );
-
-  gmme_recon_adder #(
-    .WIDTH (WIDTH)
-  ) u_total (
-    .a         (pair[0]),
-    .b         (pair[1]),
-    .carry_in  (1'b0),
-    .sum       (total),
-    .carry_out (unused_total_carry)
-  );
+  logic [1:0][OUT_WIDTH-1:0]      pair;
+  logic                           unused_carry;
 
   assign padded = PADDED'(total);
   assign rows[0] = OUT_WIDTH'(padded[7:0]);
@@ -65,14 +49,23 @@ module gmme_recon_reduce
     assign rows[c+1] = OUT_WIDTH'(CHUNK_WEIGHT[c][pass][padded[8+4*c +: 4]]);
   end
 
-  // Left in carry-save form for the digit stage
   gmme_recon_compressor #(
     .ROWS  (CHUNKS + 1),
     .WIDTH (OUT_WIDTH),
     .LEFT  (2)
   ) u_tree (
     .rows      (rows),
-    .remaining (folded)
+    .remaining (pair)
+  );
+
+  gmme_recon_adder #(
+    .WIDTH (OUT_WIDTH)
+  ) u_add (
+    .a         (pair[0]),
+    .b         (pair[1]),
+    .carry_in  (1'b0),
+    .sum       (folded),
+    .carry_out (unused_carry)
   );
 
 endmodule

@@ -1,10 +1,11 @@
 // Pass and block tracking at the join.
 // A beat is taken only when it continues the block in order, and a beat tagged last waits
-// at the join while the previous pass still has residues on the drain chains, because the
-// shadow bank of every tile is then known to be free when that last beat reaches it. Each
-// completed pass leaves a record (modulus index and block number) for the collector. An
-// error drops the block in flight and marks its record, so the collector discards that
-// pass unless it has already started.
+// at the join while the previous pass's record is open, because the shadow bank of every
+// tile is then known to be free when that last beat reaches it. Each completed pass leaves a
+// record (modulus index and block number), announced to the collector by record_push. The
+// collector keeps its own copy and closes the record with a registered record_done one cycle
+// after taking the pass's last residue. An error drops the block in flight and marks its
+// record, so the collector discards that pass unless it has already started.
 module gmme_sequencer
   import gmme_pkg::*;
 (
@@ -22,7 +23,7 @@ module gmme_sequencer
   output logic       order_error,
 
   // Pass record to the collector
-  output logic       record_valid,
+  output logic       record_push,
   output logic [3:0] record_mod,
   output logic [1:0] record_blk,
   output logic       record_drop,
@@ -40,6 +41,7 @@ module gmme_sequencer
   logic       hold;
   logic       drop;
   logic       record_open;
+  logic       record_valid;
 
   // Order check
   assign block_start = candidate_first & (candidate_mod == 4'd0);
@@ -90,17 +92,20 @@ module gmme_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_valid <= 1'b0;
+      record_push <= 1'b0;
       record_mod <= '0;
       record_blk <= '0;
       record_drop <= 1'b0;
       record_open <= 1'b0;
     end else if (take && candidate_last) begin
       record_valid <= 1'b1;
+      record_push <= 1'b1;
       record_mod <= candidate_mod;
       record_blk <= block_start ? candidate_blk : block_blk;
       record_drop <= 1'b0;
       record_open <= (candidate_mod != 4'(PASSES - 1));
     end else begin
+      record_push <= 1'b0;
       if (record_done)
         record_valid <= 1'b0;
       if (drop && record_open)
@@ -110,6 +115,12 @@ module gmme_sequencer
     end
   end
 
-  assign busy = block_open | record_valid;
+  // Busy leaves from a flop, so the path across the die to the core registers has no logic.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      busy <= 1'b0;
+    else
+      busy <= block_open | record_valid;
+  end
 
 endmodule

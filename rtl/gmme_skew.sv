@@ -3,7 +3,8 @@ module gmme_skew
   import gmme_pkg::*;
 (
   input  logic                       clk,
-  input  logic                       rst_n,
+  input  logic                       a_rst_n,
+  input  logic                       b_rst_n,
   input  logic                       scan_en,
 
   // Joined beat
@@ -42,7 +43,7 @@ module gmme_skew
         .WIDTH (A_WIDTH)
       ) u_stage (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (a_rst_n),
         .scan_en   (scan_en),
         .in_valid  (valid[stage-1]),
         .in_data   (lane[stage-1]),
@@ -68,7 +69,7 @@ module gmme_skew
         .WIDTH (B_WIDTH)
       ) u_stage (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (b_rst_n),
         .scan_en   (scan_en),
         .in_valid  (valid[stage-1]),
         .in_data   (lane[stage-1]),

@@ -4,6 +4,7 @@ module gmme_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             ready_rst_n,
   input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
@@ -22,20 +23,27 @@ module gmme_skid #(
   logic             head_clk;
   logic             spare_clk;
 
-  // Ready falls with the synchronized reset, one edge before the register clears.
-  assign in_ready = ready_q & rst_n;
+  assign in_ready = ready_q;
   assign push = in_valid & in_ready;
   assign advance = !out_valid | out_ready;
   assign spare_next = !advance & (spare_valid | push);
 
+  // Ready
+  // ready_rst_n is the copy of the reset that feeds rst_n one register later. Reset by it,
+  // in_ready leaves a flop and is still low in every cycle that ends with the buffer cleared.
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n)
+      ready_q <= 1'b0;
+    else
+      ready_q <= !spare_next;
+  end
+
   // Control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q <= 1'b0;
       spare_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      ready_q <= !spare_next;
       spare_valid <= spare_next;
       if (advance)
         out_valid <= spare_valid | push;

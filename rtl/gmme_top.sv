@@ -52,7 +52,22 @@ module gmme_top
 
   logic                   rst_n;
   logic                   cfg_rst_n_sync;
+
+  logic                   west_rst_n;
+  logic                   north_rst_n;
+  logic [GRID-1:0]        row_rst_n;
+  logic                   south_rst_n;
+  logic                   east_rst_n;
+  logic                   ingress_a_rst_n;
+  logic                   skew_a_rst_n;
+  logic                   ingress_b_rst_n;
+  logic                   skew_b_rst_n;
+  logic                   sequencer_rst_n;
   logic [TILES-1:0]       tile_rst_n;
+  logic                   collector_rst_n;
+  logic                   recon_rst_n;
+  logic                   result_rst_n;
+  logic                   core_regs_rst_n;
 
   logic                   candidate_valid;
   logic                   candidate_first;
@@ -70,7 +85,7 @@ module gmme_top
   logic [8*ROWS-1:0]      join_a_data;
   logic [8*COLS-1:0]      join_b_data;
 
-  logic                   record_valid;
+  logic                   record_push;
   logic [3:0]             record_mod;
   logic [1:0]             record_blk;
   logic                   record_drop;
@@ -113,6 +128,7 @@ module gmme_top
   logic                   recon_res_valid;
   logic                   block_done;
   logic                   recon_busy;
+  logic                   recon_busy_q;
 
   logic                   status_req;
   logic                   status_write;
@@ -136,22 +152,121 @@ module gmme_top
     .rst_n       (cfg_rst_n_sync)
   );
 
-  // Tile resets
-  // One register per tile, placed at its pin. Every tile enters and leaves reset one cycle
-  // after the rest of the core logic, which is harmless because the first operand beat
-  // reaches a tile several cycles after release.
+  // Core reset tree
+  // Edges after the one at which u_core_reset drops rst_n:
+  //   1  regional copies fall (west, north, one per tile row, south, east)
+  //   2  unit copies fall, and the ports with them: a_ready and b_ready are flops on the
+  //      regional copy, and res_valid is gated by a copy of its own
+  //   3  every core register is cleared
+  // Release takes the same steps, so all core logic enters and leaves reset at one edge and
+  // each port is low in exactly the cycles that end with the logic behind it cleared. keep
+  // holds the copies apart, because synthesis would otherwise merge copies of equal
+  // function into one flop that drives the whole die again.
+  (* keep *)
   always_ff @(posedge core_clk) begin
-    if (!rst_n)
-      tile_rst_n <= '0;
+    if (!rst_n) begin
+      west_rst_n <= 1'b0;
+      north_rst_n <= 1'b0;
+      south_rst_n <= 1'b0;
+      east_rst_n <= 1'b0;
+    end else begin
+      west_rst_n <= 1'b1;
+      north_rst_n <= 1'b1;
+      south_rst_n <= 1'b1;
+      east_rst_n <= 1'b1;
+    end
+  end
+
+  // A vector of equal bits in one process would lose its upper bits to width reduction,
+  // so every row and tile copy is a process of its own.
+  for (genvar row = 0; row < GRID; row++) begin : g_row_reset
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!rst_n)
+        copy <= 1'b0;
+      else
+        copy <= 1'b1;
+    end
+
+    assign row_rst_n[row] = copy;
+  end
+
+  // West strip
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    if (!west_rst_n) begin
+      ingress_a_rst_n <= 1'b0;
+      skew_a_rst_n <= 1'b0;
+    end else begin
+      ingress_a_rst_n <= 1'b1;
+      skew_a_rst_n <= 1'b1;
+    end
+  end
+
+  // North strip
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    if (!north_rst_n) begin
+      ingress_b_rst_n <= 1'b0;
+      skew_b_rst_n <= 1'b0;
+      sequencer_rst_n <= 1'b0;
+    end else begin
+      ingress_b_rst_n <= 1'b1;
+      skew_b_rst_n <= 1'b1;
+      sequencer_rst_n <= 1'b1;
+    end
+  end
+
+  // One copy per tile, at its reset pin
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_tile_reset
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!row_rst_n[tile / GRID])
+        copy <= 1'b0;
+      else
+        copy <= 1'b1;
+    end
+
+    assign tile_rst_n[tile] = copy;
+  end
+
+  // South band
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    if (!south_rst_n) begin
+      collector_rst_n <= 1'b0;
+      recon_rst_n <= 1'b0;
+      result_rst_n <= 1'b0;
+    end else begin
+      collector_rst_n <= 1'b1;
+      recon_rst_n <= 1'b1;
+      result_rst_n <= 1'b1;
+    end
+  end
+
+  // East strip
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    if (!east_rst_n)
+      core_regs_rst_n <= 1'b0;
     else
-      tile_rst_n <= '1;
+      core_regs_rst_n <= 1'b1;
   end
 
   // Ingress and sequencer
+  // The join and the realignment sit beside the sequencer and share its copy.
   gmme_ingress u_ingress (
     .clk             (core_clk),
-    .rst_n           (rst_n),
     .scan_en         (scan_en),
+    .rst_n           (sequencer_rst_n),
+    .a_rst_n         (ingress_a_rst_n),
+    .a_ready_rst_n   (west_rst_n),
+    .b_rst_n         (ingress_b_rst_n),
+    .b_ready_rst_n   (north_rst_n),
     .a_valid         (a_valid),
     .a_ready         (a_ready),
     .a_data          (a_data),
@@ -184,7 +299,7 @@ module gmme_top
 
   gmme_sequencer u_sequencer (
     .clk             (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (sequencer_rst_n),
     .candidate_valid (candidate_valid),
     .candidate_first (candidate_first),
     .candidate_last  (candidate_last),
@@ -193,7 +308,7 @@ module gmme_top
     .tag_error       (tag_error),
     .take            (take),
     .order_error     (order_error),
-    .record_valid    (record_valid),
+    .record_push     (record_push),
     .record_mod      (record_mod),
     .record_blk      (record_blk),
     .record_drop     (record_drop),
@@ -204,7 +319,8 @@ module gmme_top
   // Skew
   gmme_skew u_skew (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .a_rst_n      (skew_a_rst_n),
+    .b_rst_n      (skew_b_rst_n),
     .scan_en      (scan_en),
     .join_valid   (join_valid),
     .join_first   (join_first),
@@ -282,12 +398,13 @@ module gmme_top
   // Collector
   gmme_collector u_collector (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (collector_rst_n),
+    .ready_rst_n  (south_rst_n),
     .scan_en      (scan_en),
     .chain_valid  (chain_valid),
     .chain_data   (chain_data),
     .chain_ready  (chain_ready),
-    .record_valid (record_valid),
+    .record_push  (record_push),
     .record_mod   (record_mod),
     .record_blk   (record_blk),
     .record_drop  (record_drop),
@@ -304,7 +421,7 @@ module gmme_top
   // Reconstruction and result port
   gmme_recon u_recon (
     .clk        (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (recon_rst_n),
     .scan_en    (scan_en),
     .in_valid   (residue_valid),
     .in_ready   (residue_ready),
@@ -321,19 +438,31 @@ module gmme_top
     .busy       (recon_busy)
   );
 
-  assign res_valid = recon_res_valid & rst_n;
+  // The result port has a copy of its own, equal to the reconstruction's, so that its gate
+  // sits at the pin and not behind the reconstruction's reset buffers.
+  assign res_valid = recon_res_valid & result_rst_n;
+
+  // The reconstruction's busy is registered like the other two sources, so that all three
+  // reach the core registers from a flop with the same lag and the handover from one unit
+  // to the next leaves no gap.
+  always_ff @(posedge core_clk) begin
+    if (!recon_rst_n)
+      recon_busy_q <= 1'b0;
+    else
+      recon_busy_q <= recon_busy;
+  end
 
   // Registers
   gmme_core_regs u_core_regs (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_regs_rst_n),
     .status_req   (status_req),
     .status_write (status_write),
     .status_clear (status_clear),
     .status_ack   (status_ack),
     .status_value (status_value),
     .core_active  (core_active),
-    .busy         (sequencer_busy | collector_busy | recon_busy),
+    .unit_busy    ({sequencer_busy, collector_busy, recon_busy_q}),
     .tag_error    (tag_error),
     .order_error  (order_error),
     .block_done   (block_done)

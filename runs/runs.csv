@@ -6,3 +6,5 @@ tile_place_4,2026-12-21,uncommitted,tile,place,-0.8,-0.9,-33.5,n/a,n/a,3480.7,57
 tile_place_5,2026-12-21,uncommitted,tile,place,-20.9,-55.8,-33.5,n/a,n/a,3468.8,56.95
 top_place_1,2026-12-21,uncommitted,top,place,-485.1,-8655.8,30.1,n/a,n/a,4721.6,7.32
 top_place_2,2026-12-21,uncommitted,top,place,-218.7,-134134.2,32.1,n/a,n/a,4614.4,7.07
+top_place_3,2026-12-21,uncommitted,top,place,-306.0,-349.2,7.0,n/a,n/a,4854.7,7.44
+top_place_4,2026-12-21,uncommitted,top,place,-2.0,-5.5,13.5,n/a,n/a,4828.6,7.40

@@ -59,3 +59,38 @@ set place_density 0.62
 set max_fanout 16
 set max_routing_layer M6
 set setup_margin_ps 0
+
+# Clock tree
+# The tree is estimated on M5, where it is routed, in place of the platform's mean clock
+# wire of 51 ohm/um. Setup is repaired at SS and hold at both corners. The hold margin
+# covers the 4 to 6 ps that flat timing of the top reads worse than the tile alone, and
+# the setup margin what legalization and routing take back.
+set timing_corners {SS FF}
+set clock_wire_layer M5
+set clock_gate_cell ICGx4_ASAP7_75t_$primary_vt
+set clock_root_buffer BUFx12_ASAP7_75t_$primary_vt
+set clock_buffers [list BUFx12_ASAP7_75t_$primary_vt]
+set hold_margin_ps 10
+set tree_setup_margin_ps 10
+
+# Routing
+# The free M6 bands are routing blockages already, so the adjustment is the platform's
+# flat one. Detailed routing starts only within 20 ps of setup at SS on global-route
+# parasitics, which read 20 to 45 ps worse than the extracted ones.
+set groute_adjustment 0.25
+set groute_iterations 50
+set route_setup_floor_ps -20
+set droute_end_iteration 64
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Finishing
+# Plain fillers only, because the decap cells carry M1 shapes that can break spacing to the
+# wires that are already routed. The filler placer matches each gap to its neighbours'
+# threshold implant, so every flavour is listed.
+set fill_cells {}
+foreach vt $vt_list {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set cell_gds [lmap vt $vt_list {string cat $platform_dir/gds/asap7sc7p5t_28_ $vt _220121a.gds}]
+set klayout_template $platform_dir/KLayout/asap7.lyt
+set stream_script $::env(FLOW_HOME)/util/def2stream.py

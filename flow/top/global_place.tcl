@@ -7,6 +7,7 @@ read_db $build_dir/floorplan.odb
 read_sdc $sdc_func
 source $rc_script
 set_dont_use $place_dont_use
+set_max_fanout $max_fanout [current_design]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Global placement

@@ -53,10 +53,15 @@ set m8_m9_cut_pitch {0.114 0.114}
 
 # Placement
 # Units talk across the die (sequencer to collector and registers, 350 um and more),
-# so long nets get repeaters at least every 100 um.
+# so long nets get repeaters at least every 100 um. The fanout bound makes the resizer
+# build trees for scan_en, test_mode and the reset copies, as in the tile.
 set place_density 0.55
 set max_wire_length 100
+set max_fanout 16
 set max_routing_layer M7
 set setup_margin_ps 0
 # The reconstruction's deepest stages are beyond repair, so the passes are bounded.
 set repair_passes 20
+
+# Hold after placement, with ideal clocks
+set hold_corners {SS FF}

@@ -25,7 +25,7 @@ levels signs the block off.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput at K = 512 | 16 x (K + 40) = 8,832 cycles a block | 8,448 | top bench `+test=workload` |
+| throughput at K = 512 | 16 x (K + 40) = 8,832 cycles a block | 8,464 | top bench `+test=workload` |
 | results | bit-exact | bit-exact in every run (10 top, 12 tile) | `signoff --only design,bench` |
 | tile cells | about 27,000 | see table below | |
 | tile utilization | 57% | 57.15% | runs/tile_place_4 |
