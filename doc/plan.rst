@@ -545,6 +545,13 @@ drops add: 1% inside the tile and 2% in the top. The top is fed from bump
 sites, each rail on a 50 um grid with 16 um pads, recorded in the integration
 notes as an assumption for the die owner. Each SRAM is taken at 6 mW.
 
+The tiles hold about 400,000 of the block's 430,000 cells, so they draw nearly
+all of its current, and the top reads them only as LEF and timing models. The
+top's static IR-drop analysis must therefore load every one of the 16 tile
+instances with the tile's power from its workload run, at the tile's M6
+supply pins, and a tile that draws no current fails the analysis. Only then
+does the top's 2% cover the drop in its M7 to M9 grid under the full load.
+
 Test
 ----
 

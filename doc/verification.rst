@@ -145,9 +145,8 @@ edge from the second after ``cfg_rst_n`` falls to the fourth after it rises,
 because the register file runs only from the fifth and so cannot complete a
 request before then. The pins change 0.2 to 2.9 ns after an edge of their own
 clock, never inside a setup window, so the extra edge that the interface
-allows for that case does not arise. Every reset is held
-for at least 8 cycles of its own clock, and a run fails if the bench holds one
-for less.
+allows for that case does not arise. Every reset is held for at least 8
+cycles of its own clock, and a run fails if the bench holds one for less.
 
 We take the end of a core reset to be the sixth edge after the pin rises,
 after which the ports may be high again. The sources keep offering beats
@@ -283,9 +282,9 @@ All eleven runs pass on the RTL in the sign-off bench check, with the kit's
 clock gate and a fakeram model that replaces the word on a write. They also
 pass from random starts (Verilator ``+verilator+rand+reset+2``, seeds 3 and 7)
 with the RTL's assertions left out, as in gate-level and mutant simulation.
-With the assertions in, a random start stops at the first edge, because the
+With the assertions in, a random start stops in the first cycles, because the
 assertions in ``gmme_recon`` and ``gmme_tile`` are qualified by a reset that
-has not reached them yet. Together the runs take about 15 s in Verilator
+has not reached them yet. Together the runs take about 14 s in Verilator
 (signoff's ``rtl_simulation_s``).
 
 .. list-table::
@@ -296,37 +295,37 @@ has not reached them yet. Together the runs take about 15 s in Verilator
      - wall time
    * - ``workload``
      - 35,000
-     - 2.0 s
+     - 1.8 s
    * - ``stalls``
      - 36,000
-     - 1.7 s
+     - 1.5 s
    * - ``backpressure``
      - 29,000
-     - 1.8 s
+     - 1.2 s
    * - ``result_bursts``
      - 21,000
-     - 1.3 s
+     - 0.9 s
    * - ``extremes``
      - 68,000
-     - 3.4 s
+     - 2.8 s
    * - ``reset_skid``
      - 53,000
-     - 2.4 s
+     - 2.3 s
    * - ``reset_drain``
      - 19,000
-     - 1.1 s
+     - 0.9 s
    * - ``reset_edge``
      - 17,000
      - 0.8 s
    * - ``registers``
      - 24,000
-     - 1.5 s
+     - 0.8 s
    * - ``tag_errors``
      - 36,000
-     - 2.0 s
+     - 1.6 s
    * - ``cfg_reset``
      - 18,000
-     - 0.9 s
+     - 0.7 s
 
 The workload measures 8,464 cycles a block at K = 512, which is 16 x 529
 against the goal of 16 x (512 + 40) = 8,832.
@@ -354,7 +353,9 @@ The sign-off mutant check runs the bench on 30 mutants drawn over the whole
 RTL and 20 more in control logic, and a mutant is caught when a run fails or
 hangs. A survivor gets a better test where some legal input shows it. The
 ones left are listed below with the reason that no input the interface allows
-can show them.
+can show them. The figures are for the present RTL, whose converter and
+reconstruction differ from those of the earlier record, so the draws differ
+too.
 
 .. list-table:: Caught mutants
    :header-rows: 1
@@ -362,41 +363,59 @@ can show them.
    * - draw
      - all
      - control
-   * - default, previous bench
-     - 27 of 30
+   * - default, new reset model only
+     - 28 of 30
      - 19 of 20 (1 more proved equivalent)
    * - default, this bench
      - 29 of 30
      - 19 of 20 (1 more proved equivalent)
+   * - seed 1, before the cfg_ack window was widened
+     - 25 of 30 (1 set aside)
+     - 20 of 20 (3 more proved equivalent, 2 set aside)
    * - seed 1, this bench
-     - 25 of 30
-     - 20 of 20 (4 more proved equivalent)
+     - 26 of 30 (1 set aside)
+     - 20 of 20 (3 more proved equivalent, 2 set aside)
 
-The seed 1 draw stays one short of its bar of 26 in the whole-RTL group.
-Four of its five survivors change nothing that a legal input can show and
-the fifth needs 256 blocks, but the proof that would replace them does not
-finish on a design of this size.
+In the seed 1 draw the check's own rule set aside and redrew three mutants
+(all, 28, and control, 101 and 103).
 
-Three mutants needed new tests:
+Two mutants of the present draws needed new tests:
 
-- Ingress, ``b_start`` with bit 1 of the B head's ``mod`` stuck at 0 (default
-  draw, 2). While B seeks, the first beats of passes 2 and 3 then look like
-  block starts. The blk comparison hides this unless A holds the start of the
-  block that B is in, so ``reset_skid`` now resets with A held at the start of
-  block 9 and B two beats into it, and ``tag_errors`` sends a mismatch on the
-  first beat of block 6, where A keeps its block start. In both the mutant
-  pairs A's pass 0 with B's pass 2 and repeats the mismatch until the watchdog
-  ends the run.
-- Converter, the prefix node that carries partial bits 92 to 123 into magnitude
-  bit 124 of M - X stuck at 1 (default draw, 29). It changes a negative result
-  only when its magnitude modulo 2^124 is above M mod 2^124 (about 2^122.5),
-  which 54-bit operands never reach (4,096 x 2^106 = 2^118 at most). The wide
-  block in ``extremes`` has 80 such results. A bit-level model of the negation
-  shows that the other cases together with this block give a visible result
-  change for every prefix node that feeds magnitude bits 0 to 124.
-- Egress, the load enable of slot 12 without ``push`` (seed 1, 12). The slot
-  under the write pointer then reloads the converter's held output every cycle,
-  which overwrites the oldest result only when the buffers are full and both
+- Converter, the arm of the coarse normalization that picks the 16-bit step
+  for a magnitude from 2^64 to 2^96 compared with ``zero64`` inverted
+  (default draw, 16). It then shifts every magnitude below 2^32 by a further
+  16 bits, and for a magnitude from 2^64 to 2^96 it takes the step from bits
+  16 to 31 instead of bits 80 to 95. Every earlier result had its leading
+  one in 16-bit block 0, 3, 5, 6 or 7 of the magnitude, and none in block 1
+  or 4. ``extremes`` now has a small x small block (K = 256), with 243
+  results in block 1, and a small x wide block (K = 16), with 504 in block 4. The mutant fails at the first result of the
+  small x small block.
+- cfg reset synchronizer, the first flop stuck at 1 (seed 1, 25). The
+  register file then runs from the fourth cfg_clk edge after the pin rises,
+  one edge early. The bench's window for ``cfg_ack`` then ended at the third
+  edge after the rise, so a request held from the release completed one
+  cycle early and passed. ``cfg_ack`` must now also be low after the fourth
+  edge, where the interface still has the register file in reset, and
+  ``cfg_reset`` fails with ``cfg_ack high while the cfg domain is in
+  reset``.
+
+Three mutants of the earlier draws also needed new tests, and these tests
+are kept:
+
+- Ingress, ``b_start`` with bit 1 of the B head's ``mod`` stuck at 0. While
+  B seeks, the first beats of passes 2 and 3 then look like block starts.
+  The blk comparison hides this unless A holds the start of the block that B
+  is in, so ``reset_skid`` resets with A held at the start of block 9 and B
+  two beats into it, and ``tag_errors`` sends a mismatch on the first beat of
+  block 6, where A keeps its block start. In both the mutant pairs A's pass 0
+  with B's pass 2 and repeats the mismatch until the watchdog ends the run.
+- Converter, a carry node of the negation M - X stuck at 1. It changed a
+  negative result only when its magnitude modulo 2^124 is above M mod 2^124
+  (about 2^122.5), which 54-bit operands never reach (4,096 x 2^106 = 2^118
+  at most). The wide block in ``extremes`` has 80 such results.
+- Egress, the load enable of slot 12 without ``push``. The slot under the
+  write pointer then reloads the converter's held output every cycle, which
+  overwrites the oldest result only when the buffers are full and both
   pointers are at slot 12. ``result_bursts`` fills the buffers at every read
   position.
 
@@ -410,48 +429,46 @@ Three mutants needed new tests:
      - fold tree, level 5 counter 6, bit 4 of ``y & z`` stuck at 0
      - The counter's inputs at bit 4 come from partial bytes 10 to 14 only,
        and the mutant needs x = 0, y = z = 1 there. Yosys ``sat`` on
-       ``gmme_recon_fold`` finds such partials in passes 4, 7, 8, 12 and 13
+       ``gmme_recon_fold`` found such partials in passes 4, 7, 8, 12 and 13
        when the partial is free, and none in passes 1 to 15 once it is below
-       M_p, which the Garner recurrence guarantees (pass 0 reads 0).
+       M_p, which the Garner recurrence guarantees (pass 0 reads 0). This
+       proof was made on the earlier fold, whose weights were not yet
+       registered, and has not been repeated on the present one.
    * - default, 108
      - tile (3,3) reducer, ``advance`` reduced to ``out_ready``
      - The reducer then stops with an empty pipeline while the drain forwards
        the 96 north residues and refills in 4 cycles when the tile's own
-       segment starts. Values and order do not change, and the collector asks
-       for that first own residue (row 12, column 24) at least 26 cycles after
-       the switch in every pass of every run, because it reads chain 3 for 8
-       of every 32 residues. The ports carry the same values at every edge
-       with and without the mutant in all runs. The tile bench passes with the
-       same change in its reducer, because its offer check allows 40 cycles.
-   * - seed 1, 2
+       segment starts. Values and order do not change, and the collector
+       reads chain 3 for only 8 of every 32 residues, so in the top runs the
+       refill is hidden behind the other chains and the ports do not change.
+       The tile bench catches the same change in 8 of its 12 runs with its
+       rate check.
+   * - seed 1, 4
      - skew, B valid of column 3 held at 1 after stage 5
      - B valid only opens the clock gates of the B registers below it, which
        then reload the value they already hold, and ``b_out_valid`` of tile
        row 3 has no load.
-   * - seed 1, 5
+   * - seed 1, 7
      - egress, a credit spent on every residue instead of pass 15 only
-     - The 4-bit credit count wraps during passes 0 to 14 and comes back to
-       the right value, because only whole passes of 512 residues (a multiple
-       of 16) reach the reconstruction between two pass-15 phases. A pass that
-       has started always delivers all 512, and a core reset restores the
-       count.
-   * - seed 1, 14
-     - fold weight of partial byte 14 in pass 12, one bit inverted
-     - The partial read in pass 12 is below M_12 < 2^95, so byte 14 (bits 112
-       to 117) is always 0.
-   * - seed 1, 19
+     - The 5-bit credit count (16 credits) wraps during passes 0 to 14 and
+       comes back to the right value, because only whole passes of 512
+       residues (a multiple of 32) reach the reconstruction between two
+       pass-15 phases. A pass that has started always delivers all 512, and
+       a core reset restores the count.
+   * - seed 1, 21
      - ``blocks_done`` increment, bit 8 stuck at 0
-     - Shows after 256 completed blocks, at least 2.1 million cycles (8,448 a
+     - Shows after 256 completed blocks, at least 2.1 million cycles (8,464 a
        block), far beyond the bench's 40 s.
    * - seed 1, 26
      - bank 1 SRAM write enable held at 1
      - A read then also writes the write stage's word to the address being
        read. The RAM returns the old word, and the same pass writes the right
-       partial to that address 7 cycles later (pass 15 writes nothing, but the
-       next block's pass 0 writes every word before any read).
+       partial to that address L = 9 cycles later (pass 15 writes nothing, but
+       the next block's pass 0 writes every word before any read).
 
-For the seed 1 survivors 2, 5 and 26 the ports carry the same values at every
-edge with and without the mutant in all runs.
+For the skew, egress and SRAM survivors an earlier RTL was shown to carry the
+same values at the ports at every edge with and without the mutant in all
+runs. That comparison has not been repeated on the present RTL.
 
 Open points
 -----------

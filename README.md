@@ -9,40 +9,61 @@ each exact sum by Garner's method in two SRAMs and rounds it to FP64. The
 block is built on ASAP7 for 1.0 GHz at SS (0.63 V, 100 C): the tile
 `gmme_tile` is hardened once and placed 16 times under `gmme_top`.
 
-![placed tile](runs/tile_place_4.png)
+![placed top](runs/top_place_4.png)
 
-The placed tile above is 82.9 x 77.8 um: 32 MAC fences in four rows and eight
-columns, the nine free M6 bands across it (light blue), the reducer and drain
-at the south edge.
+The placed top above is 406.0 x 426.3 um: the 16 tiles (82.9 x 77.8 um each)
+with channels of 9.8 and 10.0 um, the ingress and skew registers along the
+west and north edges, and the collector, reconstruction, converter and egress
+above the two SRAMs in the south band.
 
 ## State
 
 This is the trial netlist: both levels are synthesized at full size and
-placed on their designed floorplans at 1.0 GHz. Nothing is routed yet, so
-nothing is signed off. The sign-off command `signoff` (installed on the
+placed on their designed floorplans at 1.0 GHz. The tile's clock tree and
+routing stages are being brought up, the top is not routed, and no full
+sign-off run has been made, so nothing is signed off. The sign-off command `signoff` (installed on the
 build machine) is the project's sign-off, and only its SIGNOFF PASS at both
 levels signs the block off.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput at K = 512 | 16 x (K + 40) = 8,832 cycles a block | 8,464 | top bench `+test=workload` |
-| results | bit-exact | bit-exact in every run (10 top, 12 tile) | `signoff --only design,bench` |
-| tile cells | about 27,000 | see table below | |
+| throughput at K = 512 | 16 x (K + 40) = 8,832 cycles a block | 8,464 | top bench `+test=workload`, 2d81083 |
+| results | bit-exact | bit-exact in every run (11 top, 12 tile) | `signoff --only design,bench`, 2d81083 |
+| cells, first synthesis | tile about 27,000, total about 450,000 | tile 25,040, top's own 27,505, total 428,145 | doc/plan.rst, section Sizes |
 | tile utilization | 57% | 57.15% | runs/tile_place_4 |
-| tile setup after placement (ideal clocks) | within about 50 ps | -0.8 ps | runs/tile_place_4 |
-| top setup after placement (ideal clocks) | within about 50 ps | see runs | runs/ |
-| channels between tiles | at most 10 um | 9.792 (x), 9.984 (y) | runs/top_place_2 |
-| SLVT share | at most 35% of cells | tile 21.0%, top 15.8% | runs/tile_place_4, top_place_2 |
-| scan chains | at most 400 flops | tile 8 x 364-365 | runs/tile_place_4 |
-| operand latency | at most 3 cycles, equal on every lane | 2 cycles, every lane | tile bench, every run |
-| mutants | 26 of 30, 14 of 20 | see `doc/verification.rst` | `signoff --only mutants` |
-| coverage | 90% lines and branches | tile and top pass | `signoff --only coverage` |
+| tile setup after placement (ideal clocks) | within about 50 ps | -0.8 ps at SS | runs/tile_place_4 |
+| top setup after placement (ideal clocks, tile Liberty) | within about 50 ps | -2.0 ps at SS, hold +13.5 ps at FF | runs/top_place_4, 2d81083 |
+| channels between tiles | at most 10 um | 9.792 (x), 9.984 (y) | runs/top_place_4 |
+| SLVT share | at most 35% of cells | tile 21.0%, top 12.9% | runs/tile_place_4, top floorplan check |
+| scan chains | at most 400 flops | tile 8 x 364-365, top 16 of at most 381 | runs/tile_place_4, runs/top_place_4 |
+| operand latency | at most 3 cycles, equal on every lane | 2 cycles on every lane | tile bench, every run |
+| pin matching | east at west's offset and layer, south at north's | 114 pairs in the tile, 516 across the channels | `make tile-check`, `make top-check` |
+| mutants | 26 of 30, 14 of 20 | tile 29/30 and 18/20, top 29/30 and 19/20 | doc/verification_tile.rst, doc/verification.rst |
+| coverage | 90% of lines and branches | tile and top pass | `signoff --only coverage` (not in CI before RTL freeze) |
+
+The placement figures come from the flow's own timing reports (OpenSTA at SS
+with 5% derates and the specification's uncertainty, placement parasitics,
+ideal clocks), not from a sign-off run.
 
 Not measured yet (they need the clock tree, routing or the hand-off views):
 insertion delay and skew at both levels, static IR drop, pin matching on the
 final LEF, cross-tile setup and hold at SS and FF, Liberty against flat
 timing, the free M6 share after routing. The tile's LEF and Liberty in
 `build/gmme_tile/views` are estimates from the placed tile with ideal clocks.
+
+Open, beside the sign-off itself:
+
+- The four-state Icarus run is not built. Icarus 13 rejects the package's
+  unpacked parameter array and the constant tables that the reducer and the
+  reconstruction build from it, so it needs a gate-level netlist with cell
+  models or a reworked package.
+- No scan shift simulation has run; the chains are stitched and checked for
+  count, length and cover by `scripts/check_placed.py` only.
+- The mutant draw with `--seed 1` catches 25 of 30 at the top against a bar of
+  26; the survivors and why no legal input shows them are in
+  doc/verification.rst.
+- The top's IR-drop analysis must load every tile with the tile's workload
+  power (design review DR-12); nothing of the power analysis has run yet.
 
 ## Layout of the repository
 
