@@ -38,7 +38,7 @@ levels signs the block off.
 | scan chains | at most 400 flops | tile 8 x 364-365, top 16 of at most 381 | runs/tile_place_4, runs/top_place_4 |
 | operand latency | at most 3 cycles, equal on every lane | 2 cycles on every lane | tile bench, every run |
 | pin matching | east at west's offset and layer, south at north's | 114 pairs in the tile, 516 across the channels | `make tile-check`, `make top-check` |
-| mutants | 26 of 30, 14 of 20 | tile 29/30 and 18/20, top 29/30 and 19/20 | doc/verification_tile.rst, doc/verification.rst |
+| mutants | 26 of 30, 14 of 20 | tile 30/30 and 20/20, top 29/30 and 19/20 (default draw) | doc/verification_tile.rst, doc/verification.rst |
 | coverage | 90% of lines and branches | tile and top pass | `signoff --only coverage` (not in CI before RTL freeze) |
 
 The placement figures come from the flow's own timing reports (OpenSTA at SS
@@ -59,9 +59,9 @@ Open, beside the sign-off itself:
   models or a reworked package.
 - No scan shift simulation has run; the chains are stitched and checked for
   count, length and cover by `scripts/check_placed.py` only.
-- The mutant draw with `--seed 1` catches 25 of 30 at the top against a bar of
-  26; the survivors and why no legal input shows them are in
-  doc/verification.rst.
+- Mutant survivors that no legal input shows are listed with their reasons
+  in doc/verification.rst (the default draw and the `--seed 1` draw both pass
+  their bars at the top, 29/30 and 26/30).
 - The top's IR-drop analysis must load every tile with the tile's workload
   power (design review DR-12); nothing of the power analysis has run yet.
 
