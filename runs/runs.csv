@@ -8,3 +8,5 @@ top_place_1,2026-12-21,uncommitted,top,place,-485.1,-8655.8,30.1,n/a,n/a,4721.6,
 top_place_2,2026-12-21,uncommitted,top,place,-218.7,-134134.2,32.1,n/a,n/a,4614.4,7.07
 top_place_3,2026-12-21,uncommitted,top,place,-306.0,-349.2,7.0,n/a,n/a,4854.7,7.44
 top_place_4,2026-12-21,uncommitted,top,place,-2.0,-5.5,13.5,n/a,n/a,4828.6,7.40
+tile_route_1,2026-12-21,uncommitted,tile,cts,6.2,0.0,7.9,n/a,n/a,3682.0,60.45
+tile_route_2,2026-12-21,uncommitted,tile,route,2.5,0.0,7.0,0,0,3685.9,60.51

@@ -86,7 +86,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_max_fanout $max_fanout [current_design]
-report_clock_skew
 
 # Repair at SS and FF
 repair_design

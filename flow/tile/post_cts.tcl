@@ -1,9 +1,9 @@
 # Procedures for the gmme_tile stages from the clock tree on
 
 # Liberty at every timing corner
-# The kit's RVT FF release of XOR2 and XNOR2 has one extra arc without a condition, which
-# OpenSTA reports once per cell as missing at SS (STA-1111). The conditional arcs match, so
-# the FF timing of those cells is still the FF library's own.
+# The kit's RVT FF release of XOR2, XNOR2 and HAxp5 has one extra arc without a
+# condition, which OpenSTA reports once per cell as missing at SS (STA-1111). The
+# conditional arcs match, so the FF timing of those cells is still the FF library's own.
 proc read_corners {} {
     source $::platform_dir/liberty_suppressions.tcl
     suppress_message STA 1111

@@ -19,9 +19,8 @@ above the two SRAMs in the south band.
 ## State
 
 This is the trial netlist: both levels are synthesized at full size and
-placed on their designed floorplans at 1.0 GHz. The tile's clock tree and
-routing stages are being brought up, the top is not routed, and no full
-sign-off run has been made, so nothing is signed off. The sign-off command `signoff` (installed on the
+placed on their designed floorplans at 1.0 GHz. The tile is routed, the top
+is not, and no whole sign-off run has been made, so nothing is signed off. The sign-off command `signoff` (installed on the
 build machine) is the project's sign-off, and only its SIGNOFF PASS at both
 levels signs the block off.
 
@@ -41,15 +40,26 @@ levels signs the block off.
 | mutants | 26 of 30, 14 of 20 | tile 30/30 and 20/20, top 29/30 and 19/20 (default draw) | doc/verification_tile.rst, doc/verification.rst |
 | coverage | 90% of lines and branches | tile and top pass | `signoff --only coverage` (not in CI before RTL freeze) |
 
+The tile is also routed, filled and streamed to GDS (runs/tile_route_2): no
+global-route overflow, no detailed-route violation, setup +2.5 ps at SS and
+hold +7.0 ps at FF on extracted parasitics, clock insertion 248 ps and skew
+49 ps at SS (limits 350 and 80). On that database `signoff --only
+timing,layout` passed its 13 checks (IR drop 0.38% against 1%) and
+`--only decks` passed, but a whole run at either level has not been made, and
+`make tile-final` has not yet been run from a clean build in one go (about
+two hours, most of it detailed routing).
+
 The placement figures come from the flow's own timing reports (OpenSTA at SS
 with 5% derates and the specification's uncertainty, placement parasitics,
 ideal clocks), not from a sign-off run.
 
-Not measured yet (they need the clock tree, routing or the hand-off views):
-insertion delay and skew at both levels, static IR drop, pin matching on the
-final LEF, cross-tile setup and hold at SS and FF, Liberty against flat
+Not measured yet (they need the top's clock tree and routing, or the
+hand-off views): insertion delay and skew at the top, the top's IR drop, pin
+matching on the final LEF, cross-tile setup and hold at SS and FF, Liberty against flat
 timing, the free M6 share after routing. The tile's LEF and Liberty in
-`build/gmme_tile/views` are estimates from the placed tile with ideal clocks.
+`build/gmme_tile/views` are estimates from the placed tile with ideal clocks,
+so the top is timed without the tile's clock latency (about 231 ps at SS);
+the views are still to be written from the routed tile.
 
 Open, beside the sign-off itself:
 
