@@ -15,7 +15,6 @@ tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-global: $(TILE)/global.odb
 tile-place: $(TILE)/place.odb
-tile-views: $(TILE)/views/gmme_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE)/views/gmme_tile_$(corner).lib)
 tile-cts: $(TILE)/cts.odb
 tile-route: $(TILE)/route.odb
 tile-final: $(TILE)/final.odb
@@ -25,7 +24,9 @@ $(TILE)/synth.inputs: FORCE
 	$(call stamp,$(TILE_JSON) $(TILE_RTL) flow/tile/synth.tcl flow/common/synth_report.tcl $(TILE_SETTINGS),$(TOOL_VERSIONS))
 
 $(TILE)/synth.v: $(TILE)/synth.inputs $(LIB_READY)
+	$(call keep_before,$@)
 	$(call run,env DESIGN_JSON=$(TILE_JSON) $(YOSYS) -c flow/tile/synth.tcl,$(TILE)/logs/synth.log)
+	$(call keep_after,$@)
 
 # Floorplan, scan swap, pins and power grid
 $(TILE)/floorplan.inputs: FORCE
@@ -77,21 +78,45 @@ $(TILE)/final.inputs: FORCE
 $(TILE)/final.odb $(TILE)/final.gds &: $(TILE)/route.odb $(TILE)/final.inputs
 	$(call run,$(OPENROAD) flow/tile/finish.tcl,$(TILE)/logs/final.log)
 
-# Views for the top, one corner per session
-# The timing model is written without the driving cell, which would otherwise be counted
-# into every arc of the model.
+# Hand-off views from the final tile
+# LEF abstract, extracted SPEF, Liberty at each corner (one corner per session, from an
+# SDC without the driving cell, which would otherwise be counted into every arc of the
+# model), GDS, netlist, the two mode SDCs and the pin-order file.
+TILE_VIEWS := $(TILE)/views
 $(TILE)/views.inputs: FORCE
-	$(call stamp,flow/tile/views.tcl $(TILE_SDC) $(TILE_SETTINGS),$(TOOL_VERSIONS))
+	$(call stamp,flow/tile/views.tcl flow/tile/pin_order.py $(TILE_SDC) $(TILE_SETTINGS),$(TOOL_VERSIONS))
 
-$(TILE)/views/gmme_tile.lef: $(TILE)/place.odb $(TILE)/views.inputs
+$(TILE_VIEWS)/gmme_tile.lef: $(TILE)/final.odb $(TILE)/views.inputs
 	$(call run,env VIEW=lef $(OPENROAD) flow/tile/views.tcl,$(TILE)/logs/views_lef.log)
 
-$(TILE)/views/gmme_tile_views.sdc: $(TILE)/views.inputs
+$(TILE_VIEWS)/gmme_tile.spef: $(TILE)/final.odb $(TILE)/views.inputs
+	$(call run,env VIEW=spef $(OPENROAD) flow/tile/views.tcl,$(TILE)/logs/views_spef.log)
+
+$(TILE_VIEWS)/gmme_tile_views.sdc: $(TILE)/views.inputs
 	@mkdir -p $(@D)
 	grep -v set_driving_cell constraints/gmme_tile_func.sdc > $@
 
-$(TILE)/views/gmme_tile_%.lib: $(TILE)/place.odb $(TILE)/views/gmme_tile_views.sdc
+$(TILE_VIEWS)/gmme_tile_%.lib $(TILE_VIEWS)/gmme_tile_clock_%.txt &: $(TILE)/final.odb $(TILE_VIEWS)/gmme_tile.spef $(TILE_VIEWS)/gmme_tile_views.sdc
 	$(call run,env VIEW=liberty VIEW_CORNER=$* $(OPENROAD) flow/tile/views.tcl,$(TILE)/logs/views_$*.log)
+
+$(TILE_VIEWS)/gmme_tile.gds: $(TILE)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TILE_VIEWS)/gmme_tile.v: $(TILE)/final.odb
+	@mkdir -p $(@D)
+	cp $(TILE)/final.v $@
+
+$(TILE_VIEWS)/gmme_tile_%.sdc: constraints/gmme_tile_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TILE_VIEWS)/gmme_tile.pins: $(TILE_VIEWS)/gmme_tile.lef $(TILE)/views.inputs
+	$(PYTHON) flow/tile/pin_order.py $< $@
+
+TILE_HANDOFF := $(addprefix $(TILE_VIEWS)/gmme_tile,.lef .gds .v .spef .pins _func.sdc _shift.sdc) \
+	$(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/gmme_tile_$(corner).lib $(TILE_VIEWS)/gmme_tile_clock_$(corner).txt)
+tile-views: $(TILE_HANDOFF)
 
 # Layout picture of a stage
 TILE_IMAGE_STAGE ?= place
@@ -101,7 +126,7 @@ tile-image: $(TILE)/$(TILE_IMAGE_STAGE).odb
 
 # CI
 tile-fn:
-	$(SIGNOFF) run signoff/gmme_tile.toml --only lock,design,bench --out build/signoff/tile-fn
+	$(SIGNOFF) run signoff/gmme_tile.toml --only lock,design,bench,coverage --out build/signoff/tile-fn
 
 tile-early: $(TILE)/global.odb
 	$(SIGNOFF) run signoff/gmme_tile.toml --early $(TILE)/global.odb --out build/signoff/tile-early
