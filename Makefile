@@ -8,7 +8,10 @@ all: tile-views
 include flow/common.mk
 include flow/tile.mk
 -include flow/top.mk
+-include flow/sim.mk
+-include flow/flat.mk
 -include model/model.mk
+-include flow/checks.mk
 
 # Mutants of both benches
 .PHONY: tile-mutants top-mutants
@@ -19,4 +22,31 @@ top-mutants:
 	$(SIGNOFF) run signoff/gmme_top.toml --only mutants --out build/signoff/top-mutants
 
 # What CI runs on every landing
-test: tile-ci top-ci tile-mutants top-mutants
+# The operand-latency check reads any placed tile, so CI holds the globally placed one to
+# it and to its bad case.
+CI_OPERAND := OPERAND_DB=build/gmme_tile/global.odb
+.PHONY: ci-operand
+ci-operand: build/gmme_tile/global.odb
+	$(MAKE) --no-print-directory tile-operand-check tile-operand-check-case $(CI_OPERAND)
+
+test: tile-ci top-ci ci-operand tile-mutants top-mutants
+
+# Both levels from a clean checkout to GDS, the whole sign-off of each, and the project's
+# own checks of the targets that signoff does not measure
+.PHONY: signoff signoff-tile signoff-top own-checks
+signoff-tile: tile-views
+	$(SIGNOFF) run signoff/gmme_tile.toml
+
+signoff-top: signoff-tile top-final
+	$(SIGNOFF) run signoff/gmme_top.toml
+
+own-checks: tile-views top-final
+	$(MAKE) --no-print-directory tile-check tile-check-case tile-target-checks tile-target-cases \
+		top-check top-check-case top-clock-check \
+		tile-scan-sim tile-scan-case top-scan-sim top-scan-case \
+		tile-xsim tile-xsim-case top-xsim top-xsim-case
+	$(MAKE) --no-print-directory top-flat CORNER=SS
+	$(MAKE) --no-print-directory top-flat CORNER=FF
+	$(MAKE) --no-print-directory top-flat-compare top-cross-tile top-flat-case
+
+signoff: signoff-top own-checks

@@ -148,6 +148,12 @@ clock, never inside a setup window, so the extra edge that the interface
 allows for that case does not arise. Every reset is held for at least 8
 cycles of its own clock, and a run fails if the bench holds one for less.
 
+With ``test_mode`` high the core pin drives the synchronizer's output
+directly, so the two levels of copies are all that is left. The core ports
+must then be low after every edge from the second after the fall to the first
+after the rise. The bench changes ``test_mode`` only while the pin and the
+synchronizer output are both high, where the switch cannot move the reset.
+
 We take the end of a core reset to be the sixth edge after the pin rises,
 after which the ports may be high again. The sources keep offering beats
 through every reset, so a beat waits on each operand port in the first cycle
@@ -213,11 +219,12 @@ the workload use K of 1 to 64.
        positions
      - interface, Results (nothing is lost while ``res_ready`` is low)
    * - ``extremes``
-     - 8 (48, 8, 1, 256 and 16): min x min, max x max, min x max, mixed
-       extremes, zero x random, wide x wide, small x small, small x wide
+     - 10 (48, 8, 1, 256 and 16): min x min, max x max, min x max, mixed
+       extremes, zero x random, wide x wide, small x small, small x wide,
+       extreme x random, random x random
      - sums near ±K x 2^106, wide sums up to 2^124 in magnitude, wild residues,
-       +0.0 results, and results whose leading one lies in 16-bit blocks 0, 1
-       and 4 of the magnitude, which the other runs do not reach
+       +0.0 results, and results of either sign whose leading one lies in
+       every 16-bit block of the magnitude (table below)
      - interface, Results
    * - ``reset_skid``
      - 11 random (16)
@@ -243,7 +250,10 @@ the workload use K of 1 to 64.
        ready and a result waiting, and held for the minimum (8.2 cycles). The
        three ports must still be high after edges 1 to 3 and low after edge
        4. Beats are offered from the release on, and a ``STATUS`` read
-       starts at the first cfg_clk edge after edge 6
+       starts at the first cfg_clk edge after edge 6. At the end, with the
+       operand ports idle, a core reset with ``test_mode`` high: the ports
+       must be high after edge 1 and low after edge 2, and after the release
+       low after edge 1 and high after edge 2
      - interface, Resets
    * - ``registers``
      - 2 (16)
@@ -268,6 +278,91 @@ the workload use K of 1 to 64.
        a cfg reset during an open request, then a new request
      - DR-7, interface, Resets
 
+The converter normalizes in 16-bit blocks of the magnitude, so each block
+takes its own arm of the coarse shift. ``model/gen_cases.py`` refuses to write the
+case files unless ``extremes`` reaches every block with either sign and has
+results in block 5 that round up and down. Its last two blocks were picked by
+seed for this. Both have K = 1, so each result is a single product. In the
+extreme x random block three B operands lie below 2^48, and the rows of +1
+and -1 copy them into block 2 (leading one at bit 34, 46 or 47), while the
+rows of -2^53 and 2^53 - 1 lift the one below 2^43 into block 5 (bit 87). In
+the random x random block three B operands lie between 2^39 and 2^47, which
+puts most of their columns into block 5 (bits 87 to 95). Results below 2^53
+are exact, so block 2 has no rounding to cover.
+
+.. list-table:: Nonzero results of ``extremes`` by the leading 16-bit block of the exact sum
+   :header-rows: 1
+
+   * - block
+     - magnitude
+     - positive
+     - negative
+     - exact
+     - rounded up
+     - rounded down
+   * - 0
+     - 1 to 2^16
+     - 140
+     - 136
+     - 276
+     - 0
+     - 0
+   * - 1
+     - 2^16 to 2^32
+     - 126
+     - 117
+     - 243
+     - 0
+     - 0
+   * - 2
+     - 2^32 to 2^48
+     - 11
+     - 10
+     - 21
+     - 0
+     - 0
+   * - 3
+     - 2^48 to 2^64
+     - 134
+     - 147
+     - 224
+     - 27
+     - 30
+   * - 4
+     - 2^64 to 2^80
+     - 264
+     - 240
+     - 0
+     - 245
+     - 259
+   * - 5
+     - 2^80 to 2^96
+     - 18
+     - 18
+     - 5
+     - 16
+     - 15
+   * - 6
+     - 2^96 to 2^112
+     - 1,595
+     - 1,044
+     - 687
+     - 932
+     - 1,020
+   * - 7
+     - 2^112 and above
+     - 256
+     - 256
+     - 0
+     - 264
+     - 248
+
+Without the two new blocks, a converter whose coarse stage never takes the
+16-bit step for a magnitude from 2^32 to 2^64 passed all eleven runs, and
+``extremes`` now fails at the first block-2 result. A converter that always
+takes that step from 2^64 to 2^96 already failed in ``stalls``, whose K = 1
+block has eight results in block 5, and now fails in ``extremes`` as well.
+
 The sweep in ``registers`` checks what can be seen at the ports: a mismatch
 taken after the clear's acknowledge leaves the flag set, and one taken more
 than 40 cycles before the request starts is cleared. In between either is
@@ -279,13 +374,10 @@ Results
 -------
 
 All eleven runs pass on the RTL in the sign-off bench check, with the kit's
-clock gate and a fakeram model that replaces the word on a write. They also
-pass from random starts (Verilator ``+verilator+rand+reset+2``, seeds 3 and 7)
-with the RTL's assertions left out, as in gate-level and mutant simulation.
-With the assertions in, a random start stops in the first cycles, because the
-assertions in ``gmme_recon`` and ``gmme_tile`` are qualified by a reset that
-has not reached them yet. Together the runs take about 14 s in Verilator
-(signoff's ``rtl_simulation_s``).
+clock gate and a fakeram model that replaces the word on a write. Run one
+after another on one thread they take about 12 s in Verilator (table below).
+Sign-off's ``rtl_simulation_s`` gave 15.5 s, with other jobs on the
+machine.
 
 .. list-table::
    :header-rows: 1
@@ -295,34 +387,34 @@ has not reached them yet. Together the runs take about 14 s in Verilator
      - wall time
    * - ``workload``
      - 35,000
-     - 1.8 s
+     - 1.3 s
    * - ``stalls``
      - 36,000
-     - 1.5 s
+     - 1.3 s
    * - ``backpressure``
      - 29,000
-     - 1.2 s
+     - 1.0 s
    * - ``result_bursts``
      - 21,000
-     - 0.9 s
+     - 0.7 s
    * - ``extremes``
-     - 68,000
-     - 2.8 s
+     - 85,000
+     - 2.2 s
    * - ``reset_skid``
      - 53,000
-     - 2.3 s
+     - 2.2 s
    * - ``reset_drain``
      - 19,000
-     - 0.9 s
+     - 0.6 s
    * - ``reset_edge``
      - 17,000
-     - 0.8 s
+     - 0.4 s
    * - ``registers``
      - 24,000
-     - 0.8 s
+     - 0.7 s
    * - ``tag_errors``
      - 36,000
-     - 1.6 s
+     - 0.9 s
    * - ``cfg_reset``
      - 18,000
      - 0.7 s
@@ -337,6 +429,10 @@ with lines such as::
   FAIL reset_edge core cycle 8109: a port still high after the second edge after the reset
   FAIL reset_edge core cycle 8109: a_ready high while the core is in reset
 
+A copy of the RTL whose synchronizer ignores ``test_mode`` fails
+``reset_edge`` with ``test mode: a port still high after edge 2 after the
+reset``.
+
 Three copies of the RTL show that the new checks still fail where the ports
 break the interface. With ``a_ready`` reset by the unit copy, one edge late,
 ``reset_edge`` reports the port still high after edge 4 and ``reset_skid``
@@ -345,6 +441,90 @@ synchronizer output, so that it falls at edge 3 and rises on time,
 ``reset_edge`` reports that a port fell at edge 3. With ``b_ready`` reset by
 the synchronizer output alone, one edge early at both ends, the three reset
 runs fail at the first release with ``b_ready`` high in reset.
+
+Random starts
+~~~~~~~~~~~~~
+
+Every run also ends with ``BENCH PASS`` from random starts (Verilator
+``+verilator+rand+reset+2``, seeds 3 and 7) and from all ones
+(``+verilator+rand+reset+1``) on the sign-off bench build, which keeps the
+RTL's assertions. With seeds 3 and 7 no assertion fails. From all ones the
+collector's and the egress assertions fail in the first cycles (below), and
+the runs were made with ``+verilator+error+limit`` so that they go on.
+
+Before the power-on reset reaches a unit its state is random, and so is its
+copy of the reset, which is a plain flop of the reset tree. From all ones the
+tile copies read high up to edge 4 and the state is cleared at edge 5. The
+assertions in ``gmme_recon``, ``gmme_collector``, ``gmme_egress`` and
+``gmme_tile`` were qualified by that copy alone and failed in those first
+edges. In the first three each now also waits for a ``reset_seen`` flag, which
+starts at 0, is set in the first cycle in which its reset is low and serves
+the assertion alone. Synthesis reads the RTL without assertions and removes
+the flag.
+
+The same change to ``gmme_tile`` is held back. Synthesis of the changed tile
+gives the same cells under other names, and the routed tile must stay on the
+netlist that it was built from, so the change waits for the tile's next
+build. Until then the tile's assertion can still fire from a random start.
+
+.. list-table:: ``reset_edge`` from 32 random starts (seeds 1 to 32) and from all ones
+   :header-rows: 1
+
+   * - assertion
+     - before, random
+     - before, all ones
+     - with the flag, random
+     - with the flag, all ones
+   * - ``gmme_recon`` bank read and write
+     - 8 starts, at edge 1
+     - none
+     - none
+     - none
+   * - ``gmme_tile`` load into a full shadow bank
+     - 12 starts, edges 1 to 4
+     - 41 failures in 16 tiles
+     - none
+     - none
+
+The tile's row was measured on a copy with the flag, which the repository
+does not hold yet. The collector's and the egress assertions failed twice and
+once from all ones, and the collector's also from seed 7, before their flags
+were added. Those two have not been run from random starts since.
+
+The flag still lets each assertion fail after the first reset. A copy of
+``gmme_recon`` that reads the other bank fails in ``workload`` as soon as
+pass 1 is read, and a copy of ``gmme_tile`` whose shadow bank never empties
+fails at the next load in the tile bench's ``basic`` run.
+
+Coverage
+~~~~~~~~
+
+The sign-off coverage check merges the eleven runs. The top reaches 602 of
+630 lines (95.6%) and 280 of 283 branches (98.9%). Every module is covered
+completely except the two below, whose points no run can reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - lines
+     - branches
+     - not reached
+   * - ``gmme_pkg``
+     - 0 of 26
+     - 0 of 2
+     - Constant functions, evaluated only at elaboration. The tile's
+       configuration excludes them for this reason, and the top's has no
+       such exclusion.
+   * - ``gmme_recon_digit``
+     - 4 of 6
+     - 2 of 3
+     - The third candidate (a folded sum of at least 2 m_p). For every
+       modulus and every 20-bit fold total the reduced sum stays below
+       2 m_p (at most 2 m_p - 5, for m = 193), so no input selects it.
+
+``gmme_reset_sync`` had 3 of its 4 branches before the ``test_mode`` reset
+was added to ``reset_edge``.
 
 Mutants
 -------
@@ -377,7 +557,10 @@ too.
      - 20 of 20 (3 more proved equivalent, 2 set aside)
 
 In the seed 1 draw the check's own rule set aside and redrew three mutants
-(all, 28, and control, 101 and 103).
+(all, 28, and control, 101 and 103). The default draw was run again after the
+cases for 16-bit blocks 2 and 5 and the ``test_mode`` reset were added, and
+gave the same figures and the same two survivors. The seed 1 draw was not
+run again.
 
 Two mutants of the present draws needed new tests:
 
@@ -473,12 +656,23 @@ runs. That comparison has not been repeated on the present RTL.
 Open points
 -----------
 
-The bench does not drive ``scan_en`` or ``test_mode`` and covers only
-``MAC_COLS`` = 8 and K up to 512 (K = 4,096 is covered by the model alone).
-Sums above 2^118 in magnitude come only from the single wide block of one
-beat. No run gives a result whose leading one lies in 16-bit block 2 or 5 of
-the magnitude (2^32 to 2^48, 2^80 to 2^96), because no operand mode of the
-model gives products of that size, so the converter never normalizes a
-result from those two ranges in the bench. ``STATUS.busy`` is checked only where a block is surely in flight or
+The bench does not drive ``scan_en``, drives ``test_mode`` only for one
+core reset with the operand ports idle, and covers only ``MAC_COLS`` = 8 and
+K up to 512 (K = 4,096 is covered by the model alone). Sums above 2^118 in
+magnitude come only from the single wide block of one beat. The results in
+16-bit blocks 2 and 5 come from a few operands, so their leading ones sit at
+bits 34, 46 and 47 and at bits 87 to 95. No run gives a tie in block 5, nor a
+result there whose bits below the round bit are zero down to bit 27, where
+the coarse sticky bit alone would decide, because no operand mode of the
+model gives such sums.
+
+No run makes a read meet a write on its bank, so the hold at acceptance in
+``gmme_recon`` is never taken: with ``bank_conflict`` tied to 0 all eleven
+runs pass. In every run the collector's stream has no gap inside passes 1
+to 14, and each pass starts 12 or more cycles after the one before ends,
+which is beyond the write distance of 9. We know of no legal input that
+takes the hold.
+
+``STATUS.busy`` is checked only where a block is surely in flight or
 surely done. ``blocks_done`` is read only at small counts, so its upper bits
 are not checked.

@@ -215,6 +215,27 @@ control gate, because the reducer is released by the same reset and the
 gate then opens on its take. The bench shows that no stale residue leaves,
 but it cannot single out that term.
 
+Every run also ends with ``BENCH PASS`` from random starts (Verilator
+``+verilator+rand+reset+2``, seeds 3 and 7) and from all ones
+(``+verilator+rand+reset+1``), with no assertion failed. The bench holds
+``core_rst_n`` low from the first edge, so the tile's reset is never random
+here. In the top it comes from a registered copy that is random until the
+reset tree clears it, and the tile's assertion (a load into a full shadow
+bank) failed there in the first four edges of 12 of 32 random starts. A copy
+in which it also waits for a ``reset_seen`` flag, set in the first cycle with
+``core_rst_n`` low, failed in none, and a copy of the tile whose shadow bank
+never empties still failed that assertion at the next load in ``basic``. The
+flag is not in the repository's tile yet: the routed tile was built from the
+RTL without it, and the change waits for the tile's next build.
+
+Coverage
+--------
+
+The sign-off coverage check merges the twelve runs and reaches 178 of 178
+lines and 56 of 56 branches (100%) in every module of the tile. The
+package's constant functions other than ``byte_weight`` are excluded,
+because only the top's elaboration evaluates them.
+
 Seen to fail
 ------------
 

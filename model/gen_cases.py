@@ -36,6 +36,8 @@ RUNS = {
         Block(4005, 1, W, W, wild=1),
         Block(4006, 256, S, S, wild=1),
         Block(4007, 16, S, W, wild=1),
+        Block(4317, 1, X, R, wild=1),
+        Block(4040, 1, R, R, wild=1),
     ],
     "reset_skid": [Block(5000 + n, 16, R, R, wild=n & 1) for n in range(11)],
     "reset_drain": [Block(6000 + n, 32, R, R) for n in range(5)],
@@ -57,6 +59,39 @@ RUNS = {
         Block(10002, 16, R, R),
     ],
 }
+
+
+# The converter normalizes in 16-bit blocks of the magnitude, so the extremes run must put
+# the leading one in every block with either sign and must have results in block 5 that
+# round up and down. Its last two blocks were picked by seed for blocks 2 and 5. Block 2
+# needs no rounding case, because every result below 2^53 is exact.
+COVERED_BLOCKS = range(8)
+ROUNDED_BLOCK = 5
+
+
+def rounding(total):
+    value = int(float(total))
+    if value == total:
+        return "exact"
+    return "up" if abs(value) > abs(total) else "down"
+
+
+def check_reach(name, blocks):
+    seen = set()
+    rounded = set()
+    for block in blocks:
+        for total in gm.direct_sums(block):
+            if total == 0:
+                continue
+            lead = (abs(total).bit_length() - 1) // 16
+            seen.add((lead, total < 0))
+            if lead == ROUNDED_BLOCK:
+                rounded.add(rounding(total))
+    missing = [f"block {lead} {'negative' if negative else 'positive'}" for lead in COVERED_BLOCKS
+               for negative in (False, True) if (lead, negative) not in seen]
+    missing += [f"block {ROUNDED_BLOCK} rounded {way}" for way in ("up", "down") if way not in rounded]
+    if missing:
+        raise SystemExit(f"run {name} has no result for: {', '.join(missing)}")
 
 
 def word(value):
@@ -104,6 +139,8 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     for name in args.runs or RUNS:
+        if name == "extremes":
+            check_reach(name, RUNS[name])
         print(write_case(args.out, name, RUNS[name]))
     return 0
 

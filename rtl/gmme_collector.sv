@@ -153,8 +153,14 @@ module gmme_collector
   end
 
   // Residues reach the chains only after the last beat of their pass has left a record.
+  // The check waits for the first reset, since before it the unit's registered reset copy
+  // can read high over power-on state. reset_seen serves the assertion alone.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (rst_n && reset_seen)
       assert (!(|head_valid) || record_valid);
   end
 

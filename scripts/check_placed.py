@@ -1,4 +1,4 @@
-"""Floorplan and scan rules for a placed level: openroad -python scripts/check_placed.py LEVEL DB."""
+"""Floorplan and scan rules for a placed or final level: openroad -python scripts/check_placed.py LEVEL DB."""
 
 import argparse
 import os
@@ -373,6 +373,164 @@ def check_chains(report, block, expected):
                  f"chains of {min(lengths) if lengths else 0} to {longest} flops, limit {CHAIN_MAX_FLOPS}")
 
 
+def signal_shapes(block, layer):
+    """Routed signal metal on one layer, via enclosures included, as (net, box in DBU)."""
+    found = []
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        iterator, path, shape = odb.dbWirePathItr(), odb.dbWirePath(), odb.dbWirePathShape()
+        iterator.begin(wire)
+        while iterator.getNextPath(path):
+            while iterator.getNextShape(shape):
+                item = shape.shape
+                if item.isVia():
+                    via = item.getTechVia() or item.getVia()
+                    x, y = item.getViaXY()
+                    for box in via.getBoxes():
+                        if box.getTechLayer() is not None and box.getTechLayer().getName() == layer:
+                            found.append((net.getName(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())))
+                elif item.getTechLayer().getName() == layer:
+                    found.append((net.getName(), (item.xMin(), item.yMin(), item.xMax(), item.yMax())))
+    return found
+
+
+def check_final_m6(report, block):
+    """After routing the bands must hold no signal metal, and a third of the M6 tracks no metal at all."""
+    bands = free_bands(block)
+    signals = signal_shapes(block, "M6")
+    inside = sorted({net for net, box in signals if any(box[1] < top and box[3] > bottom for bottom, top in bands)})
+    report.check("m6_bands_signal_free", bands and not inside,
+                 f"{len(signals)} M6 signal shapes, nets in a band: {inside[:6] or 'none'}")
+
+    metal = [box for _, box in signals]
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if wire.getTechLayer() is not None and wire.getTechLayer().getName() == "M6":
+                    metal.append((wire.xMin(), wire.yMin(), wire.xMax(), wire.yMax()))
+    for bterm in block.getBTerms():
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                if box.getTechLayer().getName() == "M6":
+                    metal.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    grid = block.findTrackGrid(block.getDataBase().getTech().findLayer("M6"))
+    tracks = list(grid.getGridY()) if grid else []
+    used = {y for y in tracks if any(box[1] < y < box[3] for box in metal)}
+    share = (len(tracks) - len(used)) / len(tracks) if tracks else 0.0
+    report.check("m6_free_tracks", share >= FREE_M6_SHARE - 1e-9,
+                 f"{len(tracks) - len(used)} of {len(tracks)} M6 tracks carry no metal ({100 * share:.1f}%)")
+
+
+def lef_pins(path):
+    """Signal pins of a LEF abstract: name, layer and first rectangle in um, and the macro size."""
+    pins, size, name, layer, in_port = {}, None, None, None, False
+    for line in open(path):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "SIZE":
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            name, layer = words[1], None
+        elif words[0] == "USE" and name and words[1] in ("POWER", "GROUND"):
+            name = None
+        elif words[0] == "PORT":
+            in_port = True
+        elif words[0] == "LAYER" and in_port and name:
+            layer = words[1]
+        elif words[0] == "RECT" and in_port and name and name not in pins:
+            pins[name] = (layer, tuple(float(value) for value in words[1:5]))
+        elif words[0] == "END":
+            in_port = False
+    return pins, size
+
+
+def check_lef_pins(report, block, lef, shifts):
+    pins, size = lef_pins(lef)
+    if size is None:
+        stop(f"check_placed: {lef} gives no SIZE")
+    for name, (dx, dy) in shifts.items():
+        if name not in pins:
+            stop(f"check_placed: the case moves {name}, which {lef} does not have")
+        layer, (x0, y0, x1, y1) = pins[name]
+        pins[name] = (layer, (x0 + dx, y0 + dy, x1 + dx, y1 + dy))
+        print(f"case: {name} moved by {dx} um, {dy} um in the LEF")
+    die = block.getDieArea()
+    width, height = size
+    report.check("lef_size", (width, height) == (round(um(block, die.dx()), 3), round(um(block, die.dy()), 3)),
+                 f"LEF {width} x {height} um, die {um(block, die.dx()):.3f} x {um(block, die.dy()):.3f} um")
+
+    moved = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        box, layer = pin_box(bterm)
+        name = bterm.getName()
+        lef_layer, rect = pins.get(name, (None, None))
+        if box is None or rect is None:
+            moved.append(f"{name} missing")
+            continue
+        here = tuple(um(block, value) for value in (box.xMin() - die.xMin(), box.yMin() - die.yMin(),
+                                                     box.xMax() - die.xMin(), box.yMax() - die.yMin()))
+        if lef_layer != layer or any(abs(a - b) > 5e-4 for a, b in zip(here, rect)):
+            moved.append(name)
+    report.check("lef_pins_at_layout", not moved, f"{len(pins)} LEF pins, off the layout's: {moved[:6] or 'none'}")
+
+    pairs, mismatched = 0, []
+    for name in sorted(pins):
+        if "_in_" not in name:
+            continue
+        partner = name.replace("_in_", "_out_", 1)
+        if partner not in pins:
+            mismatched.append(f"{name} has no {partner}")
+            continue
+        pairs += 1
+        (layer, rect), (other_layer, other) = pins[name], pins[partner]
+        west_east = rect[0] < 1e-6 and other[2] > width - 1e-6
+        north_south = rect[3] > height - 1e-6 and other[1] < 1e-6
+        if west_east:
+            same = abs((rect[1] + rect[3]) - (other[1] + other[3])) < 1e-3
+        else:
+            same = abs((rect[0] + rect[2]) - (other[0] + other[2])) < 1e-3
+        if not ((west_east or north_south) and same and layer == other_layer):
+            mismatched.append(f"{name}/{partner}")
+    report.check("lef_pin_matching", pairs > 0 and not mismatched,
+                 f"{pairs} pairs in {lef}, mismatched: {mismatched[:6] or 'none'}")
+
+
+def apply_case(block, case):
+    """A bad final case, applied in memory: a signal wire along a free band, cells moved to SLVT."""
+    if case.get("band_wire"):
+        bottom, top = free_bands(block)[0]
+        net = odb.dbNet_create(block, "case_band_wire")
+        net.setSigType("SIGNAL")
+        encoder = odb.dbWireEncoder()
+        encoder.begin(odb.dbWire_create(net))
+        encoder.newPath(block.getDataBase().getTech().findLayer("M6"), "ROUTED")
+        die = block.getDieArea()
+        encoder.addPoint(die.xMin() + die.dx() // 4, (bottom + top) // 2)
+        encoder.addPoint(die.xMin() + die.dx() // 2, (bottom + top) // 2)
+        encoder.end()
+        print(f"case: an M6 signal wire along the band at {um(block, bottom):.3f} um")
+    target = case.get("slvt_pct")
+    if target:
+        database = block.getDataBase()
+        cells = [inst for inst in block.getInsts() if re.search(r"_ASAP7_75t_[A-Z]+$", inst.getMaster().getName())
+                 and not inst.getMaster().getName().startswith("TAPCELL") and not inst.getMaster().isFiller()]
+        slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_SL"))
+        for inst in cells:
+            if 100.0 * slvt / len(cells) >= target:
+                break
+            name = inst.getMaster().getName()
+            twin = database.findMaster(re.sub(r"_[A-Z]+$", "_SL", name))
+            if not name.endswith("_SL") and twin is not None and inst.swapMaster(twin):
+                slvt += 1
+        print(f"case: {slvt} of {len(cells)} cells in SLVT")
+    return {pin["name"]: (pin.get("dx_um", 0.0), pin.get("dy_um", 0.0)) for pin in case.get("lef_pin", [])}
+
+
 TILE_RULES = {
     "sides": [
         (r"a_in_", {"west"}),
@@ -389,13 +547,18 @@ LEVELS = {"tile": ("gmme_tile", TILE_RULES)}
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", help="tile or top")
-    parser.add_argument("database", help="a placed .odb")
+    parser.add_argument("database", help="a placed .odb, or the final one with --stage final")
     parser.add_argument("--settings", help="the level's settings file, in place of flow/LEVEL/settings.tcl")
     parser.add_argument("--lef", help="the level's LEF abstract, whose M6 OBS must leave the bands open")
+    parser.add_argument("--stage", choices=("placed", "final"), default="placed",
+                        help="final adds the routed M6 bands and the LEF's pins, and needs --lef")
+    parser.add_argument("--case", help="a bad final case in TOML, applied in memory")
     args = parser.parse_args()
 
     if args.level not in LEVELS:
         stop(f"check_placed: no rules for level {args.level}")
+    if args.stage == "final" and not args.lef:
+        stop("check_placed: --stage final needs the LEF abstract (--lef)")
     design, rules = LEVELS[args.level]
     settings = read_settings(args.level, args.settings)
     limits = tomllib.load(open(f"signoff/{design}.limits.toml", "rb"))
@@ -403,6 +566,7 @@ def main():
     database = odb.dbDatabase.create()
     odb.read_db(database, args.database)
     block = database.getChip().getBlock()
+    shifts = apply_case(block, tomllib.load(open(args.case, "rb"))) if args.case else {}
 
     report = Report()
     check_settings(report, settings, limits)
@@ -413,6 +577,9 @@ def main():
                  f"supply wires up to {top_supply}, limit {supply_limit}")
     check_pins(report, block, rules, settings)
     check_chains(report, block, package_value("TILE_SCAN_CHAINS"))
+    if args.stage == "final":
+        check_final_m6(report, block)
+        check_lef_pins(report, block, args.lef, shifts)
 
     print(f"check_placed {args.level}: {report.passed} passed, {report.failed} failed")
     sys.stdout.flush()
