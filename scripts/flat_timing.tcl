@@ -1,0 +1,328 @@
+# gmme_top timing at one corner, with the tiles as their netlist or as their Liberty model
+source flow/common/settings.tcl
+source flow/top/settings.tcl
+
+set model $::env(FLAT_MODEL)
+set tile_views $::env(TILE_VIEWS)
+set top_spef $::env(FLAT_TOP_SPEF)
+
+# Estimated top parasitics
+# This step runs in openroad and serves a top that has no extraction yet.
+if {$model eq "estimate"} {
+    source $platform_dir/liberty_suppressions.tcl
+    foreach lib [liberty_files SS] {
+        read_liberty $lib
+    }
+    read_liberty $sram_liberty
+    read_liberty $tile_views/gmme_tile_SS.lib
+    read_db $::env(FLAT_TOP_DB)
+    source $rc_script
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+    estimate_parasitics -placement -spef_file $top_spef
+    exit
+}
+
+set corner $::env(FLAT_CORNER)
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set out_dir $::env(FLAT_OUT)
+file mkdir $out_dir
+
+# Leaf loads on the net at a tile pin, inside or outside the tile. As a model the tile pin
+# is itself the inside load.
+proc tile_loads {tile_name pin side} {
+    set net [$pin net]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set found {}
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+        set other [$pins next]
+        if {!([$other is_leaf] || [$other is_top_level_port]) || ![$other is_load]} {
+            continue
+        }
+        set inside [expr {$other eq $pin || [string first "$tile_name/" [get_full_name $other]] == 0}]
+        if {$inside == ($side eq "inside")} {
+            lappend found $other
+        }
+    }
+    $pins finish
+    return $found
+}
+
+# Slack at a pin in ps, with a large number for none
+proc pin_slack {pin min_max} {
+    set slack [get_property $pin slack_$min_max]
+    if {![string is double -strict $slack]} {
+        return 1e30
+    }
+    return $slack
+}
+
+# The endpoint that the worst path through a pin reaches, found by following the fanout
+# with the least slack
+proc worst_endpoint {pin min_max} {
+    for {set step 0} {$step < 10000} {incr step} {
+        if {[info exists ::is_endpoint($pin)]} {
+            return $pin
+        }
+        set next ""
+        set least 1e30
+        set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+        while {[$edges has_next]} {
+            set other [[$edges next] to_pin]
+            set slack [pin_slack $other $min_max]
+            if {$slack < $least} {
+                set least $slack
+                set next $other
+            }
+        }
+        $edges finish
+        if {$next eq ""} {
+            return ""
+        }
+        set pin $next
+    }
+    return ""
+}
+
+# The launch and the kind of check of the worst path through a pin. The path runs back
+# from the pin to its source, and the first register clock pin on the way belongs to the
+# launching register (or to the tile model). A set_max_delay -ignore_clock_latency bound,
+# as on the scan and reset ports, counts no clock latency, which a timing model folds into
+# its arcs, so those checks are told apart from clocked ones.
+proc launch_of {path} {
+    set launch "-"
+    foreach step [$path pins] {
+        if {[get_property $step is_register_clock]} {
+            return [get_full_name [$step instance]]
+        }
+        if {[$step is_top_level_port]} {
+            set launch [get_full_name $step]
+        }
+    }
+    return $launch
+}
+
+proc describe {pin min_max} {
+    set path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] $min_max]
+    if {$path eq "NULL"} {
+        return {- none}
+    }
+    set launch [launch_of $path]
+    # A path from a port without an input delay is unclocked, and only a bound times it.
+    set kind clock
+    set endpoint [worst_endpoint $pin $min_max]
+    if {[string match "* unclocked *" [$path tag]]} {
+        set kind bound
+    } elseif {$endpoint ne ""} {
+        set ends [lsort -real -index 0 [lmap end [find_timing_paths -to $endpoint -path_delay $min_max] {
+            list [$end slack] [$end is_path_delay]
+        }]]
+        if {[llength $ends] && [lindex $ends 0 1]} {
+            set kind bound
+        }
+    }
+    return [list $launch $kind]
+}
+
+proc slack_text {slack} {
+    if {$slack >= 1e29} {
+        return inf
+    }
+    return [format %.2f $slack]
+}
+
+# Cells and the SRAM
+# The platform's suppressions use openroad's command, so sta gets its own: timing groups on
+# output pins in the kit's tables (1212), and one extra arc without a condition on XOR2 and
+# XNOR2 in the RVT FF release (1111).
+suppress_msg 1212 1111
+foreach lib [liberty_files $corner] {
+    read_liberty $lib
+}
+read_liberty $sram_liberty
+
+# The tile as its netlist or as its model
+if {$model eq "flat"} {
+    read_verilog $tile_views/gmme_tile.v
+} else {
+    read_liberty $tile_views/gmme_tile_$corner.lib
+}
+read_verilog $top_netlist
+link_design gmme_top
+
+set tiles [lsort [lmap tile [get_cells -filter "ref_name == gmme_tile" *] {get_full_name $tile}]]
+if {[llength $tiles] != $grid_size * $grid_size} {
+    error "flat_timing: [llength $tiles] instances of gmme_tile in $top_netlist"
+}
+
+# Parasitics
+# The tile's SPEF is read once for each copy, under that copy's instance name.
+if {$top_spef ne ""} {
+    read_spef $top_spef
+}
+if {$model eq "flat"} {
+    foreach tile $tiles {
+        read_spef -path $tile $tile_views/gmme_tile.spef
+    }
+}
+
+# Constraints
+# Port budgets count from the mean clock arrival at the top's own registers, because
+# sign-off times the top with the tiles and SRAMs as macros and leaves their clock pins out
+# of that mean. Their clock is cut while the SDC is read, so that a flat session takes the
+# same mean and the same reference registers.
+set macro_clocks {}
+foreach tile $tiles {
+    lappend macro_clocks {*}[tile_loads $tile [lindex [get_pins $tile/core_clk] 0] inside]
+}
+foreach sram [get_cells -filter "ref_name == $sram_master" *] {
+    lappend macro_clocks {*}[get_pins [get_full_name $sram]/clk]
+}
+set_disable_timing $macro_clocks
+set ::clock_tree_built 1
+read_sdc $sdc_func
+unset_disable_timing $macro_clocks
+
+# OpenSTA keeps the clock network that it traced while the clock was cut. Setting the
+# propagated clocks again makes it trace the tiles' trees.
+foreach clock [all_clocks] {
+    if {[get_property $clock is_propagated]} {
+        set_propagated_clock $clock
+    }
+}
+
+# Slack by pin without CRPR
+# Inside the netlist a pin that is no endpoint gets no reconvergence credit, while the
+# model's input pins, being endpoints, get it, so the slacks by pin are taken with CRPR off
+# in both runs. The common clock path of every path across a tile pin ends in the top's
+# tree, which both runs share, so the differences are those with CRPR.
+sta::set_crpr_enabled 0
+
+# Endpoints of the top
+# Registers, SRAM and clock-gate pins at the top level and the output ports. The tile model's
+# pins are crossings, below.
+set top [sta::top_instance]
+set endpoints [sta::endpoints]
+foreach pin $endpoints {
+    set is_endpoint($pin) 1
+}
+set rows {}
+set endpoint_count 0
+foreach pin $endpoints {
+    if {![$pin is_top_level_port]} {
+        set instance [$pin instance]
+        if {[$instance parent] ne $top || [get_property $instance ref_name] eq "gmme_tile"} {
+            continue
+        }
+    }
+    set setup [pin_slack $pin max]
+    set hold [pin_slack $pin min]
+    if {$setup >= 1e29 && $hold >= 1e29} {
+        continue
+    }
+    lappend rows [list endpoint [get_full_name $pin] $setup $hold {*}[describe $pin max] {*}[describe $pin min]]
+    incr endpoint_count
+}
+
+# Tile crossings
+# A path through a tile input ends at the loads inside the tile, and one through a tile
+# output reaches the loads outside it, so the worst slack among those loads is the worst
+# through the pin, for the netlist and the model alike.
+set crossing_count 0
+foreach tile $tiles {
+    foreach pin [get_pins $tile/*] {
+        if {[get_property $pin name] eq "core_clk"} {
+            continue
+        }
+        set side [expr {[get_property $pin direction] eq "input" ? "inside" : "outside"}]
+        set worst [dict create max {1e30 {}} min {1e30 {}}]
+        foreach load [tile_loads $tile $pin $side] {
+            foreach min_max {max min} {
+                set slack [pin_slack $load $min_max]
+                if {$slack < [lindex [dict get $worst $min_max] 0]} {
+                    dict set worst $min_max [list $slack $load]
+                }
+            }
+        }
+        lassign [dict get $worst max] setup setup_load
+        lassign [dict get $worst min] hold hold_load
+        if {$setup >= 1e29 && $hold >= 1e29} {
+            continue
+        }
+        set setup_path [expr {$setup_load eq "" ? {- none} : [describe $setup_load max]}]
+        set hold_path [expr {$hold_load eq "" ? {- none} : [describe $hold_load min]}]
+        lappend rows [list crossing [get_full_name $pin] $setup $hold {*}$setup_path {*}$hold_path]
+        incr crossing_count
+    }
+}
+
+# Tile input buses with CRPR
+# The worst path through each bus that a tile receives gives the slack of the link from
+# its neighbour, or from the top for the tiles on the west and north edges.
+sta::set_crpr_enabled 1
+set buses {a_in_* b_in_* drain_in_* drain_out_ready}
+foreach tile $tiles {
+    foreach bus $buses {
+        set pins [get_pins -quiet -filter "direction == input" $tile/$bus]
+        if {![llength $pins]} {
+            error "flat_timing: $tile has no input pins $bus"
+        }
+        set row [list bus $tile/$bus]
+        foreach min_max {max min} {
+            set ends [find_timing_paths -through $pins -path_delay $min_max -group_path_count 1]
+            set worst ""
+            foreach end $ends {
+                if {$worst eq "" || [$end slack] < [$worst slack]} {
+                    set worst $end
+                }
+            }
+            if {$worst eq ""} {
+                lappend row 1e30 - none
+            } else {
+                lappend row [expr {[$worst slack] * 1e12}] [launch_of [$worst path]] \
+                    [expr {[$worst is_path_delay] ? "bound" : "clock"}]
+            }
+        }
+        lassign $row group key setup setup_launch setup_check hold hold_launch hold_check
+        lappend rows [list $group $key $setup $hold $setup_launch $setup_check $hold_launch $hold_check]
+    }
+}
+
+# Slack table
+set table $out_dir/slacks.tsv
+set channel [open $table w]
+puts $channel "# gmme_top slacks in ps, generated by scripts/flat_timing.tcl"
+puts $channel "# model $model"
+puts $channel "# corner $corner"
+puts $channel "# netlist $top_netlist"
+puts $channel "# spef [expr {$top_spef eq "" ? "none" : $top_spef}]"
+puts $channel "# crpr off for the endpoint and crossing rows, on for the bus rows"
+foreach {key pin} [array get ::clock_arrival::chosen] {
+    lassign [split $key ,] clock label
+    puts $channel "# reference $clock $label"
+}
+puts $channel [join {group key setup_ps hold_ps setup_launch setup_check hold_launch hold_check} "\t"]
+foreach row $rows {
+    lassign $row group key setup hold setup_launch setup_check hold_launch hold_check
+    puts $channel [join [list $group $key [slack_text $setup] [slack_text $hold] \
+        $setup_launch $setup_check $hold_launch $hold_check] "\t"]
+}
+close $channel
+
+# Worst paths, by group and through the worst crossing
+set paths $out_dir/paths.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $paths
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $paths
+foreach {min_max column} {max 2 min 3} {
+    set crossings [lsearch -all -inline -index 0 $rows crossing]
+    if {![llength $crossings]} {
+        continue
+    }
+    set worst [lindex [lsort -real -index $column $crossings] 0]
+    report_checks -path_delay $min_max -through [get_pins [lindex $worst 1]] -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 >> $paths
+}
+
+puts "flat_timing: $model at $corner, $endpoint_count endpoints and $crossing_count tile pins in $table"
