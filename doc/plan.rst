@@ -345,6 +345,26 @@ latency. The budgets are:
 The SRAM clock pins hang on the register tree, not on a macro tree, so that
 the SRAMs are clocked with the reconstruction registers around them.
 
+The tile tree is built by hand. Buffers can stand only where there are rows,
+which is in the horizontal channels and the strips, and the tiles' clock pins
+sit on their north edges, so each row of tiles is fed along the channel above
+it. A BUFx24 beside the port drives a trunk along the channel between tile rows
+1 and 2, which is level with the port. The centre feeds the channels above rows
+1 and 3, 87.7 um up and down, and each of those feeds its own row and the row
+above; the nearer row gets one more buffer in place of the longer wire. In each
+row two half-row buffers drive two tile pins each. Every path from the port
+has the same number of buffers, and the 16 tile pins arrive within 6 ps of
+each other at SS.
+
+The top's own registers get the tree builder's trees, one for each region
+(west, north and east strips, south band, and a few flops beside the tiles)
+and within a region one for the free registers and one for the clock gates.
+A clock gate whose registers lie in two regions is copied into the second, on
+the same enable. Each of those roots is then delayed by buffers until its
+registers' mean arrival meets the tile registers' mean, which is the arrival
+at the tile pin plus the tile's own mean (204 ps at SS, from the tile's
+views). The measured figures are in the run records.
+
 Each reset is asserted asynchronously and released through a synchronizer in
 its own domain. Inside the synchronizer two plain flops follow the two that
 are cleared asynchronously, so assertion also reaches the logic on a clock

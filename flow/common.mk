@@ -39,14 +39,14 @@ define run
 	echo "$(notdir $(basename $(2))): $$(( $$(date +%s) - start )) s" | tee -a $(dir $(2))times.txt
 endef
 
-# $(call keep_before,FILE) and $(call keep_after,FILE) around a recipe: a rebuilt FILE whose content is unchanged gets
-# its old date back, so an edit that leaves the netlist as it was (an assertion, a comment)
-# rebuilds nothing downstream.
+# $(call keep_before,FILE) and $(call keep_after,FILE,STAMP) around a recipe: a rebuilt FILE
+# whose content is unchanged gets its old date back, and so does its STAMP, so an edit that
+# leaves the netlist as it was (an assertion, a comment) rebuilds nothing downstream.
 define keep_before
 	@if [ -f $(1) ]; then cp -p $(1) $(1).previous; fi
 endef
 define keep_after
-	@if [ -f $(1).previous ] && cmp -s $(1) $(1).previous; then touch -r $(1).previous $(1); \
+	@if [ -f $(1).previous ] && cmp -s $(1) $(1).previous; then touch -r $(1).previous $(1) $(2); \
 		echo "$(1): content unchanged, date kept"; fi; rm -f $(1).previous
 endef
 

@@ -26,7 +26,7 @@ $(TILE)/synth.inputs: FORCE
 $(TILE)/synth.v: $(TILE)/synth.inputs $(LIB_READY)
 	$(call keep_before,$@)
 	$(call run,env DESIGN_JSON=$(TILE_JSON) $(YOSYS) -c flow/tile/synth.tcl,$(TILE)/logs/synth.log)
-	$(call keep_after,$@)
+	$(call keep_after,$@,$<)
 
 # Floorplan, scan swap, pins and power grid
 $(TILE)/floorplan.inputs: FORCE

@@ -15,20 +15,25 @@ TOP_TILE_LEF := $(TOP)/abstract/gmme_tile.lef
 endif
 TOP_TILE_LIB := $(wildcard $(TILE)/views/gmme_tile_SS.lib)
 
-.PHONY: top-synth top-floorplan top-global top-place top-image
-.PHONY: top-fn top-early top-check top-check-case top-ci
+.PHONY: top-synth top-floorplan top-global top-place top-image top-cts top-route top-final
+.PHONY: top-fn top-early top-check top-check-case top-sources top-sources-case top-ci
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-global: $(TOP)/global.odb
 top-place: $(TOP)/place.odb $(TOP)/place_hold.rpt
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb
 
 # Synthesis
 $(TOP)/synth.inputs: FORCE
 	$(call stamp,$(TOP_JSON) $(TOP_RTL) flow/top/synth.tcl flow/common/synth_report.tcl $(TOP_SETTINGS),$(TOOL_VERSIONS))
 
 $(TOP)/synth.v: $(TOP)/synth.inputs $(LIB_READY)
+	$(call keep_before,$@)
 	$(call run,env DESIGN_JSON=$(TOP_JSON) $(YOSYS) -c flow/top/synth.tcl,$(TOP)/logs/synth.log)
+	$(call keep_after,$@,$<)
 
 # Stand-in tile abstract
 $(TOP)/abstract.inputs: FORCE
@@ -66,6 +71,34 @@ $(TOP)/place.odb: $(TOP)/global.odb $(TOP)/place.inputs
 $(TOP)/place_hold.rpt: $(TOP)/place.odb flow/top/hold.tcl
 	$(call run,env TILE_VIEWS=$(TILE)/views $(OPENROAD) flow/top/hold.tcl,$(TOP)/logs/hold.log)
 
+# Stages after placement, timed at SS and FF on the tile's views of each corner
+TOP_TILE_VIEWS := $(foreach corner,SS FF,$(TILE)/views/gmme_tile_$(corner).lib $(TILE)/views/gmme_tile_clock_$(corner).txt)
+TOP_LATE := flow/top/corners.tcl flow/common/report.tcl $(TOP_TILE_VIEWS) $(TOP_SDC) $(TOP_SETTINGS)
+
+# Clock trees and post-tree repair
+$(TOP)/cts.inputs: FORCE
+	$(call stamp,flow/top/cts.tcl $(TOP_LATE),$(TOOL_VERSIONS))
+
+$(TOP)/cts.odb: $(TOP)/place.odb $(TOP)/cts.inputs
+	$(call run,$(OPENROAD) flow/top/cts.tcl,$(TOP)/logs/cts.log)
+
+# Global route with repair, then detailed route
+$(TOP)/route.inputs: FORCE
+	$(call stamp,flow/top/route.tcl $(TOP_LATE),$(TOOL_VERSIONS))
+
+$(TOP)/groute.odb: $(TOP)/cts.odb $(TOP)/route.inputs
+	$(call run,env ROUTE_STEP=global $(OPENROAD) flow/top/route.tcl,$(TOP)/logs/groute.log)
+
+$(TOP)/route.odb: $(TOP)/groute.odb
+	$(call run,env ROUTE_STEP=detail $(OPENROAD) flow/top/route.tcl,$(TOP)/logs/route.log)
+
+# Fill, final database and GDS with the tile's GDS merged
+$(TOP)/final.inputs: FORCE
+	$(call stamp,flow/top/finish.tcl $(TILE)/views/gmme_tile.gds $(TILE)/views/gmme_tile.lef $(TOP_LATE),$(TOOL_VERSIONS))
+
+$(TOP)/final.odb $(TOP)/final.gds &: $(TOP)/route.odb $(TOP)/final.inputs
+	$(call run,$(OPENROAD) flow/top/finish.tcl,$(TOP)/logs/final.log)
+
 # Layout picture of a stage
 TOP_IMAGE_STAGE ?= place
 top-image: $(TOP)/$(TOP_IMAGE_STAGE).odb
@@ -74,7 +107,7 @@ top-image: $(TOP)/$(TOP_IMAGE_STAGE).odb
 
 # CI
 top-fn:
-	$(SIGNOFF) run signoff/gmme_top.toml --only lock,design,bench --out build/signoff/top-fn
+	$(SIGNOFF) run signoff/gmme_top.toml --only lock,design,bench,coverage --out build/signoff/top-fn
 
 top-early: $(TOP)/synth.v
 	$(SIGNOFF) run signoff/gmme_top.toml --early $(TOP)/synth.v --out build/signoff/top-early
@@ -89,4 +122,17 @@ top-check-case: $(TOP)/floorplan.odb
 		cat $(TOP)/logs/check_case.log; echo "check_top_floorplan passed a bad case"; exit 1; fi
 	@grep FAIL $(TOP)/logs/check_case.log
 
-top-ci: top-fn top-early top-check top-check-case
+# Supply feed points
+# signoff/gmme_top.power.toml is generated from the floorplan, and CI holds the committed
+# copy to a fresh one. The generator must refuse a database without M9 straps.
+top-sources: $(TOP)/floorplan.odb
+	$(OPENROAD_PYTHON) scripts/bump_sources.py $(TOP)/floorplan.odb $(TOP)/power.toml
+	diff signoff/gmme_top.power.toml $(TOP)/power.toml
+
+top-sources-case: $(TILE)/floorplan.odb
+	@if $(OPENROAD_PYTHON) scripts/bump_sources.py $(TILE)/floorplan.odb $(TOP)/power_case.toml \
+		> $(TOP)/logs/sources_case.log 2>&1; then \
+		echo "bump_sources passed a database without M9 straps"; exit 1; fi
+	@grep "has no M9 strap" $(TOP)/logs/sources_case.log
+
+top-ci: top-fn top-early top-check top-check-case top-sources top-sources-case

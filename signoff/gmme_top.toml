@@ -1,5 +1,5 @@
 # Gallarate-MME top: implementation side of the sign-off configuration
-include = "signoff/gmme_top.limits.toml"
+include = ["signoff/gmme_top.limits.toml", "signoff/gmme_top.power.toml"]
 design = "design.json"
 
 [files]

@@ -113,15 +113,29 @@ set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName
 set sram_length [um [[$db findMaster $sram_master] getHeight]]
 set sram_depth [um [[$db findMaster $sram_master] getWidth]]
 set row_length [expr {[llength $srams] * $sram_length + ([llength $srams] - 1) * $sram_gap}]
+#
+# Turned, the pins' centres lie 16.708 um above the macro's edge, which at the core margin
+# puts them between two M4 tracks, and the detailed router found no access to the corner
+# pin (DRT-0073). The pair is raised until the pin centres sit on an M4 track.
 set x [snap [expr {$grid_x + ($grid_width - $row_length) / 2}] $origin_step_x]
+set sram_y $core_margin
 foreach sram $srams {
     place_macro -macro_name [$sram getName] -location [list $x $core_margin] -orientation R270 -exact
+    set pin [$sram findITerm rd_out\[0\]]
+    set box [$pin getBBox]
+    set pin_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set track_y [expr {ceil(($pin_y - $m4_track_offset) / $m4_track_pitch - 1e-6) * $m4_track_pitch + $m4_track_offset}]
+    set sram_y [expr {$core_margin + $track_y - $pin_y}]
+    $sram setPlacementStatus PLACED
+    lassign [$sram getLocation] origin_x origin_y
+    $sram setLocation $origin_x [expr {$origin_y + round(($track_y - $pin_y) * $dbu)}]
     $sram setPlacementStatus FIRM
     set x [expr {$x + $sram_length + $sram_gap}]
 }
+puts [format "floorplan: SRAMs at y %.3f, pins on the M4 track grid" $sram_y]
 set sram_left [snap [expr {$grid_x + ($grid_width - $row_length) / 2}] $origin_step_x]
 set sram_right [expr {$sram_left + $row_length}]
-set sram_top [expr {$core_margin + $sram_depth}]
+set sram_top [expr {$sram_y + $sram_depth}]
 
 # Rows and taps
 # Rows shorter than 14 um between macros get no taps, so the vertical channels carry

@@ -30,6 +30,8 @@ set south_band 60.0
 set core_margin 1.08
 set tile_halo 1.08
 set sram_halo 2.16
+set m4_track_offset 0.012
+set m4_track_pitch 0.048
 set sram_gap 4.32
 set row_min_width 14.0
 
@@ -65,3 +67,49 @@ set repair_passes 20
 
 # Hold after placement, with ideal clocks
 set hold_corners {SS FF}
+
+# Clock trees
+# The H-tree to the tiles is built by hand on BUFx12, with its buffers in the channels
+# 5 um above the tiles' clock pins and repeaters at most 100 um apart. Each region of
+# the top's registers gets the tree builder's tree from a root of its own, behind at most
+# 24 balance buffers. Clock wires are estimated on M5, as in the tile, which reads the
+# H-tree's M7 spans a little slow.
+set timing_corners {SS FF}
+set tile_views build/gmme_tile/views
+set clock_buffer BUFx12_ASAP7_75t_$primary_vt
+set clock_root_buffer BUFx12_ASAP7_75t_$primary_vt
+set clock_trunk_buffer BUFx24_ASAP7_75t_$primary_vt
+set clock_buffers [list BUFx12_ASAP7_75t_$primary_vt]
+set clock_gate_cell ICGx4_ASAP7_75t_$primary_vt
+set clock_wire_layer M5
+set tile_tree_rise 5.0
+set clock_root_inset 4.0
+set clock_trunk_step 100.0
+set chain_max 24
+set hold_margin_ps 10
+# Scan paths between registers of different trees carry most of the hold repair, which
+# ran out at the resizer's default of 20% new buffers.
+set hold_buffer_pct 40
+set tree_setup_margin_ps 10
+
+# Routing
+# Over the tiles only M6 in their free bands and M7 are open, so the layers above M5
+# carry the long nets and the clock spans.
+set groute_adjustment 0.25
+set groute_iterations 50
+set route_setup_floor_ps -20
+set droute_end_iteration 64
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Finishing
+# Plain fillers, in every flavour, as in the tile. The tile's GDS comes from its views,
+# and the SRAM is the kit's black box with no layout of its own.
+set fill_cells {}
+foreach vt $vt_list {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set cell_gds [lmap vt $vt_list {string cat $platform_dir/gds/asap7sc7p5t_28_ $vt _220121a.gds}]
+lappend cell_gds $tile_views/gmme_tile.gds
+set gds_allow_empty {^fakeram_256x128$}
+set klayout_template $platform_dir/KLayout/asap7.lyt
+set stream_script $::env(FLOW_HOME)/util/def2stream.py
