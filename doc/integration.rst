@@ -44,10 +44,10 @@ specification's 10 um:
      - 340.992
    * - grid origin
      - 24.768
-     - 60.096
+     - 91.008
    * - die
      - 405.972
-     - 426.330
+     - 457.110
 
 The strips around the grid are:
 
@@ -61,13 +61,13 @@ The strips around the grid are:
      - 24.768
      - A skid buffer, tag check and the A skew registers of each tile row
    * - north
-     - 25.242
+     - 25.110
      - B skid buffer and B skew registers, sequencer in the north-west corner
    * - east
      - 20.052
      - register file, synchronizers, clock, reset and test pins
    * - south
-     - 60.096
+     - 91.008
      - collector, reconstruction, the two SRAMs, converter and egress
 
 The die is the grid plus the strips, rounded up to the cell site (0.054 um)
@@ -75,19 +75,22 @@ in x and the row (0.270 um) in y. The core is inset by 1.080 um on every
 side.
 
 Tile (r, c) has tile row r counted from the north and column c from the
-west. Its origin is at x = 24.768 + 92.736 c and y = 60.096 + 87.744 (3 - r).
-For example tile (0, 0) lies at (24.768, 323.328) and tile (3, 3) at
-(302.976, 60.096). All 16 tiles are placed R0 and FIRM, which puts each east
+west. Its origin is at x = 24.768 + 92.736 c and y = 91.008 + 87.744 (3 - r).
+For example tile (0, 0) lies at (24.768, 354.240) and tile (3, 3) at
+(302.976, 91.008). All 16 tiles are placed R0 and FIRM, which puts each east
 A pin of tile (r, c) straight across the channel from the matching west pin
 of tile (r, c+1), and each south B or drain pin above the matching north pin
 of tile (r+1, c).
 
 The SRAMs (``fakeram_256x128``, 16.72 x 84 um, pins on the west edge on M4)
-are turned R270, which makes them 84 um wide and 16.72 um tall with the pin
-edge facing north, towards the reconstruction datapath above them. The pair
-stands against the south edge of the core, 4.32 um apart and centred under
-the grid, from x = 119.232 to 291.552 um. The south band keeps 42 um of rows
-above them for the reconstruction and the hold buffers on the SRAM inputs.
+stand upright in the south band, which is why it is 91 um tall. Their pins
+must face east or west, because M4 runs east-west and the router reaches a
+pin only along it: turned on their side, with the pins facing north, the
+first SRAM pin had no access point at all. Bank 0 is mirrored (MY) at x =
+158.400 um and bank 1 unturned (R0) at x = 235.584 um, so their pin edges
+face each other across a 60 um gap under the centre of the grid, where the
+reconstruction's SRAM stages are placed. Both are raised to y = 1.104 um,
+which puts their pin centres on the M4 track grid.
 
 Rows shorter than 14 um get no well taps, so the vertical channels carry
 routing only. The horizontal channels keep their rows for repeaters, and a
@@ -110,6 +113,23 @@ The tile is used only through its views in ``build/gmme_tile/views``:
      - ``gmme_tile_SS.lib``, ``gmme_tile_TT.lib``, ``gmme_tile_FF.lib``
    * - layout
      - ``gmme_tile.gds``
+   * - netlist and parasitics
+     - ``gmme_tile.v``, ``gmme_tile.spef``
+   * - constraints
+     - ``gmme_tile_func.sdc``, ``gmme_tile_shift.sdc``
+   * - pin order
+     - ``gmme_tile.pins``
+   * - mean clock arrival at the registers
+     - ``gmme_tile_clock_SS.txt`` (and TT, FF)
+
+All of them are written by ``make tile-views`` from the final, routed and
+filled tile. Each Liberty file comes from a session with one corner loaded,
+extracted parasitics and the clock propagated through the tile's tree, and
+from the functional SDC without its driving cell, so every arc counts from
+the tile's clock pin and includes the tile's own insertion delay. The arcs
+are single values at ideal input transitions. At the top the tile pins see
+about 70 ps on the clock and up to 100 ps on data, which makes the model 20
+to 46 ps optimistic against flat timing on clocked paths.
 
 The abstract obstructs M1 to M5 over the whole tile and M6 outside the free
 bands. A third of the tile's M6 tracks are free, in horizontal bands that
@@ -156,8 +176,8 @@ the tiles' free M6 bands stay clear. Straps run over the whole die:
 The other net's strap lies halfway between, so on M8 and M9 a VDD and a VSS
 strap alternate every 6.25 um. Vias from M6 to M7 use a cut pitch of 0.078
 um and from M8 to M9 0.114 um, which keeps pdngen's arrays within the kit's
-cut spacing. Over each SRAM a macro grid adds M6 straps across its M4 supply
-pins and joins them to M7.
+cut spacing. Over each SRAM a macro grid adds M5 straps across its M4 supply
+pins, which run east-west, and M6 straps that join them to M7.
 
 The top assumes bump sites that the die owner must confirm. Each rail has a
 16 um pad on a 50 um grid, and the two rails are offset by half a grid step
@@ -173,7 +193,8 @@ in both directions:
    * - VSS
      - x = 50 + 50 i, y = 50 + 50 j, for i = 0 to 6 and j = 0 to 7
 
-That is 64 VDD and 56 VSS pads. Every pad covers at least one M8 and one M9
+That is 64 VDD and 56 VSS pads, which reach y = 408 um, so the top 49 um of
+the die has no pad of its own. Every pad covers at least one M8 and one M9
 strap of its own net, and the sign-off IR-drop analysis feeds each net at the
 points of its M9 straps under its pads. The top's share of the specification's
 3% static drop is 2%. The tiles' drop comes on top of it, and each SRAM is

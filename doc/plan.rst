@@ -378,7 +378,7 @@ Core reset tree
 
 The core reset reaches about 5,100 flops, every clock-gate enable, the 16 tile
 reset pins and the ready flops of both operand ports, spread over the whole
-406 x 426 um die. The synchronizer sits in the east strip, level with the
+406 x 457 um die. The synchronizer sits in the east strip, level with the
 middle of the grid, while ``a_ready`` and ``b_ready`` leave the die at the
 north-west corner, about 590 um of wire away. With the 400 ps output budget
 and 30 ps of uncertainty, a gate at the pin leaves 570 ps for the flop, that
@@ -528,7 +528,7 @@ Floorplan
      - 20 um
    * - south band
      - collector, reconstruction, two SRAMs, converter, egress
-     - 60 um
+     - 91 um
 
 The first floorplan took the tile at about 90 um square. With the placed
 cell area of 3,481 um2 (section Sizes) and 57% utilization the core is
@@ -536,7 +536,7 @@ cell area of 3,481 um2 (section Sizes) and 57% utilization the core is
 8.64 um, each holding one free M6 band, and its width is a multiple of
 1.728 um so that sites and tracks stay on grid. With channels of 9.792 um
 (x) and 9.984 um (y), the steps on which the tiles' pins and bands land on the
-top's tracks, the grid is 361.2 x 341.0 um and the top 406.0 x 426.3 um
+top's tracks, the grid is 361.2 x 341.0 um and the top 406.0 x 457.1 um
 (Gallarate-MME integration notes, section Floorplan).
 
 Inside the tile the MACs lie as they are addressed, four rows by C columns.
@@ -554,8 +554,11 @@ north-south on M7. The tile's power uses M1 and M2 rails with M5 and M6
 straps, and its supply pins are on M6. The top adds M8 and M9 straps, joined
 down through M7.
 
-The SRAMs lie in the south band with their pin edge facing the
-reconstruction datapath.
+The SRAMs stand upright in the south band, pin edges facing each other across
+the reconstruction's SRAM stages. Their pins are on M4, which runs east-west,
+so the pin edge must face east or west. The band was first 60 um tall with the
+SRAMs turned on their side and their pins facing north, and the router then
+found no access to their pins; upright they need the band's 91 um.
 
 Power
 -----

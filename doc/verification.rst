@@ -526,6 +526,36 @@ completely except the two below, whose points no run can reach.
 ``gmme_reset_sync`` had 3 of its 4 branches before the ``test_mode`` reset
 was added to ``reset_edge``.
 
+Gate-level checks
+~~~~~~~~~~~~~~~~~
+
+Two checks run on the netlists with cell models that Yosys writes from the
+kit's Liberty at run time, and a latch model of the clock gate that has its
+own small test (``tb/gmme_icg_tb.sv``).
+
+The scan shift check (``scripts/scan_shift.py``, ``make tile-scan-sim`` and
+``make top-scan-sim``) first traces every chain in the netlist: its length,
+its clock, the scan enable of every flop and clock gate, and the inversions,
+since ASAP7's scan flop has only QN. It then shifts a pseudo-random pattern
+through every chain in Verilator and compares what leaves at ``scan_out``
+with the pattern, delayed by the chain length and inverted where the chain
+inverts. The tile's 8 chains (364 or 365 flops, 2,918 in all) and the top's
+144 chains pass: 128 whole tile chains through the 16 gate-level tiles,
+fifteen of the top's own on ``core_clk`` (380 or 381 flops) and one of 78 on
+``cfg_clk``. The top bench drives both clocks from one 100 MHz waveform, so
+that a chain stays in one clock domain is checked in the trace only. A cut
+scan input in a tile chain and an inversion added to a top chain
+(``tests/cases/scan_*.txt``) make the check fail.
+
+The four-state check (``scripts/xsim_check.py``, ``make tile-xsim`` and
+``make top-xsim``) runs the netlists in Icarus from all-unknown state,
+applies the resets as the interface specifies and fails on any control
+output that is unknown or floating after reset: 5 at the tile and 6 at the
+top, with two register reads at the top (ID and STATUS). A case that keeps
+reset from ever being applied (``tests/cases/xsim_no_reset.txt``) fails it.
+The check does not look at the ports during reset, and it sends no operand
+beats.
+
 Mutants
 -------
 

@@ -302,7 +302,7 @@ Not checked
 
 The bench does not check ``scan_out``, which is stitched after placement,
 and it does not run with ``scan_en`` high, so a fault on a clock gate's test
-pin is left to the scan shift simulation. It never sends ``last`` while the
+pin is left to the scan shift simulation (``make tile-scan-sim``). It never sends ``last`` while the
 shadow bank may still hold sums, so the tile's assertion on that case is not
 exercised, and a ``last`` that meets the take of the final shadow sum is not
 produced. K never exceeds 4,096, so sums stay within 2^26 in magnitude.

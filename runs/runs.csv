@@ -10,3 +10,10 @@ top_place_3,2026-12-21,uncommitted,top,place,-306.0,-349.2,7.0,n/a,n/a,4854.7,7.
 top_place_4,2026-12-21,uncommitted,top,place,-2.0,-5.5,13.5,n/a,n/a,4828.6,7.40
 tile_route_1,2026-12-21,uncommitted,tile,cts,6.2,0.0,7.9,n/a,n/a,3682.0,60.45
 tile_route_2,2026-12-21,uncommitted,tile,route,2.5,0.0,7.0,0,0,3685.9,60.51
+tile_signoff_1,2026-12-21,1d15c7b,tile,signoff,2.5,0.0,7.0,0,0,3685.9,60.99
+top_place_5,2026-12-21,uncommitted,top,place,-1.5,-2.9,3.0,n/a,n/a,n/a,n/a
+top_cts_1,2026-12-21,uncommitted,top,cts,10.3,0.0,-129.2,n/a,n/a,n/a,n/a
+top_cts_2,2026-12-21,4beea95,top,cts,1.8,0.0,7.9,n/a,n/a,111637.6,65.18
+top_place_6,2026-12-21,uncommitted,top,place,-8.3,-9.0,37.4,n/a,n/a,110863.7,60.35
+top_cts_3,2026-12-21,uncommitted,top,cts,-15.5,-15.5,-34.2,n/a,n/a,111690.4,60.80
+top_route_1,2026-12-21,uncommitted,top,groute,8.1,0.0,9.6,0,n/a,111716.4,60.81

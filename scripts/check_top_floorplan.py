@@ -148,15 +148,17 @@ def check_srams(report, block, at):
         box = sram.getBBox()
         pins = [pin_centre(sram, iterm.getMTerm().getName()) for iterm in sram.getITerms()
                 if iterm.getMTerm().getSigType() == "SIGNAL"]
-        north = all(box.yMax() - y < y - box.yMin() for _, y, _ in pins)
-        if not pins or not north:
-            wrong.append(f"{sram.getName()} ({sram.getOrient()}) has pins away from its north edge")
+        # The pins are on M4, which runs east-west, so they must lie on an east or west edge.
+        sideways = pins and (all(x - box.xMin() < box.xMax() - x for x, _, _ in pins)
+                             or all(box.xMax() - x < x - box.xMin() for x, _, _ in pins))
+        if not sideways:
+            wrong.append(f"{sram.getName()} ({sram.getOrient()}) has pins away from its east and west edges")
         if box.yMax() > grid_bottom:
             wrong.append(f"{sram.getName()} reaches into the grid")
         if sram.getPlacementStatus() not in ("FIRM", "LOCKED"):
             wrong.append(f"{sram.getName()} is {sram.getPlacementStatus()}")
     report.check("sram_placement", srams and not wrong,
-                 f"pin edge north, in the south band, fixed: {wrong[:4] or 'all'}")
+                 f"pin edge east or west, in the south band, fixed: {wrong[:4] or 'all'}")
 
 
 def check_keepouts(report, block, at):

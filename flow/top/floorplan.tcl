@@ -101,8 +101,11 @@ foreach tile $tiles {
 }
 
 # SRAMs
-# Turned R270 the pin edge faces north, towards the reconstruction above them. The pair
-# sits against the south edge of the core, centred under the grid.
+# The SRAMs' pins are on M4, which runs east-west, so the pin edge must face east or west
+# for the router to reach them. Turned on their side the pins faced north and had no
+# access point (DRT-0073). The pair stands upright in the south band, either side of the
+# grid's centre line with the pin edges facing each other across a gap that holds the
+# reconstruction's SRAM stages.
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master} {
@@ -110,32 +113,33 @@ foreach inst [$block getInsts] {
     }
 }
 set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
-set sram_length [um [[$db findMaster $sram_master] getHeight]]
-set sram_depth [um [[$db findMaster $sram_master] getWidth]]
-set row_length [expr {[llength $srams] * $sram_length + ([llength $srams] - 1) * $sram_gap}]
-#
-# Turned, the pins' centres lie 16.708 um above the macro's edge, which at the core margin
-# puts them between two M4 tracks, and the detailed router found no access to the corner
-# pin (DRT-0073). The pair is raised until the pin centres sit on an M4 track.
-set x [snap [expr {$grid_x + ($grid_width - $row_length) / 2}] $origin_step_x]
-set sram_y $core_margin
-foreach sram $srams {
-    place_macro -macro_name [$sram getName] -location [list $x $core_margin] -orientation R270 -exact
-    set pin [$sram findITerm rd_out\[0\]]
-    set box [$pin getBBox]
+if {[llength $srams] != 2} {
+    error "floorplan: [llength $srams] SRAMs, the floorplan holds two"
+}
+set sram_width [um [[$db findMaster $sram_master] getWidth]]
+set sram_depth [um [[$db findMaster $sram_master] getHeight]]
+set centre_x [expr {$grid_x + $grid_width / 2}]
+set sram_left [snap [expr {$centre_x - $sram_gap / 2 - $sram_width}] $origin_step_x]
+set sram_right [expr {[snap [expr {$centre_x + $sram_gap / 2}] $origin_step_x] + $sram_width}]
+
+# The pins' centres are raised onto the M4 track grid.
+foreach sram $srams x [list $sram_left [expr {$sram_right - $sram_width}]] orientation {MY R0} {
+    place_macro -macro_name [$sram getName] -location [list $x $core_margin] -orientation $orientation -exact
+    set box [[$sram findITerm rd_out\[0\]] getBBox]
     set pin_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     set track_y [expr {ceil(($pin_y - $m4_track_offset) / $m4_track_pitch - 1e-6) * $m4_track_pitch + $m4_track_offset}]
-    set sram_y [expr {$core_margin + $track_y - $pin_y}]
     $sram setPlacementStatus PLACED
     lassign [$sram getLocation] origin_x origin_y
     $sram setLocation $origin_x [expr {$origin_y + round(($track_y - $pin_y) * $dbu)}]
     $sram setPlacementStatus FIRM
-    set x [expr {$x + $sram_length + $sram_gap}]
 }
-puts [format "floorplan: SRAMs at y %.3f, pins on the M4 track grid" $sram_y]
-set sram_left [snap [expr {$grid_x + ($grid_width - $row_length) / 2}] $origin_step_x]
-set sram_right [expr {$sram_left + $row_length}]
+set sram_y [um [lindex [[lindex $srams 0] getLocation] 1]]
 set sram_top [expr {$sram_y + $sram_depth}]
+puts [format "floorplan: SRAMs from x %.3f to %.3f, y %.3f to %.3f, pins on the M4 track grid" \
+    $sram_left $sram_right $sram_y $sram_top]
+if {$sram_top + $sram_halo > $grid_y} {
+    error "floorplan: the SRAMs reach into the grid"
+}
 
 # Rows and taps
 # Rows shorter than 14 um between macros get no taps, so the vertical channels carry

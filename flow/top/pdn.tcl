@@ -28,13 +28,16 @@ define_pdn_grid -name tile -macro -cells gmme_tile -voltage_domains CORE
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 # SRAMs
-# Turned on their side, the SRAMs' M4 supply pins run north-south, so M6 straps cross
-# them and reach up to M7.
+# Upright, the SRAMs' M4 supply pins run east-west, so M5 straps cross them and M6 straps
+# join the M5 straps to M7.
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE \
     -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
+add_pdn_stripe -grid sram -layer M5 -width $m5_strap_width -pitch 4.32 \
+    -spacing [expr {2.16 - $m5_strap_width}] -offset 1.0
 add_pdn_stripe -grid sram -layer M6 -width $m6_strap_width -pitch 4.32 \
     -spacing [expr {2.16 - $m6_strap_width}] -offset 1.0
-add_pdn_connect -grid sram -layers {M4 M6}
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen

@@ -8,6 +8,14 @@ source flow/common/report.tcl
 
 if {$::env(ROUTE_STEP) eq "global"} {
     read_timing $build_dir/cts.odb -placement
+
+    # Long clock wires
+    # The tree over the reset copies beside the tiles spans the channels, and two of its
+    # wires left 360 to 410 ps of slew at their flops. The hand-built nets are dont_touch
+    # and stay as they are.
+    repair_clock_nets
+    detailed_placement
+    estimate_parasitics -placement
     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $groute_adjustment
     pin_access
 

@@ -26,13 +26,14 @@ set origin_step_y 0.192
 set west_strip 25.0
 set north_strip 25.0
 set east_strip 20.0
-set south_band 60.0
+# The south band holds the two upright SRAMs (84 um tall), 60 um apart.
+set south_band 91.0
 set core_margin 1.08
 set tile_halo 1.08
 set sram_halo 2.16
 set m4_track_offset 0.012
 set m4_track_pitch 0.048
-set sram_gap 4.32
+set sram_gap 60.0
 set row_min_width 14.0
 
 # Pins
