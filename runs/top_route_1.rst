@@ -79,3 +79,38 @@ start of the routing stage shortened four of them.
 
 Two slew misses remain after global route (``wire19548/A`` at 451 ps and the clock pin
 of ``g_tile_reset[13].copy`` at 431 ps, against 320).
+
+Flat timing
+-----------
+
+``make top-flat`` ran at SS and FF on the globally routed top (its netlist written from
+``groute.odb``), with the top's parasitics estimated from placement and each of the 16
+tiles as its final netlist and SPEF; the same session then ran with the tile's Liberty.
+A flat session took 8 to 11 minutes and 7.5 GB. ``make top-flat-compare``::
+
+    SS  endpoint  setup  clock   11980       -55.7        -55.7          -0.6  a_ready$_SDFF_PN0_/D
+    SS  endpoint  hold   clock   12001       -82.6        -82.6          -9.4  u_collector...u_spare_gate.u_icg/ENA
+    SS  crossing  setup  clock    3208        -0.1         27.5         +53.1  ...u_tile/b_in_data[1]
+    SS  crossing  hold   clock    3208         6.2         16.4         +33.3  ...u_tile/a_in_first
+    SS  crossing  setup  bound     256       386.2        282.8        +254.0  ...u_tile/scan_in[1]
+    FF  crossing  setup  clock    3208       364.4        377.8         +21.6  ...u_tile/drain_out_ready
+    FF  crossing  hold   clock    3208       -66.3        -51.0         +19.8  ...u_tile/b_in_data[5]
+    compare_flat: FAIL
+
+The model agrees with flat timing within 0.6 ps of setup and 9.4 ps of hold on the
+top's own endpoints, but reads up to 53 ps optimistic on paths that cross a tile pin,
+against the 15 ps limit. The views are written at ideal input transitions, and at the
+top the tile pins see about 70 ps on the clock and up to 100 ps on data, which slows the
+first cells inside the tile. The scan-port bounds differ by construction (up to 254 ps),
+since a ``-ignore_clock_latency`` bound cannot be carried into a model that folds the
+tile's insertion delay into its arcs.
+
+With placement parasitics both runs also read misses that the flow's own report on
+global-route parasitics does not (setup -55.7 ps at SS, hold -127.3 ps at FF on a
+collector skid register); those parasitics leave the clock spans on the M5 estimate.
+
+``make top-cross-tile`` on the flat tables passes every one of the 48 neighbour links::
+
+    worst hold at FF: 42.0 ps, tile (1, 0) to (2, 0) on b
+    worst setup at SS: 397.8 ps, tile (2, 0) to (1, 0) on drain_ready
+    cross_tile: 48 of 48 neighbour links, PASS

@@ -9,83 +9,93 @@ each exact sum by Garner's method in two SRAMs and rounds it to FP64. The
 block is built on ASAP7 for 1.0 GHz at SS (0.63 V, 100 C): the tile
 `gmme_tile` is hardened once and placed 16 times under `gmme_top`.
 
-![placed top](runs/top_place_4.png)
+![top after the clock tree](runs/top_cts_3.png)
 
-The placed top above is 406.0 x 426.3 um: the 16 tiles (82.9 x 77.8 um each)
-with channels of 9.8 and 10.0 um, the ingress and skew registers along the
-west and north edges, and the collector, reconstruction, converter and egress
-above the two SRAMs in the south band.
+The top above is 406.0 x 457.1 um after its clock tree: the 16 tiles (82.9 x
+77.8 um each) with channels of 9.8 and 10.0 um, the ingress and skew
+registers along the west and north edges, and the collector, reconstruction,
+converter and egress in the south band around the two upright SRAMs.
 
 ## State
 
-This is the trial netlist: both levels are synthesized at full size and
-placed on their designed floorplans at 1.0 GHz. The tile is routed, the top
-is not, and no whole sign-off run has been made, so nothing is signed off. The sign-off command `signoff` (installed on the
-build machine) is the project's sign-off, and only its SIGNOFF PASS at both
-levels signs the block off.
+The tile is routed, filled, in GDS and signed off: `signoff run
+signoff/gmme_tile.toml` gave SIGNOFF PASS in both modes (runs/tile_signoff_1),
+and its hand-off views are built by `make tile-views`. The top has its clock
+trees and is globally routed; it is not detail-routed, so it has no GDS and no
+whole sign-off run yet. The sign-off command `signoff` (installed on the build
+machine) is the project's sign-off, and only its SIGNOFF PASS at both levels
+signs the block off.
 
-| target (specification) | limit | measured | run, commit |
+RTL freeze: the RTL is frozen at the commit that carries this README. After
+freeze an RTL change needs a reason from a report, a review or a failing test;
+the first such change waiting is the tile's assertion flag (doc/verification.rst,
+section Random starts).
+
+| target (specification) | limit | measured | run |
 |---|---|---|---|
-| throughput at K = 512 | 16 x (K + 40) = 8,832 cycles a block | 8,464 | top bench `+test=workload`, 2d81083 |
-| results | bit-exact | bit-exact in every run (11 top, 12 tile) | `signoff --only design,bench`, 2d81083 |
+| throughput at K = 512 | 16 x (K + 40) = 8,832 cycles a block | 8,464 | top bench `+test=workload` |
+| results | bit-exact | bit-exact in every run (11 top, 12 tile) | `signoff --only design,bench` |
 | cells, first synthesis | tile about 27,000, total about 450,000 | tile 25,040, top's own 27,505, total 428,145 | doc/plan.rst, section Sizes |
-| tile utilization | 57% | 57.15% | runs/tile_place_4 |
-| tile setup after placement (ideal clocks) | within about 50 ps | -0.8 ps at SS | runs/tile_place_4 |
-| top setup after placement (ideal clocks, tile Liberty) | within about 50 ps | -2.0 ps at SS, hold +13.5 ps at FF | runs/top_place_4, 2d81083 |
-| channels between tiles | at most 10 um | 9.792 (x), 9.984 (y) | runs/top_place_4 |
-| SLVT share | at most 35% of cells | tile 21.0%, top 12.9% | runs/tile_place_4, top floorplan check |
-| scan chains | at most 400 flops | tile 8 x 364-365, top 16 of at most 381 | runs/tile_place_4, runs/top_place_4 |
-| operand latency | at most 3 cycles, equal on every lane | 2 cycles on every lane | tile bench, every run |
-| pin matching | east at west's offset and layer, south at north's | 114 pairs in the tile, 516 across the channels | `make tile-check`, `make top-check` |
+| tile utilization | 57% | 57.15% at placement, 60.5% routed | runs/tile_place_4, runs/tile_route_2 |
+| tile timing, sign-off | 1.0 GHz at SS | setup +2.5 ps at SS, hold +7.0 ps at FF | runs/tile_signoff_1 |
+| tile insertion and skew | 350 ps, 80 ps | 264.1 / 50.0 ps at SS, 159.3 / 33.3 ps at FF | `make tile-clock-check` |
+| top insertion | 595 ps to every register | 878 ps late at SS to the latest top register, tile registers up to 724 ps: not met | `make top-clock-check`, runs/top_route_1 |
+| skew across tiles | 100 ps | 22.5 ps at SS, 26.7 ps at FF | runs/top_route_1 |
+| channels between tiles | at most 10 um | 9.792 (x), 9.984 (y) | `make top-check` |
+| SLVT share | at most 35% of cells | tile 20.3% routed, top 4.9% | `make tile-final-check`, runs/top_route_1 |
+| scan chains | at most 400 flops | tile 8 x 364-365, top 16 of at most 381 | scan_chains.rpt of both levels |
+| scan shift | every chain | tile 8 of 8, top 144 of 144 (all tiles gate-level) | `make tile-scan-sim`, `make top-scan-sim` |
+| four-state run | no unknown control output after reset | tile 5 and top 6 control outputs known | `make tile-xsim`, `make top-xsim` |
+| operand latency | at most 3 cycles, equal on every lane | 2 cycles on every lane and to every MAC | `make tile-operand-check` |
+| pin matching | east at west's offset and layer, south at north's | 114 pairs on the final LEF, 516 across the channels | `make tile-final-check`, `make top-check` |
+| free M6 share | a third of the tile's M6 tracks | the bands (a third) carry no signal metal; 87% of M6 tracks carry none | `make tile-final-check` |
+| Liberty against flat | within 15 ps | model up to 53 ps (SS) and 22 ps (FF) optimistic on clocked tile crossings: not met | `make top-flat-compare`, runs/top_route_1 |
+| cross-tile setup and hold | met at SS and FF | 48 of 48 links; worst hold 42.0 ps at FF, setup 397.8 ps at SS | `make top-cross-tile`, runs/top_route_1 |
 | mutants | 26 of 30, 14 of 20 | tile 30/30 and 20/20, top 29/30 and 19/20 (default draw) | doc/verification_tile.rst, doc/verification.rst |
-| coverage | 90% of lines and branches | tile and top pass | `signoff --only coverage` (not in CI before RTL freeze) |
+| coverage | 90% of lines and branches | tile 100% / 100%, top 95.6% / 98.9% | `signoff --only coverage`, in CI |
 
-The tile is also routed, filled and streamed to GDS (runs/tile_route_2): no
-global-route overflow, no detailed-route violation, setup +2.5 ps at SS and
-hold +7.0 ps at FF on extracted parasitics, clock insertion 248 ps and skew
-49 ps at SS (limits 350 and 80). On that database `signoff --only
-timing,layout` passed its 13 checks (IR drop 0.38% against 1%) and
-`--only decks` passed, but a whole run at either level has not been made, and
-`make tile-final` has not yet been run from a clean build in one go (about
-two hours, most of it detailed routing).
+Open, beside the top's sign-off:
 
-The placement figures come from the flow's own timing reports (OpenSTA at SS
-with 5% derates and the specification's uncertainty, placement parasitics,
-ideal clocks), not from a sign-off run.
+- The top is not detail-routed. Its first floorplan turned the SRAMs on their
+  side, and the router could not reach their pins (runs/top_cts_2); the
+  floorplan now stands them upright in a taller south band, and the top has
+  been rebuilt through global routing on it (runs/top_route_1).
+- The top misses the insertion limit (595 ps from the port to every
+  register): the hand-built H-tree alone takes 467 to 489 ps to the tile pins
+  at SS against the plan's 230, and the top's registers are balanced to the
+  tile registers behind it (runs/top_route_1).
+- The tile's Liberty views are written at ideal input transitions, and at the
+  top the tile's pins see about 70 ps on the clock and up to 100 ps on data.
+  The model therefore reads optimistic against flat timing, by more than the
+  15 ps the specification allows (signoff/pending).
+- Hold at FF inside the tile is 7.0 ps, below the 10 ps the flow repairs to.
+- `make signoff` (both levels from a clean checkout to GDS, both sign-off
+  runs and the own checks) has not been run in one go; the tile alone takes
+  about two and a half hours.
+- Whether a scan chain ends on a synchronizer's first stage depends on
+  placement, because the chains are stitched by location only; the current
+  top ends none there.
 
-Not measured yet (they need the top's clock tree and routing, or the
-hand-off views): insertion delay and skew at the top, the top's IR drop, pin
-matching on the final LEF, cross-tile setup and hold at SS and FF, Liberty against flat
-timing, the free M6 share after routing. The tile's LEF and Liberty in
-`build/gmme_tile/views` are estimates from the placed tile with ideal clocks,
-so the top is timed without the tile's clock latency (about 231 ps at SS);
-the views are still to be written from the routed tile.
+## Hand-off of the tile
 
-Open, beside the sign-off itself:
-
-- The four-state Icarus run is not built. Icarus 13 rejects the package's
-  unpacked parameter array and the constant tables that the reducer and the
-  reconstruction build from it, so it needs a gate-level netlist with cell
-  models or a reworked package.
-- No scan shift simulation has run; the chains are stitched and checked for
-  count, length and cover by `scripts/check_placed.py` only.
-- Mutant survivors that no legal input shows are listed with their reasons
-  in doc/verification.rst (the default draw and the `--seed 1` draw both pass
-  their bars at the top, 29/30 and 26/30).
-- The top's IR-drop analysis must load every tile with the tile's workload
-  power (design review DR-12); nothing of the power analysis has run yet.
+`make tile-views` writes the tile's hand-off views into `build/gmme_tile/views`
+from the final database: `gmme_tile.gds`, the LEF abstract `gmme_tile.lef`
+(M1 to M5 obstructed, M6 open in the free bands), Liberty at SS, TT and FF
+(`gmme_tile_SS.lib` and so on, one corner a session, no driving cell), the
+pin-order file `gmme_tile.pins`, the netlist `gmme_tile.v`, the extracted
+`gmme_tile.spef`, both mode SDCs and the mean clock arrival at each corner.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `gmme_pkg.sv` holds `MAC_COLS` and the moduli |
-| `tb/` | the tile and top testbenches |
+| `tb/` | the tile and top testbenches, the gate-level scan and four-state benches, their models |
 | `model/` | the exact-integer reference model and the generator of `tests/cases` |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | one Tcl script per stage, driven by make |
 | `signoff/` | sign-off configurations and the specification's limits |
-| `scripts/` | the project's own checks of the placed design |
+| `scripts/` | the project's own checks of the targets that `signoff` does not measure, and the supply feed-point generator |
 | `doc/` | the plan (specification), the interface, the design review, integration notes, test plans |
 | `runs/` | the run table and a record of each run that decided something |
 
@@ -94,11 +104,12 @@ Open, beside the sign-off itself:
 Tools: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, KLayout and
 `signoff`, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
-    make test          # what CI runs: bench, mutants, the tile through global placement, early checks
+    make test          # what CI runs: bench, coverage, mutants, the tile through global placement, early checks
     make model         # model self-check (K = 4,096 at the extremes) and test cases
-    make tile-place    # tile through detailed placement
-    make tile-views    # the tile's LEF and Liberty (SS, TT, FF) for the top
-    make top-place     # top through detailed placement on the tile's views
+    make tile-views    # the tile through routing and fill, and its hand-off views
+    make top-cts       # top through its clock trees on the tile's views
+    make top-final     # top through routing, fill and GDS
+    make signoff       # both levels from a clean checkout, both sign-off runs and the own checks
 
 Every stage writes a database under `build/` and is redone when the content
 of its inputs changes.
