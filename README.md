@@ -26,9 +26,9 @@ whole sign-off run yet. The sign-off command `signoff` (installed on the build
 machine) is the project's sign-off, and only its SIGNOFF PASS at both levels
 signs the block off.
 
-RTL freeze: the RTL is frozen at the commit that carries this README. After
-freeze an RTL change needs a reason from a report, a review or a failing test;
-the first such change waiting is the tile's assertion flag (doc/verification.rst,
+RTL freeze is declared at commit 62c1396 (runs/rtl_freeze.rst). After freeze
+an RTL change needs a reason from a report, a review or a failing test; the
+first such change waiting is the tile's assertion flag (doc/verification.rst,
 section Random starts).
 
 | target (specification) | limit | measured | run |
@@ -69,6 +69,9 @@ Open, beside the top's sign-off:
   The model therefore reads optimistic against flat timing, by more than the
   15 ps the specification allows (signoff/pending).
 - Hold at FF inside the tile is 7.0 ps, below the 10 ps the flow repairs to.
+- The top's IR drop, with every tile loaded by its own run's power (design
+  review DR-12), the feed points under the bumps and the SRAMs at 6 mW, waits
+  for the top's sign-off run.
 - `make signoff` (both levels from a clean checkout to GDS, both sign-off
   runs and the own checks) has not been run in one go; the tile alone takes
   about two and a half hours.
