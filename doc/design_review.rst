@@ -79,8 +79,9 @@ counts per edge and the IR-drop split.
      - Every clock-gate enable includes the synchronized reset.
      - top: reset_drain; tile: reset. Neither bench can single out the reset
        term of the shadow control gate, because the reset also frees the
-       reducer, which opens that gate. The four-state Icarus run is not built
-       yet.
+       reducer, which opens that gate. The four-state gate-level run
+       (``make tile-xsim``, ``make top-xsim``) finds every control output known
+       after reset at both levels.
    * - DR-7
      - minor
      - With the core held in reset, a cfg reset sets the cfg copy of the core
@@ -96,8 +97,9 @@ counts per edge and the IR-drop split.
        970 ps window, so two tiles pass alone and fail together.
      - Output -max 850 ps, input -max 220 ps, input -min -40 ps, output -min
        0 ps.
-     - The cross-tile timing script at SS and FF, and flat timing of the
-       top (not run yet).
+     - The cross-tile timing script at SS and FF on flat timing of the
+       globally routed top: all 48 neighbour links pass, worst hold 42.0 ps at
+       FF (runs/top_route_1). Not yet run on the routed top.
    * - DR-9
      - serious
      - A core reset finds A's skid buffer holding the last beat of block n
