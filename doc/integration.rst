@@ -127,9 +127,11 @@ filled tile. Each Liberty file comes from a session with one corner loaded,
 extracted parasitics and the clock propagated through the tile's tree, and
 from the functional SDC without its driving cell, so every arc counts from
 the tile's clock pin and includes the tile's own insertion delay. The arcs
-are single values at ideal input transitions. At the top the tile pins see
-about 70 ps on the clock and up to 100 ps on data, which makes the model up
-to 53 ps optimistic against flat timing on paths that cross a tile pin.
+are single values at ideal input transitions, while at the top the tile pins
+see about 70 ps on the clock and up to 100 ps on data. The model reads up to
+53 ps optimistic against flat timing on paths that cross a tile pin, and
+views written at those transitions change that little, so the model is not
+yet fit to replace flat timing at the top.
 
 The abstract obstructs M1 to M5 over the whole tile and M6 outside the free
 bands. A third of the tile's M6 tracks are free, in horizontal bands that

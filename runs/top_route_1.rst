@@ -99,11 +99,19 @@ A flat session took 8 to 11 minutes and 7.5 GB. ``make top-flat-compare``::
 
 The model agrees with flat timing within 0.6 ps of setup and 9.4 ps of hold on the
 top's own endpoints, but reads up to 53 ps optimistic on paths that cross a tile pin,
-against the 15 ps limit. The views are written at ideal input transitions, and at the
-top the tile pins see about 70 ps on the clock and up to 100 ps on data, which slows the
-first cells inside the tile. The scan-port bounds differ by construction (up to 254 ps),
-since a ``-ignore_clock_latency`` bound cannot be carried into a model that folds the
-tile's insertion delay into its arcs.
+against the 15 ps limit. The views are written at ideal input transitions, while at the
+top the tile pins see about 70 ps on the clock and up to 100 ps on data. A scratch pair
+of views written at 70 ps on the clock and 60 ps on every other input, read in place of
+the flow's, changed little::
+
+    SS  crossing  setup  clock    3208        -0.1         25.4         +50.9  ...u_tile/b_in_data[1]
+    SS  crossing  hold   clock    3208         6.2         33.6         +49.3  ...u_tile/b_out_data[5]
+    3939 of 30961 slacks differ by more than 15 ps   (6799 with the flow's views)
+
+So the transitions explain only part of the difference, and the rest is not explained
+yet. The scan-port bounds differ by construction (up to 254 ps), since a
+``-ignore_clock_latency`` bound cannot be carried into a model that folds the tile's
+insertion delay into its arcs.
 
 With placement parasitics both runs also read misses that the flow's own report on
 global-route parasitics does not (setup -55.7 ps at SS, hold -127.3 ps at FF on a

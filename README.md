@@ -64,10 +64,11 @@ Open, beside the top's sign-off:
   register): the hand-built H-tree alone takes 467 to 489 ps to the tile pins
   at SS against the plan's 230, and the top's registers are balanced to the
   tile registers behind it (runs/top_route_1).
-- The tile's Liberty views are written at ideal input transitions, and at the
-  top the tile's pins see about 70 ps on the clock and up to 100 ps on data.
-  The model therefore reads optimistic against flat timing, by more than the
-  15 ps the specification allows (signoff/pending).
+- The tile's Liberty model reads up to 53 ps optimistic against flat timing
+  on paths that cross a tile pin, against the specification's 15 ps
+  (signoff/pending). The views are written at ideal input transitions, but
+  views written at the top's transitions closed little of the gap, so its
+  cause is still open (runs/top_route_1).
 - Hold at FF inside the tile is 7.0 ps, below the 10 ps the flow repairs to.
 - The top's IR drop, with every tile loaded by its own run's power (design
   review DR-12), the feed points under the bumps and the SRAMs at 6 mW, waits
