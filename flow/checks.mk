@@ -40,10 +40,10 @@ tile-clock-check-case: $(TILE)/final.odb $(TILE_VIEWS)/gmme_tile.spef
 	echo "clock_tree refused both cases in tests/cases"
 
 # Clock tree of the top, tiles by their Liberty model
-# The newest database is taken. Once the top is routed its SPEF is read, and until then the
-# parasitics are estimated from placement.
-TOP_CLOCK_DB ?= $(firstword $(wildcard $(TOP)/final.odb $(TOP)/route.odb $(TOP)/cts.odb) $(TOP)/place.odb)
-TOP_CLOCK_SPEF ?= $(if $(filter %/route.odb %/final.odb,$(TOP_CLOCK_DB)),$(wildcard $(TOP)/route.spef))
+# The newest database is taken. Once the top is routed its SPEF is read, after global route
+# the parasitics are estimated from the global route, and before it from placement.
+TOP_CLOCK_DB ?= $(firstword $(wildcard $(TOP)/final.odb $(TOP)/route.odb $(TOP)/groute.odb $(TOP)/cts.odb) $(TOP)/place.odb)
+TOP_CLOCK_SPEF ?= $(if $(filter %/route.odb %/final.odb,$(TOP_CLOCK_DB)),$(wildcard $(TOP)/route.spef),$(if $(filter %/groute.odb,$(TOP_CLOCK_DB)),global))
 
 top-clock-check: $(TOP_CLOCK_DB) $(foreach corner,$(CLOCK_CORNERS),$(TILE_VIEWS)/gmme_tile_$(corner).lib)
 	@mkdir -p $(CHECKS); status=0; \

@@ -16,7 +16,9 @@
 # is the spread of the 16 pin arrivals. The top's own registers are reported apart.
 #
 # flow/checks.mk sets the CLOCK_ variables read below. An empty CLOCK_SPEF means parasitics
-# estimated from placement, and CLOCK_CASE names a bad case, sourced before the measurement.
+# estimated from placement, with clock wires at the platform's clock RC, and "global" means
+# parasitics estimated from the global route of a database that has one. CLOCK_CASE names
+# a bad case, sourced before the measurement.
 
 source flow/common/settings.tcl
 
@@ -46,7 +48,7 @@ if {$level eq "tile"} {
 } else {
     error "clock_tree: CLOCK_LEVEL is $level, not tile or top"
 }
-foreach file [list $database {*}[expr {$spef eq "" ? {} : [list $spef]}]] {
+foreach file [list $database {*}[expr {$spef in {"" global} ? {} : [list $spef]}]] {
     if {![file readable $file]} {
         error "clock_tree: cannot read $file"
     }
@@ -66,12 +68,17 @@ if {$level eq "top"} {
 # Design, parasitics and the functional SDC with the tree built
 read_db $database
 set ::clock_tree_built 1
-if {$spef eq ""} {
+if {$spef eq "" || $spef eq "global"} {
     source $rc_script
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-    estimate_parasitics -placement
+    if {$spef eq "global"} {
+        estimate_parasitics -global_routing
+        set parasitics "estimated from the global route"
+    } else {
+        estimate_parasitics -placement
+        set parasitics "estimated from placement, clock wires at the platform's clock RC"
+    }
     read_sdc $sdc_func
-    set parasitics "estimated from placement"
 } else {
     read_sdc $sdc_func
     read_spef $spef

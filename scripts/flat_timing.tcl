@@ -326,3 +326,16 @@ foreach {min_max column} {max 2 min 3} {
 }
 
 puts "flat_timing: $model at $corner, $endpoint_count endpoints and $crossing_count tile pins in $table"
+
+# Paths through named pins, with CRPR off as in the tables (FLAT_DEBUG_PINS, for diagnosis)
+if {[info exists ::env(FLAT_DEBUG_PINS)]} {
+    sta::set_crpr_enabled 0
+    set debug $out_dir/debug.rpt
+    close [open $debug w]
+    foreach name $::env(FLAT_DEBUG_PINS) {
+        foreach min_max {max min} {
+            report_checks -path_delay $min_max -through [get_pins $name] -format full_clock_expanded \
+                -fields {slew cap fanout input_pins} -digits 1 >> $debug
+        }
+    }
+}
