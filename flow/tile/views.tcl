@@ -79,6 +79,46 @@ if {$view eq "lef"} {
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $views_dir/$design.spef
 } else {
+    # The scalar values of one check of a pin in the model's text, and the text with new ones
+    proc check_span {text pin kind} {
+        set start [string first "pin(\"$pin\") \{" $text]
+        if {$start < 0} {
+            error "views: no pin $pin in the model"
+        }
+        set end [string first "pin(\"" $text [expr {$start + 1}]]
+        if {$end < 0} {
+            set end [string length $text]
+        }
+        set at [string first "timing_type : $kind;" $text $start]
+        if {$at < 0 || $at > $end} {
+            error "views: no $kind check on $pin in the model"
+        }
+        set spans {}
+        foreach edge {rise fall} {
+            set head [string first "${edge}_constraint(scalar) \{" $text $at]
+            set open [expr {[string first "values(\"" $text $head] + 8}]
+            set close [expr {[string first "\")" $text $open] - 1}]
+            if {$head < 0 || $head > $end || $head - $at > 200 || $close < $open} {
+                error "views: no scalar ${edge}_constraint in the $kind check of $pin"
+            }
+            lappend spans [list $open $close]
+        }
+        return $spans
+    }
+    proc check_values {text pin kind} {
+        lmap span [check_span $text $pin $kind] {string range $text {*}$span}
+    }
+    proc set_check_values {text pin kind rise fall} {
+        # The fall value first, so that the rise value's span stays where it was
+        lassign [check_span $text $pin $kind] rise_span fall_span
+        set text [string replace $text {*}$fall_span [format %.5f $fall]]
+        return [string replace $text {*}$rise_span [format %.5f $rise]]
+    }
+
+    # Pin transitions of the model, ps (below)
+    set data_transition_ps 40
+    set clock_transition_ps 55
+
     # One corner in this session: with several loaded, the fast model would get the slow
     # clock-to-output. The clock is propagated through the built tree, so every arc
     # counts from the tile's clock pin and includes the tile's own insertion delay.
@@ -91,11 +131,77 @@ if {$view eq "lef"} {
     set ::clock_tree_built 1
     read_sdc $views_dir/${design}_views.sdc
     read_spef $views_dir/$design.spef
+
+    # Transitions at the pins
+    # The model's setup and hold values are scalars, taken at the transitions set here, while
+    # the top drives each pin at a transition of its own. Taken at ideal edges, they read up to
+    # 53 ps optimistic against flat timing at SS (runs/top_route_1): the tile's first buffers
+    # on an input slow down with a slow edge. Setup is taken at the slowest edge that the model
+    # allows on a data input, which the model states as the pin's max_transition for the top's
+    # repair to keep to, and hold at an ideal edge. The clock is taken at about the edge that
+    # the top's H-tree delivers to the tile pins.
+    set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports core_clk]]
+    set_input_transition -max $data_transition_ps $data_inputs
+    set_input_transition -min 0 $data_inputs
+    set_input_transition $clock_transition_ps [get_ports core_clk]
     set model $views_dir/${design}_$corner.lib
     write_timing_model -library_name ${design}_$corner -cell_name $design $model
     set channel [open $model]
     set text [read $channel]
     close $channel
+    set limited 0
+    set text [regsub -all {(\n *pin\("?(?!(?:core_clk|VDD|VSS)")[^")]*"?\) \{\n( *)direction : input;)} $text \
+        "\\1\n\\3max_transition : $data_transition_ps;" ]
+    set limited [regexp -all {max_transition : } $text]
+    if {$limited != [llength $data_inputs]} {
+        error "views: max_transition on $limited pins of the model, against [llength $data_inputs] data inputs"
+    }
+
+    # Derated checks
+    # write_timing_model leaves the SDC's derates out, so its setup and hold values count the
+    # tile's own paths underated, 20 to 30 ps optimistic at SS against flat timing. Each value
+    # is taken again from the derated timing of the tile alone, with every data input launched
+    # at the clock's edge at the tile pin, no output constraint and no uncertainty: setup is
+    # the period less the slack, hold the negated slack. A pin without a path keeps its value
+    # and is listed.
+    unset_output_delay [all_outputs]
+    unset_input_delay $data_inputs
+    set_input_delay 0 -clock core_clk $data_inputs
+    set_clock_uncertainty -setup 0 [get_clocks core_clk]
+    set_clock_uncertainty -hold 0 [get_clocks core_clk]
+    set period [expr {[get_property [get_clocks core_clk] period] * 1e-12}]
+    set kept {}
+    set changes {}
+    foreach port $data_inputs {
+        set name [get_full_name $port]
+        foreach {kind min_max} {setup_rising max hold_rising min} {
+            set values {}
+            foreach edge {rise fall} {
+                set paths [find_timing_paths -${edge}_from $port -path_delay $min_max -group_path_count 1]
+                if {![llength $paths]} {
+                    lappend values ""
+                    continue
+                }
+                set slack [lindex [lsort -real [lmap path $paths {$path slack}]] 0]
+                lappend values [expr {($min_max eq "max" ? $period - $slack : -$slack) * 1e12}]
+            }
+            if {[lsearch -exact $values ""] >= 0} {
+                lappend kept "$name $kind"
+                continue
+            }
+            lassign [check_values $text $name $kind] old_rise old_fall
+            lappend changes [expr {[lindex $values 0] - $old_rise}] [expr {[lindex $values 1] - $old_fall}]
+            set text [set_check_values $text $name $kind {*}$values]
+        }
+    }
+    if {![llength $changes]} {
+        error "views: no derated check for any input"
+    }
+    puts [format "views: derated checks on %d pin arcs, %.1f to %.1f ps from the model's own" \
+        [expr {[llength $changes] / 2}] [tcl::mathfunc::min {*}$changes] [tcl::mathfunc::max {*}$changes]]
+    if {[llength $kept]} {
+        puts "views: no path from [llength $kept] pin arcs, which keep the model's values: [join $kept {, }]"
+    }
     set channel [open $model w]
     puts $channel "/* $design at $corner, generated by flow/tile/views.tcl from the final tile, extracted parasitics and propagated clocks */"
     puts -nonewline $channel $text

@@ -247,11 +247,23 @@ for {set row 0} {$row < $grid_size} {incr row} {
 
 # Register regions
 # A tree over all of the top's registers from the centre took eight levels, so each
-# region gets a tree of its own from a root at its sinks' centroid. A handful of
-# registers beside the tiles form a region of their own, rooted at the centre.
+# region gets a tree of its own from a root at its sinks' centroid. The registers beside
+# the tiles form a region in each channel, rooted in that channel.
 set region_pins {}
 foreach iterm $register_pins {
-    set region [region_of {*}[centre $iterm]]
+    lassign [centre $iterm] x y
+    set region [region_of $x $y]
+    # Registers between the tiles (the tiles' reset copies) stand in the channels. One tree
+    # over all of them ran 300 um leaves over the tiles, so each channel gets a tree of its own.
+    if {$region eq "grid"} {
+        set nearest 0
+        for {set channel 1} {$channel < $grid_size} {incr channel} {
+            if {abs($y - [lindex $channel_ys $channel]) < abs($y - [lindex $channel_ys $nearest])} {
+                set nearest $channel
+            }
+        }
+        set region grid$nearest
+    }
     # Clock gates get a root of their own beside the region's, so that the gated
     # registers behind them can be balanced apart from the free ones.
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -299,6 +311,15 @@ proc region_path {region root_x root_y} {
             lappend points [list $x [lindex $::channel_ys 3]] [list $x $root_y]
             lappend points {*}[spaced $x $root_y $root_x $root_y]
         }
+        default {
+            # A channel between the tiles: a repeater at each channel passed, then along it
+            set channel [string range $region 4 end]
+            set step [expr {$channel > 2 ? 1 : -1}]
+            for {set passed [expr {2 + $step}]} {$passed != $channel + $step} {incr passed $step} {
+                lappend points [list $x [lindex $::channel_ys $passed]]
+            }
+            lappend points {*}[spaced $x $root_y $root_x $root_y]
+        }
     }
     return $points
 }
@@ -317,9 +338,8 @@ foreach group $groups {
     }
     set group_x [expr {$sum_x / [llength $pins]}]
     set group_y [expr {$sum_y / [llength $pins]}]
-    if {$region eq "grid"} {
-        set group_x $centre_x
-        set group_y [lindex $channel_ys 2]
+    if {[string match grid* $region]} {
+        set group_y [lindex $channel_ys [string range $region 4 end]]
     }
     set waypoints [region_path $region $group_x $group_y]
     # The east strip is fed from the root at the port. Fed from the trunk ahead of the
@@ -382,7 +402,9 @@ estimate_parasitics -placement
 set cfg_net [[$block findBTerm cfg_clk] getNet]
 lappend clock_nets [$cfg_net getName]
 clock_tree_synthesis -clk_nets [join $clock_nets " "] \
-    -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+    -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+    -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
+    -repair_clock_nets
 estimate_parasitics -placement
 
 # SRAM clocks

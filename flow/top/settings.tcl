@@ -70,18 +70,26 @@ set repair_passes 20
 set hold_corners {SS FF}
 
 # Clock trees
-# The H-tree to the tiles is built by hand on BUFx12, with its buffers in the channels
+# The H-tree to the tiles is built by hand on BUFx24, with its buffers in the channels
 # 5 um above the tiles' clock pins and repeaters at most 100 um apart. Each region of
 # the top's registers gets the tree builder's tree from a root of its own, behind at most
 # 24 balance buffers. Clock wires are estimated on M5, as in the tile, which reads the
 # H-tree's M7 spans a little slow.
+# Every clock buffer and gate of the top is SLVT: in LVT the H-tree alone took 375 to 380 ps
+# to the tile pins at SS on the global route (runs/top_route_1), against the 360 ps that the
+# tile's own 234 ps (derated) leave of the 595 ps limit; SLVT took the same tree to 329 to 333.
+# Sink clusters are bounded at 30 um: unbounded, leaves of the strips' trees ran 150 to
+# 170 um along the strips, with 180 to 250 ps of slew at their registers.
 set timing_corners {SS FF}
 set tile_views build/gmme_tile/views
-set clock_buffer BUFx12_ASAP7_75t_$primary_vt
-set clock_root_buffer BUFx12_ASAP7_75t_$primary_vt
-set clock_trunk_buffer BUFx24_ASAP7_75t_$primary_vt
-set clock_buffers [list BUFx12_ASAP7_75t_$primary_vt]
-set clock_gate_cell ICGx4_ASAP7_75t_$primary_vt
+set clock_vt SL
+set clock_buffer BUFx12_ASAP7_75t_$clock_vt
+set clock_root_buffer BUFx12_ASAP7_75t_$clock_vt
+set clock_trunk_buffer BUFx24_ASAP7_75t_$clock_vt
+set clock_buffers [list BUFx12_ASAP7_75t_$clock_vt]
+set clock_gate_cell ICGx4_ASAP7_75t_$clock_vt
+set sink_cluster_size 16
+set sink_cluster_diameter 30
 set clock_wire_layer M5
 set tile_tree_rise 5.0
 set clock_root_inset 4.0
