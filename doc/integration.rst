@@ -126,12 +126,18 @@ All of them are written by ``make tile-views`` from the final, routed and
 filled tile. Each Liberty file comes from a session with one corner loaded,
 extracted parasitics and the clock propagated through the tile's tree, and
 from the functional SDC without its driving cell, so every arc counts from
-the tile's clock pin and includes the tile's own insertion delay. The arcs
-are single values at ideal input transitions, while at the top the tile pins
-see about 70 ps on the clock and up to 100 ps on data. The model reads up to
-53 ps optimistic against flat timing on paths that cross a tile pin, and
-views written at those transitions change that little, so the model is not
-yet fit to replace flat timing at the top.
+the tile's clock pin and includes the tile's own insertion delay.
+
+The model's setup and hold values are single numbers. OpenSTA's
+``write_timing_model`` leaves the SDC's derates out of them, which made them
+20 to 30 ps optimistic at SS against flat timing, so ``flow/tile/views.tcl``
+takes each of them again from the derated timing of the tile alone (setup is
+the period less the slack of a path launched at the pin, hold the negated
+slack). Setup is taken at a 40 ps edge on the data inputs, which the model
+states as each input's ``max_transition``, so that the top's repair keeps
+its edges at the tile pins within it; hold is taken at an ideal edge. The
+clock is taken at 55 ps, about what the H-tree delivers. The delay arcs
+(clock to output) are underated in the model and take the top's derates.
 
 The abstract obstructs M1 to M5 over the whole tile and M6 outside the free
 bands. A third of the tile's M6 tracks are free, in horizontal bands that

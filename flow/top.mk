@@ -89,8 +89,12 @@ $(TOP)/route.inputs: FORCE
 $(TOP)/groute.odb: $(TOP)/cts.odb $(TOP)/route.inputs
 	$(call run,env ROUTE_STEP=global $(OPENROAD) flow/top/route.tcl,$(TOP)/logs/groute.log)
 
+# The detailed route runs on 8 threads, the other stages on 4: at 4 its first pass took
+# 67 minutes. A run repeats exactly only at the same thread count.
+TOP_ROUTE_THREADS := 8
+
 $(TOP)/route.odb: $(TOP)/groute.odb
-	$(call run,env ROUTE_STEP=detail $(OPENROAD) flow/top/route.tcl,$(TOP)/logs/route.log)
+	$(call run,env ROUTE_STEP=detail $(subst -threads 4,-threads $(TOP_ROUTE_THREADS),$(OPENROAD)) flow/top/route.tcl,$(TOP)/logs/route.log)
 
 # Fill, final database and GDS with the tile's GDS merged
 $(TOP)/final.inputs: FORCE

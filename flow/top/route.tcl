@@ -17,6 +17,12 @@ if {$::env(ROUTE_STEP) eq "global"} {
     detailed_placement
     estimate_parasitics -placement
     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $groute_adjustment
+    # M2 and M3 carry the pin access in the strips and the south band. With the flat
+    # adjustment the detailed route's first pass took 67 minutes on 4 threads and left
+    # 8,981 violations, 6,000 of them on M2 (runs/top_route_2), so the global route keeps
+    # less of those two layers and lifts the rest to M4 and M5.
+    set_global_routing_layer_adjustment M2 0.6
+    set_global_routing_layer_adjustment M3 0.45
     pin_access
 
     # Global route
