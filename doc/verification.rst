@@ -462,10 +462,13 @@ starts at 0, is set in the first cycle in which its reset is low and serves
 the assertion alone. Synthesis reads the RTL without assertions and removes
 the flag.
 
-The same change to ``gmme_tile`` is held back. Synthesis of the changed tile
-gives the same cells under other names, and the routed tile must stay on the
-netlist that it was built from, so the change waits for the tile's next
-build. Until then the tile's assertion can still fire from a random start.
+The same change to ``gmme_tile`` was first held back, since a fresh synthesis
+of the changed tile gives a different netlist and the routed tile must stay
+on the one that it was built from. It fired in every gate-level run of the
+top from a random start (runs/top_signoff_1), and is now made: the routed
+tile is kept, and its sign-off run on the changed RTL passes, the proof of the
+final netlist against the RTL included (runs/tile_signoff_2). The table below
+was taken before the change.
 
 .. list-table:: ``reset_edge`` from 32 random starts (seeds 1 to 32) and from all ones
    :header-rows: 1

@@ -98,7 +98,7 @@ $(TOP)/route.odb: $(TOP)/groute.odb
 
 # Fill, final database and GDS with the tile's GDS merged
 $(TOP)/final.inputs: FORCE
-	$(call stamp,flow/top/finish.tcl $(TILE)/views/gmme_tile.gds $(TILE)/views/gmme_tile.lef $(TOP_LATE),$(TOOL_VERSIONS))
+	$(call stamp,flow/top/finish.tcl flow/top/stream.py $(TILE)/views/gmme_tile.gds $(TILE)/views/gmme_tile.lef $(TOP_LATE),$(TOOL_VERSIONS))
 
 $(TOP)/final.odb $(TOP)/final.gds &: $(TOP)/route.odb $(TOP)/final.inputs
 	$(call run,$(OPENROAD) flow/top/finish.tcl,$(TOP)/logs/final.log)

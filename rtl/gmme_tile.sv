@@ -248,9 +248,16 @@ module gmme_tile
     end
   end
 
-  // A load may meet the take of the last sum, which leaves the shadow bank on that edge.
+  // A load may meet the take of the last sum, which leaves the shadow bank on that edge. The
+  // check waits for the first reset, because before it the shadow control holds power-on state
+  // and the top's registered reset copy can already read high. reset_seen serves the assertion
+  // alone.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (core_rst_n)
+    if (!core_rst_n)
+      reset_seen <= 1'b1;
+    if (core_rst_n && reset_seen)
       assert (!(load && shadow_full && !take_last));
   end
 

@@ -15,7 +15,7 @@ synthesized (commit 120fe86 holds the same tile RTL), and a fresh synthesis of t
 tile gives the same netlist, instance for instance. Equivalence between the tile's final
 netlist and the frozen RTL passed in tile_signoff_1.
 
-Changes waiting for a reason to be made:
+Changes made after freeze:
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,16 @@ Changes waiting for a reason to be made:
    * - change
      - reason
      - state
-   * - ``gmme_tile``: the shadow-bank assertion waits for a ``reset_seen`` flag
-     - the assertion fires from 12 of 32 random starts before reset reaches the tile
-       (doc/verification.rst, section Random starts)
-     - held back until the tile's next build, because a tile RTL edit reruns its flow
+   * - ``gmme_tile``: the shadow-bank assertion waits for a ``reset_seen`` flag, set by
+       the first reset; the flag serves the assertion alone
+     - the assertion fired from 12 of 32 random starts in the tile's bench before reset
+       reached the tile (doc/verification.rst, section Random starts), and in every one of
+       the top's 22 gate-level runs from random starts and all ones (runs/top_signoff_1,
+       gatesim)
+     - made; the routed tile is kept, since the flag drives nothing. ``signoff run
+       signoff/gmme_tile.toml`` on the same tile with the new RTL passes again, its
+       rtl check (final netlist against the RTL, by proof) included (runs/tile_signoff_2)
+
+A fresh synthesis of the changed tile RTL gives a different but equivalent netlist (ABC
+maps it differently), so a rebuild of the tile from this commit gives a new tile; the
+signed-off tile was built from commit 62c1396's RTL.

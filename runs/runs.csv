@@ -17,3 +17,9 @@ top_cts_2,2026-12-21,4beea95,top,cts,1.8,0.0,7.9,n/a,n/a,111637.6,65.18
 top_place_6,2026-12-21,uncommitted,top,place,-8.3,-9.0,37.4,n/a,n/a,110863.7,60.35
 top_cts_3,2026-12-21,uncommitted,top,cts,-15.5,-15.5,-34.2,n/a,n/a,111690.4,60.80
 top_route_1,2026-12-21,uncommitted,top,groute,8.1,0.0,9.6,0,n/a,111716.4,60.81
+top_route_2,2026-12-22,9de868a,top,route,n/a,n/a,n/a,0,8981,n/a,n/a
+top_route_3,2026-12-22,ab89a17,top,cts,10.9,0.0,4.3,n/a,n/a,111640.4,60.77
+top_route_3,2026-12-22,ab89a17,top,groute,10.0,0.0,8.3,0,n/a,111670.8,60.79
+top_route_3,2026-12-22,ab89a17,top,route,32.2,0.0,-6.9,0,0,111670.8,60.79
+top_cts_4,2026-12-22,uncommitted,top,groute,-26.3,-26.3,8.3,0,n/a,n/a,n/a
+top_cts_5,2026-12-22,uncommitted,top,groute,-57.6,-57.6,9.0,0,n/a,n/a,n/a

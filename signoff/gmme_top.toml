@@ -26,12 +26,25 @@ lib = { slow = "build/gmme_tile/views/gmme_tile_SS.lib", typical = "build/gmme_t
 [[macro]]
 name = "fakeram_256x128"
 
+# Configuration address
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "cfg_addr is a byte address of 32-bit registers, and its two low bits are ignored (Gallarate-MME interface, section Ports)"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched after global placement, and the tile chains reach their ports through the hardened tile, whose chains are stitched at its own level"
+
+# Scan inputs in use
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only the scan inputs of the tiles' chains, which a scan flop takes only with scan_en high; in use scan_en is held low, and the shift mode times scan_in against core_clk"
 
 # Resets
 [[crossing]]

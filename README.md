@@ -9,27 +9,29 @@ each exact sum by Garner's method in two SRAMs and rounds it to FP64. The
 block is built on ASAP7 for 1.0 GHz at SS (0.63 V, 100 C): the tile
 `gmme_tile` is hardened once and placed 16 times under `gmme_top`.
 
-![top after the clock tree](runs/top_cts_3.png)
+![top after detailed route](runs/top_route_3.png)
 
-The top above is 406.0 x 457.1 um after its clock tree: the 16 tiles (82.9 x
-77.8 um each) with channels of 9.8 and 10.0 um, the ingress and skew
-registers along the west and north edges, and the collector, reconstruction,
-converter and egress in the south band around the two upright SRAMs.
+The top above is 406.0 x 457.1 um after detailed route and fill
+(runs/top_route_3): the 16 tiles (82.9 x 77.8 um each) with channels of 9.8
+and 10.0 um, the ingress and skew registers along the west and north edges,
+and the collector, reconstruction, converter and egress in the south band
+around the two upright SRAMs.
 
 ## State
 
 The tile is routed, filled, in GDS and signed off: `signoff run
 signoff/gmme_tile.toml` gave SIGNOFF PASS in both modes (runs/tile_signoff_1),
-and its hand-off views are built by `make tile-views`. The top has its clock
-trees and is globally routed; it is not detail-routed, so it has no GDS and no
-whole sign-off run yet. The sign-off command `signoff` (installed on the build
-machine) is the project's sign-off, and only its SIGNOFF PASS at both levels
-signs the block off.
+and its hand-off views are built by `make tile-views`. The top is routed
+without violations, filled and in GDS (runs/top_route_3), and has had its
+first whole sign-off run (runs/top_signoff_1). That run failed five checks
+and was stopped in its drc check at the session's end, so it is no pass; the
+items are in signoff/pending. The sign-off command `signoff`
+(installed on the build machine) is the project's sign-off, and only its
+SIGNOFF PASS at both levels signs the block off.
 
 RTL freeze is declared at commit 62c1396 (runs/rtl_freeze.rst). After freeze
 an RTL change needs a reason from a report, a review or a failing test; the
-first such change waiting is the tile's assertion flag (doc/verification.rst,
-section Random starts).
+one change made since is recorded there.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -39,43 +41,46 @@ section Random starts).
 | tile utilization | 57% | 57.15% at placement, 60.5% routed | runs/tile_place_4, runs/tile_route_2 |
 | tile timing, sign-off | 1.0 GHz at SS | setup +2.5 ps at SS, hold +7.0 ps at FF | runs/tile_signoff_1 |
 | tile insertion and skew | 350 ps, 80 ps | 264.1 / 50.0 ps at SS, 159.3 / 33.3 ps at FF | `make tile-clock-check` |
-| top insertion | 595 ps to every register | 878 ps late at SS to the latest top register, tile registers up to 724 ps: not met | `make top-clock-check`, runs/top_route_1 |
-| skew across tiles | 100 ps | 22.5 ps at SS, 26.7 ps at FF | runs/top_route_1 |
+| top insertion | 595 ps to every register | 528.3 ps at SS (tile registers 278.2 + 250.1, top registers 526.7), 369.2 ps at FF | `make top-clock-check` on the routed top, runs/top_route_3 |
+| skew across tiles | 100 ps | 29.2 ps at SS, 29.0 ps at FF | `make top-clock-check`, runs/top_route_3 |
 | channels between tiles | at most 10 um | 9.792 (x), 9.984 (y) | `make top-check` |
-| SLVT share | at most 35% of cells | tile 20.3% routed, top 4.9% | `make tile-final-check`, runs/top_route_1 |
+| SLVT share | at most 35% of cells | tile 20.3% routed, top 7.4% routed | `make tile-final-check`, runs/top_route_3 |
 | scan chains | at most 400 flops | tile 8 x 364-365, top 16 of at most 381 | scan_chains.rpt of both levels |
 | scan shift | every chain | tile 8 of 8, top 144 of 144 (all tiles gate-level) | `make tile-scan-sim`, `make top-scan-sim` |
 | four-state run | no unknown control output after reset | tile 5 and top 6 control outputs known | `make tile-xsim`, `make top-xsim` |
 | operand latency | at most 3 cycles, equal on every lane | 2 cycles on every lane and to every MAC | `make tile-operand-check` |
 | pin matching | east at west's offset and layer, south at north's | 114 pairs on the final LEF, 516 across the channels | `make tile-final-check`, `make top-check` |
 | free M6 share | a third of the tile's M6 tracks | the bands (a third) carry no signal metal; 87% of M6 tracks carry none | `make tile-final-check` |
-| Liberty against flat | within 15 ps | model up to 53 ps (SS) and 22 ps (FF) optimistic on clocked tile crossings: not met | `make top-flat-compare`, runs/top_route_1 |
-| cross-tile setup and hold | met at SS and FF | 48 of 48 links; worst hold 42.0 ps at FF, setup 397.8 ps at SS | `make top-cross-tile`, runs/top_route_1 |
+| Liberty against flat | within 15 ps | every clocked slack within 14.7 ps at SS and 11.6 ps at FF; the 384 scan-port bounds differ by the tile's insertion delay (up to 250 ps): not met | `make top-flat-compare`, runs/top_route_3 |
+| cross-tile setup and hold | met at SS and FF | 48 of 48 links; worst hold 45.9 ps at FF, setup 406.1 ps at SS | `make top-cross-tile`, runs/top_route_3 |
 | mutants | 26 of 30, 14 of 20 | tile 30/30 and 20/20, top 29/30 and 19/20 (default draw) | doc/verification_tile.rst, doc/verification.rst |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 95.6% / 98.9% | `signoff --only coverage`, in CI |
 
-Open, beside the top's sign-off:
+Open (signoff/pending, with figures):
 
-- The top is not detail-routed. Its first floorplan turned the SRAMs on their
-  side, and the router could not reach their pins (runs/top_cts_2); the
-  floorplan now stands them upright in a taller south band, and the top has
-  been rebuilt through global routing on it (runs/top_route_1).
-- The top misses the insertion limit (595 ps from the port to every
-  register): the hand-built H-tree alone takes 467 to 489 ps to the tile pins
-  at SS against the plan's 230, and the top's registers are balanced to the
-  tile registers behind it (runs/top_route_1).
-- The tile's Liberty model reads up to 53 ps optimistic against flat timing
-  on paths that cross a tile pin, against the specification's 15 ps
-  (signoff/pending). The views are written at ideal input transitions, but
-  views written at the top's transitions closed little of the gap, so its
-  cause is still open (runs/top_route_1).
+- The top's first sign-off run (runs/top_signoff_1) failed structure,
+  gatesim, lvs, crossings and grid, and its timing shows small hold misses in
+  the functional mode and up to -112.8 ps in the shift mode on the reset pins.
+  Each of the first five has a cause found and a change made (configuration,
+  the tile's assertion flag, the top's GDS merge in `flow/top/stream.py`, the
+  final stage's supply connection), none of them rerun yet. The hold misses
+  need an ECO on the routed top and hold repair against the shift SDC.
+- The run was stopped in its drc check at the session's end, so the top has
+  no DRC result and no verdict; at a top the drc check is most of the run
+  (about 80 of 277 windows in an hour on 8 cores).
+- Liberty against flat timing: every clocked slack agrees within 15 ps, but
+  the set_max_delay bounds on the scan ports cannot be carried by a model that
+  folds the tile's insertion delay into its arcs, and differ by up to 250 ps.
+- The top's register trees are balanced on placement estimates that read the
+  clock 60 to 90 ps slower than extraction; on the routed top the top's
+  registers sit about 16 ps ahead of the tile registers. Copies of the clock
+  gates by location (runs/top_cts_4) and roots along the strips (runs/top_cts_5)
+  tightened the spread at global route, at a cost in setup on one 400 um path,
+  and are not in the flow.
 - Hold at FF inside the tile is 7.0 ps, below the 10 ps the flow repairs to.
-- The top's IR drop, with every tile loaded by its own run's power (design
-  review DR-12), the feed points under the bumps and the SRAMs at 6 mW, waits
-  for the top's sign-off run.
 - `make signoff` (both levels from a clean checkout to GDS, both sign-off
   runs and the own checks) has not been run in one go; the tile alone takes
-  about two and a half hours.
+  about two and a half hours and the top's route another two.
 - Whether a scan chain ends on a synchronizer's first stage depends on
   placement, because the chains are stitched by location only; the current
   top ends none there.
@@ -88,6 +93,10 @@ from the final database: `gmme_tile.gds`, the LEF abstract `gmme_tile.lef`
 (`gmme_tile_SS.lib` and so on, one corner a session, no driving cell), the
 pin-order file `gmme_tile.pins`, the netlist `gmme_tile.v`, the extracted
 `gmme_tile.spef`, both mode SDCs and the mean clock arrival at each corner.
+The Liberty files' setup and hold values are taken from the derated timing of
+the tile (OpenSTA's `write_timing_model` leaves derates out), at a 40 ps edge
+on the data inputs, which each input states as its `max_transition`, and at
+55 ps on the clock (doc/integration.rst, section Tile views).
 
 ## Layout of the repository
 
