@@ -29,9 +29,18 @@ has no verdict; what it had reported by then, in its own words::
             note: the power of gmme_tile, fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
     FAIL  grid         6 of 7 items passed, 2912 s
             fail pins: 250 supply pins are on no net of their kind (global_connect ties cells that were added late): clkroot/VDD, ...
+    PASS  electrical   13 of 13 items passed, 3916 s
+    PASS  parasitics   3 of 3 items passed, 3922 s
+    FAIL  slack        36 of 45 items passed, 3924 s
+            fail hold/func/SS: -0.006945 ns (at least 0), u_core_regs.blocks_done[0]$_SDFFE_PN0P_/QN to status_value[2]$_SDFFE_PN0P_/SI; 1 of 13702 endpoints miss
+            fail hold/func/FF: -0.005346 ns (at least 0), a_lane_data[633]$_SDFF_PN0_/QN to g_row_reset[1].copy$_DFF_P_/SI; 5 of 13702 endpoints miss
+            fail removal/shift/SS: -0.11277 ns (at least 0), core_rst_n to u_core_reset.release_stage[0]$_DFF_PN0_/RESETN; 4 of 4 endpoints miss
+            fail hold/shift/FF: -0.005346 ns (at least 0), a_lane_data[633]$_SDFF_PN0_/QN to g_row_reset[1].copy$_DFF_P_/SI; 6 of 13846 endpoints miss
+            (and the same at TT)
+    PASS  corners      11 of 11 items passed, 3924 s
 
-The timing check had finished five of its six sessions; their reports
-(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``) give, as worst slack in ps:
+The slack check's reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``) give, as
+worst slack in ps (the shift mode's figure is the reset pins' removal check):
 
 .. list-table::
    :header-rows: 1
@@ -85,12 +94,13 @@ Causes and what changed since
   and OpenROAD's ``global_connect`` then leaves their supply pins alone. The final stage
   now lifts dont_touch before it connects and fails if a supply pin stays unconnected;
   a trial on this database connected all 250.
-* hold in func: five small misses, which the flow's own extraction also showed
-  (route.rpt, -6.9 ps at SS). They need a scripted ECO on the routed database.
-* hold in shift: the reset pins reach the first synchronizer stages directly when
-  ``test_mode`` bypasses the synchronizers, and the flow repairs hold with the
-  functional SDC only, where ``test_mode`` is held low, so those paths never got hold
-  buffers. They need repair against the shift SDC too.
+* slack, hold: five small misses on scan inputs (SI) in both modes, which the flow's own
+  extraction also showed (route.rpt, -6.9 ps at SS). They need a scripted ECO on the
+  routed database.
+* slack, removal in shift: the reset pins reach the asynchronous resets of their
+  synchronizers' stages directly when ``test_mode`` bypasses the synchronizers, and the
+  flow repairs with the functional SDC only, where ``test_mode`` is held low, so those
+  paths never got delay. They need repair against the shift SDC too.
 
-Not reported before the stop: macros, routing, ir, drc, corners, parasitics, slack,
-clocks, electrical, sdc, constrained, exceptions, levels, goals, faults, record.
+Not reported before the stop: macros, routing, ir, drc, clocks, sdc, constrained,
+exceptions, levels, goals, faults, record.

@@ -23,7 +23,7 @@ The tile is routed, filled, in GDS and signed off: `signoff run
 signoff/gmme_tile.toml` gave SIGNOFF PASS in both modes (runs/tile_signoff_1),
 and its hand-off views are built by `make tile-views`. The top is routed
 without violations, filled and in GDS (runs/top_route_3), and has had its
-first whole sign-off run (runs/top_signoff_1). That run failed five checks
+first whole sign-off run (runs/top_signoff_1). That run failed six checks
 and was stopped in its drc check at the session's end, so it is no pass; the
 items are in signoff/pending. The sign-off command `signoff`
 (installed on the build machine) is the project's sign-off, and only its
@@ -59,12 +59,13 @@ one change made since is recorded there.
 Open (signoff/pending, with figures):
 
 - The top's first sign-off run (runs/top_signoff_1) failed structure,
-  gatesim, lvs, crossings and grid, and its timing shows small hold misses in
-  the functional mode and up to -112.8 ps in the shift mode on the reset pins.
+  gatesim, lvs, crossings, grid and slack: small hold misses on scan inputs in
+  both modes, and a removal miss of up to -112.8 ps in the shift mode on the
+  reset pins.
   Each of the first five has a cause found and a change made (configuration,
   the tile's assertion flag, the top's GDS merge in `flow/top/stream.py`, the
-  final stage's supply connection), none of them rerun yet. The hold misses
-  need an ECO on the routed top and hold repair against the shift SDC.
+  final stage's supply connection), none of them rerun yet. The timing misses
+  need an ECO on the routed top and repair against the shift SDC.
 - The run was stopped in its drc check at the session's end, so the top has
   no DRC result and no verdict; at a top the drc check is most of the run
   (about 80 of 277 windows in an hour on 8 cores).
