@@ -43,7 +43,7 @@ tile-clock-check-case: $(TILE)/final.odb $(TILE_VIEWS)/gmme_tile.spef
 # The newest database is taken. Once the top is routed its SPEF is read, after global route
 # the parasitics are estimated from the global route, and before it from placement.
 TOP_CLOCK_DB ?= $(firstword $(wildcard $(TOP)/final.odb $(TOP)/route.odb $(TOP)/groute.odb $(TOP)/cts.odb) $(TOP)/place.odb)
-TOP_CLOCK_SPEF ?= $(if $(filter %/route.odb %/final.odb,$(TOP_CLOCK_DB)),$(wildcard $(TOP)/route.spef),$(if $(filter %/groute.odb,$(TOP_CLOCK_DB)),global))
+TOP_CLOCK_SPEF ?= $(if $(filter %/final.odb,$(TOP_CLOCK_DB)),$(wildcard $(TOP_ROUTED_SPEF)),$(if $(filter %/route.odb,$(TOP_CLOCK_DB)),$(wildcard $(TOP)/route.spef),$(if $(filter %/groute.odb,$(TOP_CLOCK_DB)),global)))
 
 top-clock-check: $(TOP_CLOCK_DB) $(foreach corner,$(CLOCK_CORNERS),$(TILE_VIEWS)/gmme_tile_$(corner).lib)
 	@mkdir -p $(CHECKS); status=0; \

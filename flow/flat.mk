@@ -8,7 +8,7 @@ STA := sta -no_init -no_splash -exit -threads 4
 
 # Top parasitics: a SPEF file, "estimate" for one estimated from the placement in
 # FLAT_TOP_DB, or "none"
-FLAT_TOP_SPEF ?= $(TOP)/route.spef
+FLAT_TOP_SPEF ?= $(TOP_ROUTED_SPEF)
 ifeq ($(FLAT_TOP_SPEF),estimate)
 FLAT_SPEF_FILE := $(FLAT)/top_estimated.spef
 else ifeq ($(FLAT_TOP_SPEF),none)

@@ -15,7 +15,7 @@ TOP_TILE_LEF := $(TOP)/abstract/gmme_tile.lef
 endif
 TOP_TILE_LIB := $(wildcard $(TILE)/views/gmme_tile_SS.lib)
 
-.PHONY: top-synth top-floorplan top-global top-place top-image top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-global top-place top-image top-cts top-route top-eco top-eco-shift top-final
 .PHONY: top-fn top-early top-check top-check-case top-sources top-sources-case top-ci
 
 top-synth: $(TOP)/synth.v
@@ -24,6 +24,8 @@ top-global: $(TOP)/global.odb
 top-place: $(TOP)/place.odb $(TOP)/place_hold.rpt
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco_func.odb
+top-eco-shift: $(TOP)/eco_shift.odb
 top-final: $(TOP)/final.odb
 
 # Synthesis
@@ -86,8 +88,12 @@ $(TOP)/cts.odb: $(TOP)/place.odb $(TOP)/cts.inputs
 $(TOP)/route.inputs: FORCE
 	$(call stamp,flow/top/route.tcl $(TOP_LATE),$(TOOL_VERSIONS))
 
-$(TOP)/groute.odb: $(TOP)/cts.odb $(TOP)/route.inputs
+$(TOP)/groute_func.odb: $(TOP)/cts.odb $(TOP)/route.inputs
 	$(call run,env ROUTE_STEP=global $(OPENROAD) flow/top/route.tcl,$(TOP)/logs/groute.log)
+
+# Hold and removal repair under the shift SDC, in a session of its own
+$(TOP)/groute.odb: $(TOP)/groute_func.odb
+	$(call run,env ROUTE_STEP=global_shift $(OPENROAD) flow/top/route.tcl,$(TOP)/logs/groute_shift.log)
 
 # The detailed route runs on 8 threads, the other stages on 4: at 4 its first pass took
 # 67 minutes. A run repeats exactly only at the same thread count.
@@ -96,12 +102,32 @@ TOP_ROUTE_THREADS := 8
 $(TOP)/route.odb: $(TOP)/groute.odb
 	$(call run,env ROUTE_STEP=detail $(subst -threads 4,-threads $(TOP_ROUTE_THREADS),$(OPENROAD)) flow/top/route.tcl,$(TOP)/logs/route.log)
 
+# Hold ECO on the routed database, one round a mode (flow/top/eco.tcl): func from the
+# detailed route, then shift (the reset pins' removal with test_mode high, which the
+# flow's repairs under the functional SDC never see). Neither round is in the chain to
+# the final stage: the func round's detailed route reworked the whole top (804 violations
+# after its first pass, 722 after its second) and stopped after 97 minutes with DRT-1231
+# (a scan input without an access point) in its third (runs/top_eco_1). Each round routes on 8 threads.
+$(TOP)/eco.inputs: FORCE
+	$(call stamp,flow/top/eco.tcl $(TOP_LATE),$(TOOL_VERSIONS))
+
+$(TOP)/eco_func.odb $(TOP)/eco_func.spef &: $(TOP)/route.odb $(TOP)/eco.inputs
+	$(call run,env ECO_MODE=func $(subst -threads 4,-threads $(TOP_ROUTE_THREADS),$(OPENROAD)) flow/top/eco.tcl,$(TOP)/logs/eco_func.log)
+
+$(TOP)/eco_shift.odb $(TOP)/eco_shift.spef &: $(TOP)/eco_func.odb $(TOP)/eco_func.spef
+	$(call run,env ECO_MODE=shift $(subst -threads 4,-threads $(TOP_ROUTE_THREADS),$(OPENROAD)) flow/top/eco.tcl,$(TOP)/logs/eco_shift.log)
+
+# The routed top that the final stage fills, and its parasitics for the clock check and
+# flat timing
+TOP_ROUTED := route
+TOP_ROUTED_SPEF := $(TOP)/$(TOP_ROUTED).spef
+
 # Fill, final database and GDS with the tile's GDS merged
 $(TOP)/final.inputs: FORCE
 	$(call stamp,flow/top/finish.tcl flow/top/stream.py $(TILE)/views/gmme_tile.gds $(TILE)/views/gmme_tile.lef $(TOP_LATE),$(TOOL_VERSIONS))
 
-$(TOP)/final.odb $(TOP)/final.gds &: $(TOP)/route.odb $(TOP)/final.inputs
-	$(call run,$(OPENROAD) flow/top/finish.tcl,$(TOP)/logs/final.log)
+$(TOP)/final.odb $(TOP)/final.gds &: $(TOP)/$(TOP_ROUTED).odb $(TOP)/final.inputs
+	$(call run,env ROUTED_DB=$(TOP)/$(TOP_ROUTED).odb $(OPENROAD) flow/top/finish.tcl,$(TOP)/logs/final.log)
 
 # Layout picture of a stage
 TOP_IMAGE_STAGE ?= place

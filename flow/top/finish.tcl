@@ -2,7 +2,8 @@
 source flow/common/settings.tcl
 source flow/top/settings.tcl
 
-read_db $build_dir/route.odb
+# The routed top after its hold ECO (flow/top/eco.tcl), named by make
+read_db $::env(ROUTED_DB)
 set block [ord::get_db_block]
 
 # Fill
