@@ -68,8 +68,12 @@ $(TILE)/route.inputs: FORCE
 $(TILE)/groute.odb: $(TILE)/cts.odb $(TILE)/route.inputs
 	$(call run,env ROUTE_STEP=global $(OPENROAD) flow/tile/route.tcl,$(TILE)/logs/groute.log)
 
+# The detailed route runs on 8 threads, the other stages on 4: at 4 it took 97 minutes
+# (runs/tile_route_2). A run repeats exactly only at the same thread count.
+TILE_ROUTE_THREADS := 8
+
 $(TILE)/route.odb: $(TILE)/groute.odb
-	$(call run,env ROUTE_STEP=detail $(OPENROAD) flow/tile/route.tcl,$(TILE)/logs/route.log)
+	$(call run,env ROUTE_STEP=detail $(subst -threads 4,-threads $(TILE_ROUTE_THREADS),$(OPENROAD)) flow/tile/route.tcl,$(TILE)/logs/route.log)
 
 # Fill, final database and GDS
 $(TILE)/final.inputs: FORCE

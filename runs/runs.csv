@@ -23,3 +23,7 @@ top_route_3,2026-12-22,ab89a17,top,groute,10.0,0.0,8.3,0,n/a,111670.8,60.79
 top_route_3,2026-12-22,ab89a17,top,route,32.2,0.0,-6.9,0,0,111670.8,60.79
 top_cts_4,2026-12-22,uncommitted,top,groute,-26.3,-26.3,8.3,0,n/a,n/a,n/a
 top_cts_5,2026-12-22,uncommitted,top,groute,-57.6,-57.6,9.0,0,n/a,n/a,n/a
+tile_route_3,2026-12-22,uncommitted,tile,groute,0.7,0.0,8.8,0,n/a,3671.8,60.40
+tile_route_3,2026-12-22,uncommitted,tile,route,13.4,0.0,4.7,0,0,3671.8,60.40
+tile_signoff_4,2026-12-22,uncommitted,tile,signoff,11.5,0.0,3.6,0,0,3671.8,60.40
+top_route_4,2026-12-22,uncommitted,top,groute,9.2,0.0,23.6,0,n/a,112183.1,61.06

@@ -29,7 +29,13 @@ proc tile_arrival {corner} {
 }
 
 # Timing setup of a session on a database with a built tree
-proc read_timing {database parasitics} {
+# OpenSTA holds one SDC a session (a multi-mode session lost the port budgets of the
+# signoff SDC helper, runs/top_eco_1), so each mode is repaired in a session of its own.
+# The functional SDC unless another is named.
+proc read_timing {database parasitics {sdc ""}} {
+    if {$sdc eq ""} {
+        set sdc $::sdc_func
+    }
     read_db $database
     source $::rc_script
     set_wire_rc -clock -layer $::clock_wire_layer
@@ -38,7 +44,7 @@ proc read_timing {database parasitics} {
         -clock $::min_clock_layer-$::max_routing_layer
     set ::clock_tree_built 1
     estimate_parasitics $parasitics
-    read_sdc $::sdc_func
+    read_sdc $sdc
     set_max_fanout $::max_fanout [current_design]
 }
 

@@ -1,4 +1,5 @@
-# gmme_top routing: global route with repair (ROUTE_STEP=global), then detailed route (ROUTE_STEP=detail)
+# gmme_top routing: global route with repair under the functional SDC (ROUTE_STEP=global),
+# hold repair under the shift SDC (ROUTE_STEP=global_shift), then detailed route (ROUTE_STEP=detail)
 source flow/common/settings.tcl
 source flow/top/settings.tcl
 source flow/top/corners.tcl
@@ -45,18 +46,53 @@ if {$::env(ROUTE_STEP) eq "global"} {
     repair_design
     set_case_analysis 0 $test_pins
     repair_timing -setup -setup_margin $tree_setup_margin_ps -repair_tns 100 -max_passes $repair_passes
-    repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct
+    repair_timing -hold -hold_margin $groute_hold_margin_ps -max_buffer_percent $hold_buffer_pct
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_repair.rpt
     check_placement -verbose
 
     estimate_parasitics -global_routing
-    stage_report groute
-    corner_report groute
+    stage_report groute_func
+    corner_report groute_func
+    write_db $build_dir/groute_func.odb
+} elseif {$::env(ROUTE_STEP) eq "global_shift"} {
+    # Hold and removal in the shift mode
+    # With test_mode high the reset synchronizers' reset pins take the reset ports
+    # directly, and their removal checks, which the functional SDC never sees, missed by
+    # up to -112.8 ps at SS on the detailed route (runs/top_signoff_1). The same repair
+    # on the routed top's extracted parasitics mended them with 17 buffers
+    # (runs/top_eco_1), and here it runs before the detailed route.
+    read_timing $build_dir/groute_func.odb -global_routing $sdc_shift
+    set lines {}
+    foreach corner $timing_corners {
+        lappend lines [format "%-28s %.1f" before_hold_wns_${corner}_ps [sta::worst_slack -min -scene $corner]]
+    }
+    set before [llength [[ord::get_db_block] getInsts]]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $groute_hold_margin_ps -max_buffer_percent $hold_buffer_pct
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_shift.rpt
+    check_placement -verbose
+    estimate_parasitics -global_routing
+    foreach corner $timing_corners {
+        lappend lines [format "%-28s %.1f" after_hold_wns_${corner}_ps [sta::worst_slack -min -scene $corner]]
+    }
+    lappend lines [format "%-28s %d" shift_hold_cells [expr {[llength [[ord::get_db_block] getInsts]] - $before}]]
+    stage_report groute_shift
+    set channel [open $build_dir/groute_shift.rpt a]
+    puts $channel "\nshift mode ($sdc_shift)"
+    puts $channel [join $lines "\n"]
+    close $channel
+    puts [join $lines "\n"]
+    corner_report groute_shift
     write_db $build_dir/groute.odb
 } else {
     read_timing $build_dir/groute.odb -global_routing
+    # The functional timing of the global route that the detailed route starts from,
+    # after both modes' repairs
+    stage_report groute
+    corner_report groute
 
     # Setup gate
     # Detailed routing takes most of the run, so it starts only from a global route that

@@ -100,6 +100,10 @@ set hold_margin_ps 10
 # ran out at the resizer's default of 20% new buffers.
 set hold_buffer_pct 40
 set tree_setup_margin_ps 10
+# The global route's repairs hold 25 ps: extraction read the worst hold 15.2 ps below
+# the global route's estimate (+8.3 to -6.9 ps at SS, runs/top_route_3), and the flow's
+# 10 ps margin comes on top.
+set groute_hold_margin_ps 25
 
 # Routing
 # Over the tiles only M6 in their free bands and M7 are open, so the layers above M5

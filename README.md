@@ -19,15 +19,17 @@ around the two upright SRAMs.
 
 ## State
 
-The tile is routed, filled, in GDS and signed off: `signoff run
-signoff/gmme_tile.toml` gave SIGNOFF PASS in both modes (runs/tile_signoff_1),
-and its hand-off views are built by `make tile-views`. The top is routed
-without violations, filled and in GDS (runs/top_route_3), and has had its
-first whole sign-off run (runs/top_signoff_1). That run failed six checks
-and was stopped in its drc check at the session's end, so it is no pass; the
-items are in signoff/pending. The sign-off command `signoff`
-(installed on the build machine) is the project's sign-off, and only its
-SIGNOFF PASS at both levels signs the block off.
+The build machine was replaced and the first build lost, so both levels are being
+rebuilt from the committed files. The rebuilt tile is routed, filled, in GDS and
+signed off: `signoff run signoff/gmme_tile.toml` gave SIGNOFF PASS in both modes
+(runs/tile_signoff_4, on runs/tile_route_3), and its hand-off views are built by
+`make tile-views`. The first top was routed without violations and had a first whole
+sign-off run (runs/top_signoff_1), which failed six checks and was stopped in drc;
+three of those six passed again on it (runs/top_signoff_2). The top on the rebuilt tile
+is through global route, with hold and removal now repaired in both modes before the
+detailed route (runs/top_route_4); its detailed route, final stage and sign-off run have
+no result yet. The sign-off command `signoff` (installed on the build machine) is the
+project's sign-off, and only its SIGNOFF PASS at both levels signs the block off.
 
 RTL freeze is declared at commit 62c1396 (runs/rtl_freeze.rst). After freeze
 an RTL change needs a reason from a report, a review or a failing test; the
@@ -39,8 +41,8 @@ one change made since is recorded there.
 | results | bit-exact | bit-exact in every run (11 top, 12 tile) | `signoff --only design,bench` |
 | cells, first synthesis | tile about 27,000, total about 450,000 | tile 25,040, top's own 27,505, total 428,145 | doc/plan.rst, section Sizes |
 | tile utilization | 57% | 57.15% at placement, 60.5% routed | runs/tile_place_4, runs/tile_route_2 |
-| tile timing, sign-off | 1.0 GHz at SS | setup +2.5 ps at SS, hold +7.0 ps at FF | runs/tile_signoff_1 |
-| tile insertion and skew | 350 ps, 80 ps | 264.1 / 50.0 ps at SS, 159.3 / 33.3 ps at FF | `make tile-clock-check` |
+| tile timing, sign-off | 1.0 GHz at SS | setup +11.5 ps at SS, hold +3.6 ps at FF | runs/tile_signoff_4 |
+| tile insertion and skew | 350 ps, 80 ps | 271.2 / 29.0 ps at SS, 161.0 / 19.0 ps at FF | `make tile-clock-check`, runs/tile_route_3 |
 | top insertion | 595 ps to every register | 528.3 ps at SS (tile registers 278.2 + 250.1, top registers 526.7), 369.2 ps at FF | `make top-clock-check` on the routed top, runs/top_route_3 |
 | skew across tiles | 100 ps | 29.2 ps at SS, 29.0 ps at FF | `make top-clock-check`, runs/top_route_3 |
 | channels between tiles | at most 10 um | 9.792 (x), 9.984 (y) | `make top-check` |
@@ -59,16 +61,18 @@ one change made since is recorded there.
 Open (signoff/pending, with figures):
 
 - The top's first sign-off run (runs/top_signoff_1) failed structure,
-  gatesim, lvs, crossings, grid and slack: small hold misses on scan inputs in
-  both modes, and a removal miss of up to -112.8 ps in the shift mode on the
-  reset pins.
-  Each of the first five has a cause found and a change made (configuration,
-  the tile's assertion flag, the top's GDS merge in `flow/top/stream.py`, the
-  final stage's supply connection), none of them rerun yet. The timing misses
-  need an ECO on the routed top and repair against the shift SDC.
-- The run was stopped in its drc check at the session's end, so the top has
-  no DRC result and no verdict; at a top the drc check is most of the run
-  (about 80 of 277 windows in an hour on 8 cores).
+  gatesim, lvs, crossings, grid and slack. Structure, crossings and gatesim
+  passed on it after their fixes (runs/top_signoff_2); lvs, grid and slack
+  have a change made (the top's GDS merge in `flow/top/stream.py`, the final
+  stage's supply connection, hold and removal repair in both modes at global
+  route) and no rerun yet. No full drc result exists at the top.
+- An ECO on the routed top (`flow/top/eco.tcl`, `make top-eco`) reworked the
+  whole detailed route and stopped with DRT-1231 (runs/top_eco_1); it is not in
+  the chain to the final stage.
+- The top registers' latest clock arrival reads 665.3 ps at SS on the global
+  route's estimate (limit 595; runs/top_route_4), not yet measured routed.
+- Hold at FF inside the rebuilt tile is 3.6 ps, below the 10 ps the flow
+  repairs to (runs/tile_signoff_4).
 - Liberty against flat timing: every clocked slack agrees within 15 ps, but
   the set_max_delay bounds on the scan ports cannot be carried by a model that
   folds the tile's insertion delay into its arcs, and differ by up to 250 ps.
@@ -78,13 +82,13 @@ Open (signoff/pending, with figures):
   gates by location (runs/top_cts_4) and roots along the strips (runs/top_cts_5)
   tightened the spread at global route, at a cost in setup on one 400 um path,
   and are not in the flow.
-- Hold at FF inside the tile is 7.0 ps, below the 10 ps the flow repairs to.
 - `make signoff` (both levels from a clean checkout to GDS, both sign-off
-  runs and the own checks) has not been run in one go; the tile alone takes
-  about two and a half hours and the top's route another two.
+  runs and the own checks) has not been run in one go; on the current build
+  machine the tile took 23 minutes to its views (runs/tile_route_3) and the
+  top's global route 43 minutes (runs/top_route_4).
 - Whether a scan chain ends on a synchronizer's first stage depends on
-  placement, because the chains are stitched by location only; the current
-  top ends none there.
+  placement, because the chains are stitched by location only; the first top
+  ended none there, and the rebuilt top has not been checked.
 
 ## Hand-off of the tile
 
