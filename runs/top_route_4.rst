@@ -28,5 +28,6 @@ earlier read the clock 60 to 90 ps slower than extraction (runs/top_route_3); it
 the 595 ps insertion limit and has to be measured on the routed top by ``make
 top-clock-check``.
 
-The detailed route was running when this record was written; it has no result yet, and
+The detailed route (8 threads) was in its 39th iteration with 4 violations left when
+this record was written (``build/gmme_top/logs/route.log``); it has no result yet, and
 neither the final stage nor the sign-off run has been run on this top.
