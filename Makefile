@@ -32,15 +32,22 @@ ci-operand: build/gmme_tile/global.odb
 test: tile-ci top-ci ci-operand tile-mutants top-mutants
 
 # Both levels from a clean checkout to GDS, the whole sign-off of each, and the project's
-# own checks of the targets that signoff does not measure
-.PHONY: signoff signoff-tile signoff-top own-checks
+# own checks of the targets that signoff does not measure. The top is built by a make of
+# its own once the tile's views exist: flow/top.mk chooses the tile's LEF and Liberty when
+# it is read, and would take the stand-in abstract in a make that started before them.
+# SIGNOFF_ARGS passes options to both sign-off runs (say --record -j 12).
+SIGNOFF_ARGS ?=
+.PHONY: signoff signoff-tile signoff-top own-checks top-built
 signoff-tile: tile-views
-	$(SIGNOFF) run signoff/gmme_tile.toml
+	$(SIGNOFF) run signoff/gmme_tile.toml $(SIGNOFF_ARGS)
 
-signoff-top: signoff-tile top-final
-	$(SIGNOFF) run signoff/gmme_top.toml
+top-built: tile-views
+	$(MAKE) --no-print-directory top-final
 
-own-checks: tile-views top-final
+signoff-top: signoff-tile top-built
+	$(SIGNOFF) run signoff/gmme_top.toml $(SIGNOFF_ARGS)
+
+own-checks: top-built
 	$(MAKE) --no-print-directory tile-check tile-check-case tile-target-checks tile-target-cases \
 		top-check top-check-case top-clock-check \
 		tile-scan-sim tile-scan-case top-scan-sim top-scan-case \

@@ -15,6 +15,13 @@ TOP_TILE_LEF := $(TOP)/abstract/gmme_tile.lef
 endif
 TOP_TILE_LIB := $(wildcard $(TILE)/views/gmme_tile_SS.lib)
 
+# Threads
+# The top's stages run one after another with nothing beside them, on 12 threads (the
+# tile's on 4, its detailed route on 8). A run repeats exactly only at the same thread
+# count; top_route_4 and earlier ran on 4, their detailed routes on 8.
+TOP_THREADS := 12
+TOP_OPENROAD := $(subst -threads 4,-threads $(TOP_THREADS),$(OPENROAD))
+
 .PHONY: top-synth top-floorplan top-global top-place top-image top-cts top-route top-eco top-eco-shift top-final
 .PHONY: top-fn top-early top-check top-check-case top-sources top-sources-case top-ci
 
@@ -51,7 +58,7 @@ $(TOP)/floorplan.inputs: FORCE $(TOP_TILE_LEF)
 		$(TOP_TILE_LEF) $(TOP_SETTINGS),$(TOOL_VERSIONS))
 
 $(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP_TILE_LEF) $(TOP)/floorplan.inputs
-	$(call run,env TILE_LEF=$(TOP_TILE_LEF) $(OPENROAD) flow/top/floorplan.tcl,$(TOP)/logs/floorplan.log)
+	$(call run,env TILE_LEF=$(TOP_TILE_LEF) $(TOP_OPENROAD) flow/top/floorplan.tcl,$(TOP)/logs/floorplan.log)
 
 # Global placement and scan chains
 $(TOP)/global.inputs: FORCE
@@ -59,7 +66,7 @@ $(TOP)/global.inputs: FORCE
 		$(TOP_TILE_LIB) $(TOP_SDC) $(TOP_SETTINGS),$(TOOL_VERSIONS))
 
 $(TOP)/global.odb: $(TOP)/floorplan.odb $(TOP)/global.inputs
-	$(call run,env TILE_LIB=$(TOP_TILE_LIB) $(OPENROAD) flow/top/global_place.tcl,$(TOP)/logs/global.log)
+	$(call run,env TILE_LIB=$(TOP_TILE_LIB) $(TOP_OPENROAD) flow/top/global_place.tcl,$(TOP)/logs/global.log)
 
 # Repair, detailed placement and the timing report
 $(TOP)/place.inputs: FORCE
@@ -67,11 +74,11 @@ $(TOP)/place.inputs: FORCE
 		$(TOP_TILE_LIB) $(TOP_SDC) $(TOP_SETTINGS),$(TOOL_VERSIONS))
 
 $(TOP)/place.odb: $(TOP)/global.odb $(TOP)/place.inputs
-	$(call run,env TILE_LIB=$(TOP_TILE_LIB) $(OPENROAD) flow/top/place.tcl,$(TOP)/logs/place.log)
+	$(call run,env TILE_LIB=$(TOP_TILE_LIB) $(TOP_OPENROAD) flow/top/place.tcl,$(TOP)/logs/place.log)
 
 # Hold at SS and FF on the placed design
 $(TOP)/place_hold.rpt: $(TOP)/place.odb flow/top/hold.tcl
-	$(call run,env TILE_VIEWS=$(TILE)/views $(OPENROAD) flow/top/hold.tcl,$(TOP)/logs/hold.log)
+	$(call run,env TILE_VIEWS=$(TILE)/views $(TOP_OPENROAD) flow/top/hold.tcl,$(TOP)/logs/hold.log)
 
 # Stages after placement, timed at SS and FF on the tile's views of each corner
 TOP_TILE_VIEWS := $(foreach corner,SS FF,$(TILE)/views/gmme_tile_$(corner).lib $(TILE)/views/gmme_tile_clock_$(corner).txt)
@@ -82,40 +89,36 @@ $(TOP)/cts.inputs: FORCE
 	$(call stamp,flow/top/cts.tcl $(TOP_LATE),$(TOOL_VERSIONS))
 
 $(TOP)/cts.odb: $(TOP)/place.odb $(TOP)/cts.inputs
-	$(call run,$(OPENROAD) flow/top/cts.tcl,$(TOP)/logs/cts.log)
+	$(call run,$(TOP_OPENROAD) flow/top/cts.tcl,$(TOP)/logs/cts.log)
 
 # Global route with repair, then detailed route
 $(TOP)/route.inputs: FORCE
 	$(call stamp,flow/top/route.tcl $(TOP_LATE),$(TOOL_VERSIONS))
 
 $(TOP)/groute_func.odb: $(TOP)/cts.odb $(TOP)/route.inputs
-	$(call run,env ROUTE_STEP=global $(OPENROAD) flow/top/route.tcl,$(TOP)/logs/groute.log)
+	$(call run,env ROUTE_STEP=global $(TOP_OPENROAD) flow/top/route.tcl,$(TOP)/logs/groute.log)
 
 # Hold and removal repair under the shift SDC, in a session of its own
 $(TOP)/groute.odb: $(TOP)/groute_func.odb
-	$(call run,env ROUTE_STEP=global_shift $(OPENROAD) flow/top/route.tcl,$(TOP)/logs/groute_shift.log)
-
-# The detailed route runs on 8 threads, the other stages on 4: at 4 its first pass took
-# 67 minutes. A run repeats exactly only at the same thread count.
-TOP_ROUTE_THREADS := 8
+	$(call run,env ROUTE_STEP=global_shift $(TOP_OPENROAD) flow/top/route.tcl,$(TOP)/logs/groute_shift.log)
 
 $(TOP)/route.odb: $(TOP)/groute.odb
-	$(call run,env ROUTE_STEP=detail $(subst -threads 4,-threads $(TOP_ROUTE_THREADS),$(OPENROAD)) flow/top/route.tcl,$(TOP)/logs/route.log)
+	$(call run,env ROUTE_STEP=detail $(TOP_OPENROAD) flow/top/route.tcl,$(TOP)/logs/route.log)
 
 # Hold ECO on the routed database, one round a mode (flow/top/eco.tcl): func from the
 # detailed route, then shift (the reset pins' removal with test_mode high, which the
 # flow's repairs under the functional SDC never see). Neither round is in the chain to
 # the final stage: the func round's detailed route reworked the whole top (804 violations
 # after its first pass, 722 after its second) and stopped after 97 minutes with DRT-1231
-# (a scan input without an access point) in its third (runs/top_eco_1). Each round routes on 8 threads.
+# (a scan input without an access point) in its third (runs/top_eco_1).
 $(TOP)/eco.inputs: FORCE
 	$(call stamp,flow/top/eco.tcl $(TOP_LATE),$(TOOL_VERSIONS))
 
 $(TOP)/eco_func.odb $(TOP)/eco_func.spef &: $(TOP)/route.odb $(TOP)/eco.inputs
-	$(call run,env ECO_MODE=func $(subst -threads 4,-threads $(TOP_ROUTE_THREADS),$(OPENROAD)) flow/top/eco.tcl,$(TOP)/logs/eco_func.log)
+	$(call run,env ECO_MODE=func $(TOP_OPENROAD) flow/top/eco.tcl,$(TOP)/logs/eco_func.log)
 
 $(TOP)/eco_shift.odb $(TOP)/eco_shift.spef &: $(TOP)/eco_func.odb $(TOP)/eco_func.spef
-	$(call run,env ECO_MODE=shift $(subst -threads 4,-threads $(TOP_ROUTE_THREADS),$(OPENROAD)) flow/top/eco.tcl,$(TOP)/logs/eco_shift.log)
+	$(call run,env ECO_MODE=shift $(TOP_OPENROAD) flow/top/eco.tcl,$(TOP)/logs/eco_shift.log)
 
 # The routed top that the final stage fills, and its parasitics for the clock check and
 # flat timing
@@ -127,7 +130,7 @@ $(TOP)/final.inputs: FORCE
 	$(call stamp,flow/top/finish.tcl flow/top/stream.py $(TILE)/views/gmme_tile.gds $(TILE)/views/gmme_tile.lef $(TOP_LATE),$(TOOL_VERSIONS))
 
 $(TOP)/final.odb $(TOP)/final.gds &: $(TOP)/$(TOP_ROUTED).odb $(TOP)/final.inputs
-	$(call run,env ROUTED_DB=$(TOP)/$(TOP_ROUTED).odb $(OPENROAD) flow/top/finish.tcl,$(TOP)/logs/final.log)
+	$(call run,env ROUTED_DB=$(TOP)/$(TOP_ROUTED).odb $(TOP_OPENROAD) flow/top/finish.tcl,$(TOP)/logs/final.log)
 
 # Layout picture of a stage
 TOP_IMAGE_STAGE ?= place

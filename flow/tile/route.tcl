@@ -25,7 +25,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # Repair on global-route parasitics
     repair_design
     repair_timing -setup -setup_margin $tree_setup_margin_ps -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin_ps
+    repair_timing -hold -hold_margin $groute_hold_margin_ps
     global_route -start_incremental
     join_fences
     detailed_placement

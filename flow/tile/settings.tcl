@@ -71,6 +71,11 @@ set clock_gate_cell ICGx4_ASAP7_75t_$primary_vt
 set clock_root_buffer BUFx12_ASAP7_75t_$primary_vt
 set clock_buffers [list BUFx12_ASAP7_75t_$primary_vt]
 set hold_margin_ps 10
+# The global route repairs hold to 18 ps: on runs/tile_route_3 it held +8.8 ps at FF after
+# its repair to 10, and extraction then read +4.7 (+3.6 at sign-off, runs/tile_signoff_4),
+# which leaves less than the 4 to 6 ps by which flat timing of a top reads a block's hold
+# worse than the block alone.
+set groute_hold_margin_ps 18
 set tree_setup_margin_ps 10
 
 # Routing
