@@ -27,3 +27,6 @@ tile_route_3,2026-12-22,uncommitted,tile,groute,0.7,0.0,8.8,0,n/a,3671.8,60.40
 tile_route_3,2026-12-22,uncommitted,tile,route,13.4,0.0,4.7,0,0,3671.8,60.40
 tile_signoff_4,2026-12-22,uncommitted,tile,signoff,11.5,0.0,3.6,0,0,3671.8,60.40
 top_route_4,2026-12-22,uncommitted,top,groute,9.2,0.0,23.6,0,n/a,112183.1,61.06
+tile_route_4,2026-12-22,fc9f61d,tile,groute,2.9,0.0,15.1,0,n/a,3761.6,61.88
+tile_route_4,2026-12-22,fc9f61d,tile,route,8.4,0.0,13.8,0,0,3761.6,61.88
+tile_signoff_5,2026-12-22,fc9f61d,tile,signoff,10.3,0.0,14.8,0,0,3761.6,61.88

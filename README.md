@@ -19,17 +19,17 @@ around the two upright SRAMs.
 
 ## State
 
-The build machine was replaced and the first build lost, so both levels are being
-rebuilt from the committed files. The rebuilt tile is routed, filled, in GDS and
-signed off: `signoff run signoff/gmme_tile.toml` gave SIGNOFF PASS in both modes
-(runs/tile_signoff_4, on runs/tile_route_3), and its hand-off views are built by
-`make tile-views`. The first top was routed without violations and had a first whole
-sign-off run (runs/top_signoff_1), which failed six checks and was stopped in drc;
-three of those six passed again on it (runs/top_signoff_2). The top on the rebuilt tile
-is through global route, with hold and removal now repaired in both modes before the
-detailed route (runs/top_route_4); its detailed route, final stage and sign-off run have
-no result yet. The sign-off command `signoff` (installed on the build machine) is the
-project's sign-off, and only its SIGNOFF PASS at both levels signs the block off.
+The build machine has been replaced twice and each build lost, so both levels are
+rebuilt from the committed files by `make signoff`. The tile is routed, filled, in GDS
+and signed off: `signoff run signoff/gmme_tile.toml` gave SIGNOFF PASS in both modes
+(runs/tile_signoff_5, on runs/tile_route_4, with hold repaired to a larger margin), and
+its hand-off views are built by `make tile-views`. The first top was routed without
+violations and had a first whole sign-off run (runs/top_signoff_1), which failed six
+checks and was stopped in drc; three of those six passed again on it
+(runs/top_signoff_2). The top on the current tile is being rebuilt; its detailed route,
+final stage and sign-off run have no result yet. The sign-off command `signoff`
+(installed on the build machine) is the project's sign-off, and only its SIGNOFF PASS at
+both levels signs the block off.
 
 RTL freeze is declared at commit 62c1396 (runs/rtl_freeze.rst). After freeze
 an RTL change needs a reason from a report, a review or a failing test; the
@@ -40,19 +40,19 @@ one change made since is recorded there.
 | throughput at K = 512 | 16 x (K + 40) = 8,832 cycles a block | 8,464 | top bench `+test=workload` |
 | results | bit-exact | bit-exact in every run (11 top, 12 tile) | `signoff --only design,bench` |
 | cells, first synthesis | tile about 27,000, total about 450,000 | tile 25,040, top's own 27,505, total 428,145 | doc/plan.rst, section Sizes |
-| tile utilization | 57% | 57.15% at placement, 60.5% routed | runs/tile_place_4, runs/tile_route_2 |
-| tile timing, sign-off | 1.0 GHz at SS | setup +11.5 ps at SS, hold +3.6 ps at FF | runs/tile_signoff_4 |
-| tile insertion and skew | 350 ps, 80 ps | 271.2 / 29.0 ps at SS, 161.0 / 19.0 ps at FF | `make tile-clock-check`, runs/tile_route_3 |
+| tile utilization | 57% | 57.15% at placement, 61.88% routed | runs/tile_place_4, runs/tile_route_4 |
+| tile timing, sign-off | 1.0 GHz at SS | setup +10.3 ps at SS, hold +14.8 ps at FF | runs/tile_signoff_5 |
+| tile insertion and skew | 350 ps, 80 ps | 271.1 / 29.1 ps at SS, 161.6 / 19.5 ps at FF | `make tile-clock-check`, runs/tile_route_4 |
 | top insertion | 595 ps to every register | 528.3 ps at SS (tile registers 278.2 + 250.1, top registers 526.7), 369.2 ps at FF | `make top-clock-check` on the routed top, runs/top_route_3 |
 | skew across tiles | 100 ps | 29.2 ps at SS, 29.0 ps at FF | `make top-clock-check`, runs/top_route_3 |
 | channels between tiles | at most 10 um | 9.792 (x), 9.984 (y) | `make top-check` |
-| SLVT share | at most 35% of cells | tile 20.3% routed, top 7.4% routed | `make tile-final-check`, runs/top_route_3 |
+| SLVT share | at most 35% of cells | tile 21.4% routed (runs/tile_route_4), top 7.4% routed (runs/top_route_3) | `make tile-final-check` |
 | scan chains | at most 400 flops | tile 8 x 364-365, top 16 of at most 381 | scan_chains.rpt of both levels |
 | scan shift | every chain | tile 8 of 8, top 144 of 144 (all tiles gate-level) | `make tile-scan-sim`, `make top-scan-sim` |
 | four-state run | no unknown control output after reset | tile 5 and top 6 control outputs known | `make tile-xsim`, `make top-xsim` |
 | operand latency | at most 3 cycles, equal on every lane | 2 cycles on every lane and to every MAC | `make tile-operand-check` |
 | pin matching | east at west's offset and layer, south at north's | 114 pairs on the final LEF, 516 across the channels | `make tile-final-check`, `make top-check` |
-| free M6 share | a third of the tile's M6 tracks | the bands (a third) carry no signal metal; 87% of M6 tracks carry none | `make tile-final-check` |
+| free M6 share | a third of the tile's M6 tracks | the bands (a third) carry no signal metal; 84.9% of M6 tracks carry none | `make tile-final-check`, runs/tile_route_4 |
 | Liberty against flat | within 15 ps | every clocked slack within 14.7 ps at SS and 11.6 ps at FF; the 384 scan-port bounds differ by the tile's insertion delay (up to 250 ps): not met | `make top-flat-compare`, runs/top_route_3 |
 | cross-tile setup and hold | met at SS and FF | 48 of 48 links; worst hold 45.9 ps at FF, setup 406.1 ps at SS | `make top-cross-tile`, runs/top_route_3 |
 | mutants | 26 of 30, 14 of 20 | tile 30/30 and 20/20, top 29/30 and 19/20 (default draw) | doc/verification_tile.rst, doc/verification.rst |
@@ -71,8 +71,6 @@ Open (signoff/pending, with figures):
   the chain to the final stage.
 - The top registers' latest clock arrival reads 665.3 ps at SS on the global
   route's estimate (limit 595; runs/top_route_4), not yet measured routed.
-- Hold at FF inside the rebuilt tile is 3.6 ps, below the 10 ps the flow
-  repairs to (runs/tile_signoff_4).
 - Liberty against flat timing: every clocked slack agrees within 15 ps, but
   the set_max_delay bounds on the scan ports cannot be carried by a model that
   folds the tile's insertion delay into its arcs, and differ by up to 250 ps.
