@@ -81,9 +81,10 @@ Open (signoff/pending, with figures):
   tightened the spread at global route, at a cost in setup on one 400 um path,
   and are not in the flow.
 - `make signoff` (both levels from a clean checkout to GDS, both sign-off
-  runs and the own checks) has not been run in one go; on the current build
-  machine the tile took 23 minutes to its views (runs/tile_route_3) and the
-  top's global route 43 minutes (runs/top_route_4).
+  runs and the own checks) has not finished in one go. Started from an empty
+  build folder, it took the tile to its views in 64 minutes and to SIGNOFF
+  PASS (runs/tile_route_4, runs/tile_signoff_5) on the current build machine,
+  which is about 2.5 times slower a stage than the last.
 - Whether a scan chain ends on a synchronizer's first stage depends on
   placement, because the chains are stitched by location only; the first top
   ended none there, and the rebuilt top has not been checked.
@@ -128,4 +129,8 @@ Tools: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, KLayout and
     make signoff       # both levels from a clean checkout, both sign-off runs and the own checks
 
 Every stage writes a database under `build/` and is redone when the content
-of its inputs changes.
+of its inputs changes. `make -k -j2 signoff SIGNOFF_ARGS="--record -j 12"` runs
+the tile's sign-off beside the top's stages and the own checks beside the top's
+sign-off; the top is built by a make of its own once the tile's views exist,
+since `flow/top.mk` takes the tile's LEF and Liberty when it is read. The tile's
+stages run on 4 threads (its detailed route on 8), the top's on 12.
