@@ -64,3 +64,23 @@ Own checks on this top (``make own-checks``, started by ``make signoff``):
 ``check_top_floorplan`` 18 of 18 (channels 9.792 to 9.984 um, 516 pin pairs, SLVT 8.9% of the cells at floorplan),
 ``SCAN PASS 144 of 144 chains`` (gate level, every tile), ``XSIM PASS: 6 control outputs
 of gmme_top known for 128 cycles after reset``, and each bad case failed as it should.
+
+Flat timing (``make top-flat`` at SS and FF: all 16 tile netlists with their SPEF, 480 s
+and 7.5 GB a flat session, about 100 s a model session) and its comparisons::
+
+    SS: endpoint setup (clock) worst -16.4 flat, -16.4 on the model, largest diff -1.6
+        endpoint hold  (clock) worst -20.6 flat, -20.6 on the model, largest diff +12.1
+        crossing setup (clock) largest diff -13.4; crossing hold (clock) -13.3
+        384 of 30961 slacks differ by more than 15 ps, all set_max_delay bounds on the
+        scan ports (-249.8 ps at scan_out[64])
+    FF: endpoint hold (clock) worst -30.3 both; largest clocked diff -11.3;
+        the same 384 bounds differ by up to -156.3 ps
+    compare_flat: FAIL
+    cross_tile: 48 of 48 neighbour links, PASS (worst hold 80.1 ps at FF, tile (2, 1) to
+        (3, 1) on b; worst setup 397.6 ps at SS)
+
+The tables are taken with CRPR off, as in top_route_3; the endpoint misses they show
+(setup -16.4 ps at SS on ``a_ready``, hold -20.6 ps at SS and -30.3 ps at FF on the
+collector's spare registers) are the same flat and on the model, and the sign-off run's
+own timing, which has CRPR, is the judge of them (runs/top_signoff_3). Every clocked slack
+agrees within 15 ps; the scan-port bounds do not, for the reason in signoff/pending.

@@ -9,27 +9,27 @@ each exact sum by Garner's method in two SRAMs and rounds it to FP64. The
 block is built on ASAP7 for 1.0 GHz at SS (0.63 V, 100 C): the tile
 `gmme_tile` is hardened once and placed 16 times under `gmme_top`.
 
-![top after detailed route](runs/top_route_3.png)
+![top after detailed route](runs/top_route_5.png)
 
 The top above is 406.0 x 457.1 um after detailed route and fill
-(runs/top_route_3): the 16 tiles (82.9 x 77.8 um each) with channels of 9.8
+(runs/top_route_5): the 16 tiles (82.9 x 77.8 um each) with channels of 9.8
 and 10.0 um, the ingress and skew registers along the west and north edges,
 and the collector, reconstruction, converter and egress in the south band
 around the two upright SRAMs.
 
 ## State
 
-The build machine has been replaced twice and each build lost, so both levels are
+The build machine has been replaced twice and each build lost, so both levels were
 rebuilt from the committed files by `make signoff`. The tile is routed, filled, in GDS
 and signed off: `signoff run signoff/gmme_tile.toml` gave SIGNOFF PASS in both modes
-(runs/tile_signoff_5, on runs/tile_route_4, with hold repaired to a larger margin), and
-its hand-off views are built by `make tile-views`. The first top was routed without
-violations and had a first whole sign-off run (runs/top_signoff_1), which failed six
-checks and was stopped in drc; three of those six passed again on it
-(runs/top_signoff_2). The top on the current tile is being rebuilt; its detailed route,
-final stage and sign-off run have no result yet. The sign-off command `signoff`
-(installed on the build machine) is the project's sign-off, and only its SIGNOFF PASS at
-both levels signs the block off.
+(runs/tile_signoff_5, on runs/tile_route_4), and its hand-off views are built by `make
+tile-views`. The top on that tile is routed without violations, filled and in GDS
+(runs/top_route_5), and its clock, scan, four-state and flat-timing checks have run on
+it. Its sign-off groups lvs, grid, slack and crossings pass on it (runs/top_signoff_3,
+setup +35.9 ps, hold +2.6 ps); drc has never run to the end at the top, so the top has
+no whole sign-off run and is not signed off. The sign-off command `signoff` (installed
+on the build machine) is the project's sign-off, and only its SIGNOFF PASS at both
+levels signs the block off.
 
 RTL freeze is declared at commit 62c1396 (runs/rtl_freeze.rst). After freeze
 an RTL change needs a reason from a report, a review or a failing test; the
@@ -43,51 +43,52 @@ one change made since is recorded there.
 | tile utilization | 57% | 57.15% at placement, 61.88% routed | runs/tile_place_4, runs/tile_route_4 |
 | tile timing, sign-off | 1.0 GHz at SS | setup +10.3 ps at SS, hold +14.8 ps at FF | runs/tile_signoff_5 |
 | tile insertion and skew | 350 ps, 80 ps | 271.1 / 29.1 ps at SS, 161.6 / 19.5 ps at FF | `make tile-clock-check`, runs/tile_route_4 |
-| top insertion | 595 ps to every register | 528.3 ps at SS (tile registers 278.2 + 250.1, top registers 526.7), 369.2 ps at FF | `make top-clock-check` on the routed top, runs/top_route_3 |
-| skew across tiles | 100 ps | 29.2 ps at SS, 29.0 ps at FF | `make top-clock-check`, runs/top_route_3 |
+| top insertion | 595 ps to every register | 581.6 ps at SS (top registers 581.6, tile registers 276.8 + 251.2), 416.2 ps at FF | `make top-clock-check` on the routed top, runs/top_route_5 |
+| skew across tiles | 100 ps | 17.6 ps at SS, 14.4 ps at FF | `make top-clock-check`, runs/top_route_5 |
 | channels between tiles | at most 10 um | 9.792 (x), 9.984 (y) | `make top-check` |
 | SLVT share | at most 35% of cells | tile 21.4% routed (runs/tile_route_4), top 7.4% routed (runs/top_route_3) | `make tile-final-check` |
 | scan chains | at most 400 flops | tile 8 x 364-365, top 16 of at most 381 | scan_chains.rpt of both levels |
-| scan shift | every chain | tile 8 of 8, top 144 of 144 (all tiles gate-level) | `make tile-scan-sim`, `make top-scan-sim` |
+| scan shift | every chain | tile 8 of 8, top 144 of 144 (all tiles gate-level) | `make tile-scan-sim`, `make top-scan-sim`, runs/top_route_5 |
 | four-state run | no unknown control output after reset | tile 5 and top 6 control outputs known | `make tile-xsim`, `make top-xsim` |
 | operand latency | at most 3 cycles, equal on every lane | 2 cycles on every lane and to every MAC | `make tile-operand-check` |
 | pin matching | east at west's offset and layer, south at north's | 114 pairs on the final LEF, 516 across the channels | `make tile-final-check`, `make top-check` |
 | free M6 share | a third of the tile's M6 tracks | the bands (a third) carry no signal metal; 84.9% of M6 tracks carry none | `make tile-final-check`, runs/tile_route_4 |
-| Liberty against flat | within 15 ps | every clocked slack within 14.7 ps at SS and 11.6 ps at FF; the 384 scan-port bounds differ by the tile's insertion delay (up to 250 ps): not met | `make top-flat-compare`, runs/top_route_3 |
-| cross-tile setup and hold | met at SS and FF | 48 of 48 links; worst hold 45.9 ps at FF, setup 406.1 ps at SS | `make top-cross-tile`, runs/top_route_3 |
+| Liberty against flat | within 15 ps | every clocked slack within 13.4 ps at SS and 11.3 ps at FF; the 384 scan-port bounds differ by the tile's insertion delay (up to 250 ps): not met | `make top-flat-compare`, runs/top_route_5 |
+| cross-tile setup and hold | met at SS and FF | 48 of 48 links; worst hold 80.1 ps at FF, setup 397.6 ps at SS | `make top-cross-tile`, runs/top_route_5 |
 | mutants | 26 of 30, 14 of 20 | tile 30/30 and 20/20, top 29/30 and 19/20 (default draw) | doc/verification_tile.rst, doc/verification.rst |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 95.6% / 98.9% | `signoff --only coverage`, in CI |
 
 Open (signoff/pending, with figures):
 
-- The top's first sign-off run (runs/top_signoff_1) failed structure,
-  gatesim, lvs, crossings, grid and slack. Structure, crossings and gatesim
-  passed on it after their fixes (runs/top_signoff_2); lvs, grid and slack
-  have a change made (the top's GDS merge in `flow/top/stream.py`, the final
-  stage's supply connection, hold and removal repair in both modes at global
-  route) and no rerun yet. No full drc result exists at the top.
+- The top has no whole sign-off run. Its first (runs/top_signoff_1) failed
+  six groups and was stopped in drc; on the current top lvs, grid, slack and
+  crossings pass (runs/top_signoff_3), structure and gatesim passed on the
+  first top after their fixes (runs/top_signoff_2), and drc has no result: on
+  the current build machine it takes longer than the rest of a session.
+- Liberty against flat timing: every clocked slack agrees within 15 ps, but
+  the set_max_delay bounds on the scan ports cannot be carried by a model that
+  folds the tile's insertion delay into its arcs, and differ by up to 250 ps
+  (runs/top_route_5).
+- The top registers' insertion delay meets its limit with 13.4 ps to spare
+  (581.6 of 595 ps at SS, runs/top_route_5), and hold at sign-off has 2.6 ps.
+  Both margins are small.
 - An ECO on the routed top (`flow/top/eco.tcl`, `make top-eco`) reworked the
   whole detailed route and stopped with DRT-1231 (runs/top_eco_1); it is not in
   the chain to the final stage.
-- The top registers' latest clock arrival reads 665.3 ps at SS on the global
-  route's estimate (limit 595; runs/top_route_4), not yet measured routed.
-- Liberty against flat timing: every clocked slack agrees within 15 ps, but
-  the set_max_delay bounds on the scan ports cannot be carried by a model that
-  folds the tile's insertion delay into its arcs, and differ by up to 250 ps.
 - The top's register trees are balanced on placement estimates that read the
-  clock 60 to 90 ps slower than extraction; on the routed top the top's
-  registers sit about 16 ps ahead of the tile registers. Copies of the clock
-  gates by location (runs/top_cts_4) and roots along the strips (runs/top_cts_5)
+  clock 60 to 90 ps slower than extraction. Copies of the clock gates by
+  location (runs/top_cts_4) and roots along the strips (runs/top_cts_5)
   tightened the spread at global route, at a cost in setup on one 400 um path,
   and are not in the flow.
-- `make signoff` (both levels from a clean checkout to GDS, both sign-off
-  runs and the own checks) has not finished in one go. Started from an empty
-  build folder, it took the tile to its views in 64 minutes and to SIGNOFF
-  PASS (runs/tile_route_4, runs/tile_signoff_5) on the current build machine,
-  which is about 2.5 times slower a stage than the last.
-- Whether a scan chain ends on a synchronizer's first stage depends on
-  placement, because the chains are stitched by location only; the first top
-  ended none there, and the rebuilt top has not been checked.
+- `make signoff` has not finished in one go. Started from an empty build
+  folder at commit fc9f61d, it took the tile to SIGNOFF PASS (runs/tile_route_4,
+  runs/tile_signoff_5) and the top to GDS (runs/top_route_5, about 3.4 hours of
+  stages, 91 minutes of them in the global route's hold repair) and ran the own
+  checks, which stopped make with the Liberty-against-flat miss above; its whole
+  top sign-off run was stopped at its start (runs/top_signoff_3).
+- Hold repair at the top's global route found 7,854 endpoints under its 25 ps
+  margin and took 91 minutes; extraction then read hold up to 32 ps worse than
+  that estimate (runs/top_route_5).
 
 ## Hand-off of the tile
 
