@@ -184,7 +184,10 @@ the tiles' free M6 bands stay clear. Straps run over the whole die:
 The other net's strap lies halfway between, so on M8 and M9 a VDD and a VSS
 strap alternate every 6.25 um. Vias from M6 to M7 use a cut pitch of 0.078
 um and from M8 to M9 0.114 um, which keeps pdngen's arrays within the kit's
-cut spacing. Over each SRAM a macro grid adds M5 straps across its M4 supply
+cut spacing. The stacks from the M2 rails to the M7 straps pass through V6 at
+pdngen's own 66 nm pitch, which breaks the deck's 45 nm V6 spacing, so the final
+stage (``flow/top/finish.tcl``) redraws them at 78 nm inside the same metal
+(runs/top_signoff_4). Over each SRAM a macro grid adds M5 straps across its M4 supply
 pins, which run east-west, and M6 straps that join them to M7.
 
 The top assumes bump sites that the die owner must confirm. Each rail has a

@@ -33,3 +33,4 @@ tile_signoff_5,2026-12-22,fc9f61d,tile,signoff,10.3,0.0,14.8,0,0,3761.6,61.88
 top_route_5,2026-12-22,fc9f61d,top,groute,9.4,0.0,19.3,0,n/a,112174.4,61.06
 top_route_5,2026-12-22,fc9f61d,top,route,35.8,0.0,2.6,0,0,112174.4,61.06
 top_signoff_3,2026-12-22,d23c5f5,top,signoff,35.9,0.0,2.6,0,n/a,112174.4,61.06
+top_signoff_4,2026-12-23,1c432c6,top,signoff,35.9,0.0,2.6,0,0,112174.4,61.23

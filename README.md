@@ -24,12 +24,15 @@ rebuilt from the committed files by `make signoff`. The tile is routed, filled, 
 and signed off: `signoff run signoff/gmme_tile.toml` gave SIGNOFF PASS in both modes
 (runs/tile_signoff_5, on runs/tile_route_4), and its hand-off views are built by `make
 tile-views`. The top on that tile is routed without violations, filled and in GDS
-(runs/top_route_5), and its clock, scan, four-state and flat-timing checks have run on
-it. Its sign-off groups lvs, grid, slack and crossings pass on it (runs/top_signoff_3,
-setup +35.9 ps, hold +2.6 ps); drc has never run to the end at the top, so the top has
-no whole sign-off run and is not signed off. The sign-off command `signoff` (installed
-on the build machine) is the project's sign-off, and only its SIGNOFF PASS at both
-levels signs the block off.
+(runs/top_route_5, final stage of runs/top_signoff_4). Its first whole sign-off run
+(runs/top_signoff_4) gave SIGNOFF FAIL. 25 groups pass, lvs, slack (setup +35.9 ps,
+hold +2.6 ps), grid and routing among them. drc found 0 violations, as did a drc-only
+run, and failed only on its pending row, which has since left signoff/pending.
+Electrical (five tile inputs 0.8 ps over their 40 ps transition), clocks (one port
+register 65 ps from the mean, 72 clock pins over 60 ps at TT) and ir (2.44% against 2%)
+fail, so the top is not signed off.
+The sign-off command `signoff` (installed on the build machine) is the project's
+sign-off, and only its SIGNOFF PASS at both levels signs the block off.
 
 RTL freeze is declared at commit 62c1396 (runs/rtl_freeze.rst). After freeze
 an RTL change needs a reason from a report, a review or a failing test; the
@@ -44,6 +47,8 @@ one change made since is recorded there.
 | tile timing, sign-off | 1.0 GHz at SS | setup +10.3 ps at SS, hold +14.8 ps at FF | runs/tile_signoff_5 |
 | tile insertion and skew | 350 ps, 80 ps | 271.1 / 29.1 ps at SS, 161.6 / 19.5 ps at FF | `make tile-clock-check`, runs/tile_route_4 |
 | top insertion | 595 ps to every register | 581.6 ps at SS (top registers 581.6, tile registers 276.8 + 251.2), 416.2 ps at FF | `make top-clock-check` on the routed top, runs/top_route_5 |
+| top timing, sign-off | 1.0 GHz at SS | setup +35.9 ps at SS, hold +2.6 ps; the run fails electrical, clocks and ir | runs/top_signoff_4 |
+| top static IR drop | 2% (the top's share of 3%) | 2.44% VDD, 2.41% VSS: not met | runs/top_signoff_4 |
 | skew across tiles | 100 ps | 17.6 ps at SS, 14.4 ps at FF | `make top-clock-check`, runs/top_route_5 |
 | channels between tiles | at most 10 um | 9.792 (x), 9.984 (y) | `make top-check` |
 | SLVT share | at most 35% of cells | tile 21.4% routed (runs/tile_route_4), top 7.4% routed (runs/top_route_3) | `make tile-final-check` |
@@ -60,18 +65,22 @@ one change made since is recorded there.
 
 Open (signoff/pending, with figures):
 
-- The top has no whole sign-off run. Its first (runs/top_signoff_1) failed
-  six groups and was stopped in drc; on the current top lvs, grid, slack and
-  crossings pass (runs/top_signoff_3), structure and gatesim passed on the
-  first top after their fixes (runs/top_signoff_2), and drc has no result: on
-  the current build machine it takes longer than the rest of a session.
+- The top fails three groups of its whole sign-off run (runs/top_signoff_4). Electrical:
+  five tile data inputs see up to 40.8 ps at SS against the 40 ps that the tile's
+  Liberty states, driven across the channel by the neighbour's BUFx2 port buffers, which
+  the tile's SDC sizes for 4 fF with no transition bound. Clocks: `u_ingress.b_head[130]`
+  is clocked 65.4 ps after the port registers' mean at SS (limit 50 ps), and 72 clock
+  pins are over 60 ps at TT, the worst on a leaf that spans 148 um of the west strip.
+  IR: 2.44% on VDD, north of the last pad row, and 2.41% on VSS in the south band,
+  against the top's 2%. Each fix changes the tile's views or the top's clock tree or
+  grid, so the top is rebuilt from its clock tree or floorplan.
 - Liberty against flat timing: every clocked slack agrees within 15 ps, but
   the set_max_delay bounds on the scan ports cannot be carried by a model that
   folds the tile's insertion delay into its arcs, and differ by up to 250 ps
   (runs/top_route_5).
-- The top registers' insertion delay meets its limit with 13.4 ps to spare
-  (581.6 of 595 ps at SS, runs/top_route_5), and hold at sign-off has 2.6 ps.
-  Both margins are small.
+- Hold at the top's sign-off has 2.6 ps (runs/top_signoff_4), and the top
+  registers' insertion delay meets its limit with 13.4 ps to spare (581.6 of
+  595 ps at SS, runs/top_route_5). Both margins are small.
 - An ECO on the routed top (`flow/top/eco.tcl`, `make top-eco`) reworked the
   whole detailed route and stopped with DRT-1231 (runs/top_eco_1); it is not in
   the chain to the final stage.
@@ -84,8 +93,8 @@ Open (signoff/pending, with figures):
   folder at commit fc9f61d, it took the tile to SIGNOFF PASS (runs/tile_route_4,
   runs/tile_signoff_5) and the top to GDS (runs/top_route_5, about 3.4 hours of
   stages, 91 minutes of them in the global route's hold repair) and ran the own
-  checks, which stopped make with the Liberty-against-flat miss above; its whole
-  top sign-off run was stopped at its start (runs/top_signoff_3).
+  checks, which stopped make with the Liberty-against-flat miss above. The top's
+  whole sign-off run takes 2.2 hours on this machine (runs/top_signoff_4).
 - Hold repair at the top's global route found 7,854 endpoints under its 25 ps
   margin and took 91 minutes; extraction then read hold up to 32 ps worse than
   that estimate (runs/top_route_5).
