@@ -10,7 +10,8 @@ commit 1c432c6, which redraws the supply grid's V6 arrays (below). Three runs of
 - ``signoff run signoff/gmme_top.toml --record -j 14``, every group in both modes at SS,
   TT and FF (8,012 s), with ``signoff/pending`` as at commit 78baebd;
 - ``signoff run signoff/gmme_top.toml --only drc --seed 1 -j 12 --out
-  build/signoff/top-drc-seed1``, another draw of windows (result at the end).
+  build/signoff/top-drc-seed1``, another draw of windows, after signoff/pending had lost
+  its drc row (2,438 s).
 
 Layout picture of the final top (``flow/common/image.tcl`` and ``flow/top/picture.py``):
 runs/top_signoff_4.png. The placement and routing are those of runs/top_route_5.
@@ -55,6 +56,16 @@ Its other items passed: 0 wires, vias or pins of the database missing from the G
 cells differing, and the deck's 258 rules with ``drc_violations`` = 0. The only failure is
 the pending row itself, which then left ``signoff/pending`` (commit 1c432c6). The whole
 run, started before, still read the row and failed drc on it in the same way.
+
+The second draw, after the row had left, in the tool's own words::
+
+    PASS  drc          3 of 3 items passed, 2438 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+            note: the deck ran on 378 of the die's 1886 windows; --seed draws others
+            note: 347016 markers lie in 20 rules that stock blocks break too, and are not judged
+
+The two draws together are no check of all 1,886 windows; how far they overlap was not
+counted.
 
 The whole run
 -------------
@@ -115,8 +126,15 @@ What each failure is
 - clocks, slew at TT: 72 of 5,788 clock pins over 60 ps. The worst, ``record_done``, is
   on net ``net13468``: 9 sinks spread over 148 um of the west strip (y = 116 to 264 um),
   driven by ``wire13469`` (BUFx16f_ASAP7_75t_SL), a buffer that wire repair put on the
-  branch ``clknet_2_0__leaf_core_clk_west_free``. The tree's leaves in the strips need a
-  bound on their span.
+  branch ``clknet_2_0__leaf_core_clk_west_free``. A probe in OpenSTA on the run's TT
+  parasitics and the functional SDC (a script outside the repository, so no sign-off
+  figure) listed 96 clock pins over 60 ps, clock-gate pins included, up to 135.0 ps at
+  the egress slots' clock gates. All but one hang straight on a branch buffer of the
+  top's register trees or on a repair buffer below one: ``clkbuf_2_2__f`` and
+  ``clkbuf_2_3__f_core_clk_north_free`` (35), ``clkbuf_2_2_0`` and
+  ``clkbuf_2_3_0_core_clk_south_gated`` (23), ``clkbuf_2_2__f`` and
+  ``clkbuf_2_3__f_core_clk_west_free`` (22), ``wire13468`` and ``wire13469`` (14), ``clkbuf_2_1_0_core_clk_south_gated`` (1); the
+  other hangs on a leaf buffer of ``u_ingress.u_b_skid``. The strips' trees need leaf buffers between those branches and their sinks.
 - ir: the drop map of the run (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, worst
   per 25 um square) has its VDD maximum in the north strip and tile row 0, north of the
   last VDD pad row at y = 375 um (the integration notes leave the top 49 um without a
