@@ -20,6 +20,11 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Each output drives a neighbour's input across the channel, which the tile's Liberty
+# limits to 40 ps. The outputs keep 30 ps at the 4 fF above, leaving 10 ps for the
+# channel wire and the neighbour's own wire to its port buffer.
+set_max_transition 30 [all_outputs]
+
 # Port budgets against the mean clock arrival
 # The launching tile keeps 3 ns to its pin and the receiving tile gets the other 7 ns.
 # Hold is budgeted as in functional mode.
