@@ -168,21 +168,26 @@ the tiles' free M6 bands stay clear. Straps run over the whole die:
    * - M7
      - vertical
      - 0.544
-     - 10.8
+     - 5.4
      - rails below, tile M6 pins, SRAM M6 straps
    * - M8
      - horizontal
      - 1.6
-     - 12.5
+     - 6.25
      - M7
    * - M9
      - vertical
      - 1.6
-     - 12.5
+     - 6.25
      - M8, block pins for VDD and VSS
 
 The other net's strap lies halfway between, so on M8 and M9 a VDD and a VSS
-strap alternate every 6.25 um. Vias from M6 to M7 use a cut pitch of 0.078
+strap alternate every 3.125 um, and on M7 every 2.7 um. The strips and the south
+band have no M3 to M6 straps of their own, so their rails reach M7 only through
+the stacks at the M7 straps, and the M7 pitch sets how far a rail carries current.
+At twice this pitch the drop was 2.44% on VDD and 2.41% on VSS (runs/top_signoff_4),
+worst at row ends next to the SRAMs that had a stack on one side only. The top routes
+no signal above M7, so M8 and M9 are spent on power alone. Vias from M6 to M7 use a cut pitch of 0.078
 um and from M8 to M9 0.114 um, which keeps pdngen's arrays within the kit's
 cut spacing. The stacks from the M2 rails to the M7 straps pass through V6 at
 pdngen's own 66 nm pitch, which breaks the deck's 45 nm V6 spacing, so the final
@@ -190,26 +195,33 @@ stage (``flow/top/finish.tcl``) redraws them at 78 nm inside the same metal
 (runs/top_signoff_4). Over each SRAM a macro grid adds M5 straps across its M4 supply
 pins, which run east-west, and M6 straps that join them to M7.
 
-The top assumes bump sites that the die owner must confirm. Each rail has a
-16 um pad on a 50 um grid, and the two rails are offset by half a grid step
-in both directions:
+The top assumes a bump array that the die owner must confirm. Each rail has a
+16 um square pad on a 50 um grid, and the VSS grid is offset from the VDD grid by
+half a step in both directions. The array is laid over the whole die, and a pad that
+would reach past the die's edge is left out:
 
 .. list-table::
    :header-rows: 1
 
    * - net
      - pad centres (um, from the die origin)
+     - pads
+     - left out
    * - VDD
-     - x = 25 + 50 i, y = 25 + 50 j, for i = 0 to 7 and j = 0 to 7
+     - x = 25 + 50 i, y = 25 + 50 j, for i = 0 to 7 and j = 0 to 8
+     - 72
+     - the column at x = 425, beyond the die's 406.0 um
    * - VSS
      - x = 50 + 50 i, y = 50 + 50 j, for i = 0 to 6 and j = 0 to 7
+     - 56
+     - the column at x = 400 and the row at y = 450, whose pads would reach 408 um
+       and 458 um against the die's 406.0 by 457.1 um
 
-That is 64 VDD and 56 VSS pads, which reach y = 408 um, so the top 49 um of
-the die has no pad of its own. Every pad covers at least one M8 and one M9
-strap of its own net, and the sign-off IR-drop analysis feeds each net at the
-points of its M9 straps under its pads. The top's share of the specification's
-3% static drop is 2%. The tiles' drop comes on top of it, and each SRAM is
-counted at 6 mW.
+Every pad covers M8 and M9 straps of its own net, and the sign-off IR-drop analysis
+feeds each net at points of its M9 straps under its pads (``scripts/bump_sources.py``
+writes them into signoff/gmme_top.power.toml). The top's share of the specification's
+3% static drop is 2%. The tiles' drop comes on top of it, and each SRAM is counted at
+6 mW.
 
 Ports
 -----

@@ -4,6 +4,8 @@ TOP := build/gmme_top
 TOP_JSON := design.json
 TOP_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)"))["files"]))')
 TOP_SETTINGS := flow/common/settings.tcl flow/top/settings.tcl
+# Each stage stamps the shared settings and its own file under flow/top/settings
+top_settings = $(TOP_SETTINGS) flow/top/settings/$(1).tcl
 TOP_SDC := constraints/gmme_top_func.sdc constraints/gmme_top_shift.sdc /opt/signoff/sdc.tcl
 
 # Tile views
@@ -37,7 +39,7 @@ top-final: $(TOP)/final.odb
 
 # Synthesis
 $(TOP)/synth.inputs: FORCE
-	$(call stamp,$(TOP_JSON) $(TOP_RTL) flow/top/synth.tcl flow/common/synth_report.tcl $(TOP_SETTINGS),$(TOOL_VERSIONS))
+	$(call stamp,$(TOP_JSON) $(TOP_RTL) flow/top/synth.tcl flow/common/synth_report.tcl $(call top_settings,synth),$(TOOL_VERSIONS))
 
 $(TOP)/synth.v: $(TOP)/synth.inputs $(LIB_READY)
 	$(call keep_before,$@)
@@ -55,7 +57,7 @@ $(TOP)/abstract/gmme_tile.lef: $(TILE)/floorplan.odb $(TOP)/abstract.inputs
 # Floorplan, scan swap, pins and power grid
 $(TOP)/floorplan.inputs: FORCE $(TOP_TILE_LEF)
 	$(call stamp,flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/common/report.tcl \
-		$(TOP_TILE_LEF) $(TOP_SETTINGS),$(TOOL_VERSIONS))
+		$(TOP_TILE_LEF) $(call top_settings,floorplan),$(TOOL_VERSIONS))
 
 $(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP_TILE_LEF) $(TOP)/floorplan.inputs
 	$(call run,env TILE_LEF=$(TOP_TILE_LEF) $(TOP_OPENROAD) flow/top/floorplan.tcl,$(TOP)/logs/floorplan.log)
@@ -63,7 +65,7 @@ $(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP_TILE_LEF) $(TOP)/floorplan.inputs
 # Global placement and scan chains
 $(TOP)/global.inputs: FORCE
 	$(call stamp,flow/top/global_place.tcl flow/top/libraries.tcl flow/common/scan_stitch.tcl flow/common/report.tcl \
-		$(TOP_TILE_LIB) $(TOP_SDC) $(TOP_SETTINGS),$(TOOL_VERSIONS))
+		$(TOP_TILE_LIB) $(TOP_SDC) $(call top_settings,place),$(TOOL_VERSIONS))
 
 $(TOP)/global.odb: $(TOP)/floorplan.odb $(TOP)/global.inputs
 	$(call run,env TILE_LIB=$(TOP_TILE_LIB) $(TOP_OPENROAD) flow/top/global_place.tcl,$(TOP)/logs/global.log)
@@ -71,7 +73,7 @@ $(TOP)/global.odb: $(TOP)/floorplan.odb $(TOP)/global.inputs
 # Repair, detailed placement and the timing report
 $(TOP)/place.inputs: FORCE
 	$(call stamp,flow/top/place.tcl flow/top/libraries.tcl flow/common/report.tcl \
-		$(TOP_TILE_LIB) $(TOP_SDC) $(TOP_SETTINGS),$(TOOL_VERSIONS))
+		$(TOP_TILE_LIB) $(TOP_SDC) $(call top_settings,place),$(TOOL_VERSIONS))
 
 $(TOP)/place.odb: $(TOP)/global.odb $(TOP)/place.inputs
 	$(call run,env TILE_LIB=$(TOP_TILE_LIB) $(TOP_OPENROAD) flow/top/place.tcl,$(TOP)/logs/place.log)
@@ -86,14 +88,14 @@ TOP_LATE := flow/top/corners.tcl flow/common/report.tcl $(TOP_TILE_VIEWS) $(TOP_
 
 # Clock trees and post-tree repair
 $(TOP)/cts.inputs: FORCE
-	$(call stamp,flow/top/cts.tcl $(TOP_LATE),$(TOOL_VERSIONS))
+	$(call stamp,flow/top/cts.tcl $(TOP_LATE) $(call top_settings,cts),$(TOOL_VERSIONS))
 
 $(TOP)/cts.odb: $(TOP)/place.odb $(TOP)/cts.inputs
 	$(call run,$(TOP_OPENROAD) flow/top/cts.tcl,$(TOP)/logs/cts.log)
 
 # Global route with repair, then detailed route
 $(TOP)/route.inputs: FORCE
-	$(call stamp,flow/top/route.tcl $(TOP_LATE),$(TOOL_VERSIONS))
+	$(call stamp,flow/top/route.tcl $(TOP_LATE) $(call top_settings,route),$(TOOL_VERSIONS))
 
 $(TOP)/groute_func.odb: $(TOP)/cts.odb $(TOP)/route.inputs
 	$(call run,env ROUTE_STEP=global $(TOP_OPENROAD) flow/top/route.tcl,$(TOP)/logs/groute.log)
@@ -112,7 +114,7 @@ $(TOP)/route.odb: $(TOP)/groute.odb
 # after its first pass, 722 after its second) and stopped after 97 minutes with DRT-1231
 # (a scan input without an access point) in its third (runs/top_eco_1).
 $(TOP)/eco.inputs: FORCE
-	$(call stamp,flow/top/eco.tcl $(TOP_LATE),$(TOOL_VERSIONS))
+	$(call stamp,flow/top/eco.tcl $(TOP_LATE) $(call top_settings,route),$(TOOL_VERSIONS))
 
 $(TOP)/eco_func.odb $(TOP)/eco_func.spef &: $(TOP)/route.odb $(TOP)/eco.inputs
 	$(call run,env ECO_MODE=func $(TOP_OPENROAD) flow/top/eco.tcl,$(TOP)/logs/eco_func.log)
@@ -127,7 +129,7 @@ TOP_ROUTED_SPEF := $(TOP)/$(TOP_ROUTED).spef
 
 # Fill, final database and GDS with the tile's GDS merged
 $(TOP)/final.inputs: FORCE
-	$(call stamp,flow/top/finish.tcl flow/top/stream.py $(TILE)/views/gmme_tile.gds $(TILE)/views/gmme_tile.lef $(TOP_LATE),$(TOOL_VERSIONS))
+	$(call stamp,flow/top/finish.tcl flow/top/stream.py $(TILE)/views/gmme_tile.gds $(TILE)/views/gmme_tile.lef $(TOP_LATE) $(call top_settings,final),$(TOOL_VERSIONS))
 
 $(TOP)/final.odb $(TOP)/final.gds &: $(TOP)/$(TOP_ROUTED).odb $(TOP)/final.inputs
 	$(call run,env ROUTED_DB=$(TOP)/$(TOP_ROUTED).odb $(TOP_OPENROAD) flow/top/finish.tcl,$(TOP)/logs/final.log)

@@ -1,8 +1,10 @@
 """Supply feed points under the bump pads: openroad -python scripts/bump_sources.py DB OUT.
 
-Each rail has a 16 um pad on a 50 um grid (Gallarate-MME integration notes, section Power).
-The sign-off IR-drop analysis feeds a net only at points of its M9 straps that lie under
-one of its own pads. The script writes those points as signoff's [power] sources and fails
+Each rail has a 16 um pad on a 50 um grid, the VSS grid offset from the VDD grid by half a
+step in both directions (Gallarate-MME integration notes, section Power). The grid is laid
+over the whole die, and a pad that would reach past the die's edge is left out. The
+sign-off IR-drop analysis feeds a net only at points of its M9 straps that lie under one
+of its own pads. The script writes those points as signoff's [power] sources and fails
 when a pad covers no strap of its net, or when a net has no M9 strap at all.
 """
 
@@ -12,11 +14,9 @@ import sys
 import odb
 
 PAD_UM = 16.0
+PAD_PITCH_UM = 50.0
 POINT_STEP_UM = 4.0
-PADS = {
-    "VDD": [(25.0 + 50.0 * i, 25.0 + 50.0 * j) for i in range(8) for j in range(8)],
-    "VSS": [(50.0 + 50.0 * i, 50.0 + 50.0 * j) for i in range(7) for j in range(8)],
-}
+FIRST_PAD_UM = {"VDD": 25.0, "VSS": 50.0}
 LAYER = "M9"
 
 
@@ -41,6 +41,16 @@ def straps(block, net_name):
     if not boxes:
         stop(f"bump_sources: {net_name} has no {LAYER} strap")
     return boxes
+
+
+def pad_sites(first, extent):
+    """Centres along one side at the pad pitch, with each pad wholly on the die."""
+    sites = []
+    centre = first
+    while centre + PAD_UM / 2 <= extent:
+        sites.append(centre)
+        centre += PAD_PITCH_UM
+    return sites
 
 
 def points_under(pad, boxes):
@@ -75,20 +85,22 @@ def main():
         f"# from {database}: points on the {LAYER} straps under each rail's 16 um pads",
         "[power]",
     ]
-    for net_name, pads in PADS.items():
+    for net_name, first in FIRST_PAD_UM.items():
         boxes = straps(block, net_name)
+        columns = pad_sites(first, width)
+        rows = pad_sites(first, height)
+        pads = [(x, y) for x in columns for y in rows]
         points = []
         for pad in pads:
             x, y = pad
-            if not (0 <= x <= width and 0 <= y <= height):
-                stop(f"bump_sources: {net_name} pad at ({x}, {y}) lies off the die")
             under = points_under(pad, boxes)
             if not under:
                 stop(f"bump_sources: the {net_name} pad at ({x}, {y}) covers no {LAYER} strap of its net")
             points.extend(under)
         entries = ", ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net_name} = [{entries}]")
-        print(f"bump_sources: {net_name}, {len(pads)} pads, {len(points)} points")
+        print(f"bump_sources: {net_name}, {len(columns)} x {len(rows)} pads, {len(points)} points, "
+              f"x = {columns[0]:g} to {columns[-1]:g}, y = {rows[0]:g} to {rows[-1]:g}")
     with open(out, "w") as channel:
         channel.write("\n".join(lines) + "\n")
     sys.stdout.flush()

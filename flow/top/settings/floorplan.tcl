@@ -1,0 +1,45 @@
+# gmme_top settings: floorplan, pins and power grid
+
+# Floorplan
+# Tile origins sit on a 0.576 um grid in x (M3, M5 and M7 tracks) and 0.192 um in y
+# (M4 and M6 tracks), so the tile's pins and free M6 bands land on the top's tracks.
+# The channels are the widest multiples of those steps that stay within 10 um.
+set grid_size 4
+set channel_max 10.0
+set origin_step_x 0.576
+set origin_step_y 0.192
+set west_strip 25.0
+set north_strip 25.0
+set east_strip 20.0
+# The south band holds the two upright SRAMs (84 um tall), 60 um apart.
+set south_band 91.0
+set core_margin 1.08
+set tile_halo 1.08
+set sram_halo 2.16
+set m4_track_offset 0.012
+set m4_track_pitch 0.048
+set sram_gap 60.0
+set row_min_width 14.0
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_avoidance 5.0
+
+# Power grid
+# M8 and M9 carry power under the bump pads, M7 joins them to the tiles' M6 pins.
+# Each net's straps repeat at the pitch, and the other net's sit halfway between.
+# Cut pitches above M6 keep pdngen's via arrays within the kit's cut spacing.
+# The strips and the south band reach M7 only through the stacks from their M2 rails,
+# so the M7 pitch sets how far a rail carries current. At 10.8 um a net the drop was
+# 2.44% on VDD and 2.41% on VSS against 2% (runs/top_signoff_4), worst at row ends that
+# had a stack on one side only. The top routes no signal above M7, so M8 and M9 are
+# spent on power alone.
+set m7_strap_width 0.544
+set m7_strap_pitch 5.4
+set m8_strap_width 1.6
+set m8_strap_pitch 6.25
+set m9_strap_width 1.6
+set m9_strap_pitch 6.25
+set m6_m7_cut_pitch {0.078 0.078}
+set m8_m9_cut_pitch {0.114 0.114}

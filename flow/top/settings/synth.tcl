@@ -1,0 +1,4 @@
+# gmme_top settings: synthesis
+
+# Synthesis
+set abc_delay_ps 850
