@@ -407,6 +407,130 @@ clock_tree_synthesis -clk_nets [join $clock_nets " "] \
     -repair_clock_nets
 estimate_parasitics -placement
 
+# Leaf buffers
+# On a net of a few dozen sinks the tree builder does not cluster, and its H-tree stops
+# at 15 sinks a branch whatever their spread: branch buffers of the strips' trees drove
+# registers over 140 um of wire on the lower layers, up to 110 ps of slew at TT and one
+# port register 65 ps late (runs/top_signoff_4). The wire's resistance on those layers,
+# not the buffer, set the slew, so a leaf bounds its span and its pin load as well as its
+# fanout (a clock gate's pin takes 2.3 fF, a register's 0.5). Each sink net of such a
+# tree is cut by halves along its longer side until every part meets the bounds, and
+# each part gets a leaf buffer at its centre. Every sink net of a tree is cut, even one
+# that meets the bounds, so that all its registers stay the same number of buffers deep.
+proc sink_nets {root} {
+    set found {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
+            } else {
+                lassign [centre $iterm] x y
+                lappend sinks [list $iterm $x $y [pin_load $iterm]]
+            }
+        }
+        if {[llength $sinks]} {
+            lappend found [list $net $sinks]
+        }
+    }
+    return $found
+}
+
+proc pin_load {iterm} {
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if {![info exists ::pin_loads($key)]} {
+        set port [lindex [get_lib_pins */$key] 0]
+        if {$port eq ""} {
+            error "cts: no Liberty pin for $key"
+        }
+        set ::pin_loads($key) [get_property $port capacitance]
+    }
+    return $::pin_loads($key)
+}
+
+proc load {sinks} {
+    return [tcl::mathop::+ 0.0 {*}[lmap sink $sinks {lindex $sink 3}]]
+}
+
+proc over {sinks} {
+    lassign [span $sinks] width height
+    return [expr {[llength $sinks] > $::leaf_fanout || $width + $height > $::leaf_span
+        || [load $sinks] > $::leaf_load}]
+}
+
+proc span {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [list $width $height]
+}
+
+proc cut_sinks {sinks} {
+    if {[llength $sinks] == 1 || ![over $sinks]} {
+        return [list $sinks]
+    }
+    lassign [span $sinks] width height
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [cut_sinks [lrange $sorted 0 $half-1]] [cut_sinks [lrange $sorted $half end]]]
+}
+
+set leaf_count 0
+foreach root $clock_nets {
+    set nets [sink_nets [$block findNet $root]]
+    set spread 0
+    foreach entry $nets {
+        if {[over [lindex $entry 1]]} {
+            incr spread
+        }
+    }
+    if {!$spread} {
+        continue
+    }
+    set before $leaf_count
+    foreach entry $nets {
+        lassign $entry net sinks
+        foreach part [cut_sinks $sinks] {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach sink $part {
+                set sum_x [expr {$sum_x + [lindex $sink 1]}]
+                set sum_y [expr {$sum_y + [lindex $sink 2]}]
+            }
+            set leaf_net [clock_net clknet_leafcut_$leaf_count]
+            set master [$db findMaster $leaf_buffer]
+            set inst [odb::dbInst_create $block $master clkbuf_leafcut_$leaf_count]
+            $inst setLocation [expr {round($sum_x / [llength $part] * $dbu) - [$master getWidth] / 2}] \
+                [expr {round($sum_y / [llength $part] * $dbu) - [$master getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect $net
+            [$inst findITerm Y] connect $leaf_net
+            foreach sink $part {
+                [lindex $sink 0] connect $leaf_net
+            }
+            incr leaf_count
+        }
+    }
+    puts [format "cts: %s, %d of %d sink nets over the bounds, %d leaf buffers" \
+        $root $spread [llength $nets] [expr {$leaf_count - $before}]]
+}
+detailed_placement
+foreach inst $tree_cells {
+    $inst setPlacementStatus FIRM
+}
+estimate_parasitics -placement
+
 # SRAM clocks
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of
 # the registers. Each SRAM clock pin instead gets a buffer beside the tree's leaf buffer
@@ -609,7 +733,7 @@ set_max_fanout $max_fanout [current_design]
 # gate copies added loads to scan_en.
 set test_pins [get_ports {scan_en test_mode}]
 unset_case_analysis $test_pins
-repair_design
+repair_design -slew_margin $slew_margin_pct
 set_case_analysis 0 $test_pins
 repair_timing -setup -setup_margin $tree_setup_margin_ps -repair_tns 100 -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct

@@ -27,7 +27,7 @@ estimate_parasitics -placement
 set test_pins [get_ports {scan_en test_mode}]
 unset_case_analysis $test_pins
 buffer_ports -inputs -outputs -buffer_cell [lindex $pass_buffer 0]
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin_pct
 set_case_analysis 0 $test_pins
 
 # Setup repair

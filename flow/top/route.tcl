@@ -43,7 +43,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # scan_enable loads after placement).
     set test_pins [get_ports {scan_en test_mode}]
     unset_case_analysis $test_pins
-    repair_design
+    repair_design -slew_margin $slew_margin_pct
     set_case_analysis 0 $test_pins
     repair_timing -setup -setup_margin $tree_setup_margin_ps -repair_tns 100 -max_passes $repair_passes
     repair_timing -hold -hold_margin $groute_hold_margin_ps -max_buffer_percent $hold_buffer_pct
