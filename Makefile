@@ -12,6 +12,7 @@ include flow/tile.mk
 -include flow/flat.mk
 -include model/model.mk
 -include flow/checks.mk
+-include flow/views.mk
 
 # Mutants of both benches
 .PHONY: tile-mutants top-mutants
@@ -49,7 +50,7 @@ signoff-top: signoff-tile top-built
 
 own-checks: top-built
 	$(MAKE) --no-print-directory tile-check tile-check-case tile-target-checks tile-target-cases \
-		top-check top-check-case top-clock-check \
+		top-check top-check-case top-clock-check top-tile-inputs top-tile-inputs-case \
 		tile-scan-sim tile-scan-case top-scan-sim top-scan-case \
 		tile-xsim tile-xsim-case top-xsim top-xsim-case
 	$(MAKE) --no-print-directory top-flat CORNER=SS

@@ -97,9 +97,9 @@ counts per edge and the IR-drop split.
        970 ps window, so two tiles pass alone and fail together.
      - Output -max 850 ps, input -max 220 ps, input -min -40 ps, output -min
        0 ps.
-     - The cross-tile timing script at SS and FF on flat timing of the
-       globally routed top: all 48 neighbour links pass, worst hold 42.0 ps at
-       FF (runs/top_route_1). Not yet run on the routed top.
+     - The cross-tile timing script (``make top-cross-tile``) at SS and FF on
+       flat timing of the routed top: all 48 neighbour links pass, worst hold
+       80.1 ps at FF and worst setup 397.6 ps at SS (runs/top_route_5).
    * - DR-9
      - serious
      - A core reset finds A's skid buffer holding the last beat of block n
@@ -130,14 +130,16 @@ counts per edge and the IR-drop split.
      - top: reset_edge (core reset asserted between edges, ``a_ready`` falls
        only on an edge); sign-off's crossings check.
    * - DR-12
-     - minor, not built yet
+     - minor
      - The top reads the tile as LEF and timing model with no power data,
        so the top's IR-drop run could see only 18,000 cells and two SRAMs
        while the tiles draw nearly all the current.
      - The top's IR-drop analysis must load every tile instance with the
        tile's workload power at its M6 supply pins, and fails if a tile has
        no current.
-     - The top's sign-off ir check (not run yet).
+     - The top's sign-off ir check, which adds each tile instance's own
+       sign-off power (11.3 mW, runs/tile_signoff_5) at its supply pins, with
+       197.9 mW of tiles and SRAMs in 220.7 mW (runs/top_signoff_4).
    * - DR-13
      - minor
      - After a cfg reset alone the cfg copy of the core state reads 'in

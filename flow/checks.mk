@@ -84,3 +84,23 @@ tile-final-check-case: $(TILE)/final.odb $(TILE_VIEWS)/gmme_tile.lef
 
 tile-target-checks: tile-clock-check tile-operand-check tile-final-check
 tile-target-cases: tile-clock-check-case tile-operand-check-case tile-final-check-case
+
+# Transition at the tile inputs of the routed top, both modes at SS
+.PHONY: top-tile-inputs top-tile-inputs-case
+TOP_SLEW := SLEW_DB=$(TOP)/final.odb SLEW_SPEF=$(TOP_ROUTED_SPEF) SLEW_CORNER=SS
+
+top-tile-inputs: $(TOP)/final.odb $(TILE_VIEWS)/gmme_tile_SS.lib
+	@mkdir -p $(CHECKS); status=0; \
+	for mode in func shift; do \
+		env $(TOP_SLEW) SLEW_SDC=constraints/gmme_top_$$mode.sdc $(OPENROAD) scripts/tile_input_slew.tcl \
+			> $(CHECKS)/tile_inputs_$$mode.log 2>&1 || status=1; \
+		sed -n '/^tile inputs at/,$$p' $(CHECKS)/tile_inputs_$$mode.log; grep -h '^Error' $(CHECKS)/tile_inputs_$$mode.log || true; \
+	done; exit $$status
+
+# The check must refuse a limit below every input's transition
+top-tile-inputs-case: $(TOP)/final.odb $(TILE_VIEWS)/gmme_tile_SS.lib
+	@mkdir -p $(CHECKS)
+	@if env $(TOP_SLEW) SLEW_SDC=constraints/gmme_top_func.sdc SLEW_CASE=tests/cases/tile_inputs_low_limit.tcl \
+		$(OPENROAD) scripts/tile_input_slew.tcl > $(CHECKS)/tile_inputs_case.log 2>&1; then \
+		cat $(CHECKS)/tile_inputs_case.log; echo "tile_input_slew passed tests/cases/tile_inputs_low_limit.tcl"; exit 1; fi
+	@grep '^FAIL tile_inputs' $(CHECKS)/tile_inputs_case.log

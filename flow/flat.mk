@@ -19,7 +19,7 @@ endif
 
 FLAT_TILE_VIEWS := $(addprefix $(TILE_VIEWS)/gmme_tile,.v .spef _SS.lib _FF.lib)
 FLAT_SESSION_INPUTS := scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(FLAT_SPEF_FILE) $(FLAT_TILE_VIEWS) \
-	$(TOP_SDC) $(TOP_SETTINGS)
+	$(TOP_SDC) $(TOP_SETTINGS_ALL)
 
 .PHONY: top-flat top-flat-compare top-cross-tile top-flat-case
 
@@ -27,7 +27,7 @@ top-flat: $(FLAT)/$(CORNER)/flat/slacks.tsv $(FLAT)/$(CORNER)/liberty/slacks.tsv
 
 # Estimated top parasitics
 $(FLAT)/estimate.inputs: FORCE $(FLAT_TOP_DB) $(TILE_VIEWS)/gmme_tile_SS.lib
-	$(call stamp,$(FLAT_TOP_DB) $(TILE_VIEWS)/gmme_tile_SS.lib scripts/flat_timing.tcl $(TOP_SETTINGS),$(FLAT_TOP_DB) $(TOOL_VERSIONS))
+	$(call stamp,$(FLAT_TOP_DB) $(TILE_VIEWS)/gmme_tile_SS.lib scripts/flat_timing.tcl $(TOP_SETTINGS_ALL),$(FLAT_TOP_DB) $(TOOL_VERSIONS))
 
 $(FLAT)/top_estimated.spef: $(FLAT)/estimate.inputs
 	$(call run,env FLAT_MODEL=estimate TILE_VIEWS=$(TILE_VIEWS) FLAT_TOP_DB=$(FLAT_TOP_DB) FLAT_TOP_SPEF=$@ \

@@ -6,6 +6,7 @@ TOP_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(T
 TOP_SETTINGS := flow/common/settings.tcl flow/top/settings.tcl
 # Each stage stamps the shared settings and its own file under flow/top/settings
 top_settings = $(TOP_SETTINGS) flow/top/settings/$(1).tcl
+TOP_SETTINGS_ALL := $(TOP_SETTINGS) $(wildcard flow/top/settings/*.tcl)
 TOP_SDC := constraints/gmme_top_func.sdc constraints/gmme_top_shift.sdc /opt/signoff/sdc.tcl
 
 # Tile views
