@@ -24,7 +24,11 @@ model, and checks the restart rule below against it on 300 random restart
 positions.
 
 ``make model`` runs the self-check (about 30 s) and then ``model/gen_cases.py``,
-which writes one case file per run into ``tests/cases``.
+which writes one case file per run into ``tests/cases``. The listed block of
+``extremes`` (below) comes from ``tb/listed_cases.py``, which hands its
+operands to the same model, checks every sum against the exact product and
+writes ``tests/cases/extremes_listed.hex``. ``make model`` runs it after
+``model/gen_cases.py``.
 
 Operands
 --------
@@ -55,6 +59,8 @@ block, which the bench compares with its own (a mismatch is a bench failure).
      - 0
    * - wide
      - bits 63:1 of w as a signed 63-bit integer
+   * - listed
+     - read from the case file, w unused
 
 Each block has one mode for A and one for B. Wide operands lie outside the
 54-bit range, but the interface still promises an exact result for any sum
@@ -62,6 +68,12 @@ whose magnitude is below M/2. We use them only where every sum stays below
 that bound (about 2^124.2): wide x wide with K = 1, where every sum is a
 single product below 2^124, and small x wide with K = 16, where every sum is
 below 2^73.
+
+In a listed block every result can be chosen on its own. The block has
+K = 32, and row i of A holds 2^43 at k = 2i, 1 at k = 2i + 1 and 0
+elsewhere, so result (i, j) is 2^43 B[2i][j] + B[2i+1][j]. Every magnitude
+that the block needs (at most 2^96 + 2^43) splits into two 54-bit B
+operands, an upper part and a lower part.
 
 A residue is normally the symmetric one. In a wild block, bit p + 3 of the
 operand chooses, in pass p, the other int8 of the same residue class where one
@@ -74,10 +86,17 @@ Case files
 A case file is read with ``$readmemh`` as 64-bit words. Word 0 holds
 0x474D4D45 and the block count. Four words per block follow: the seed, a
 descriptor, and the two generator check words. The descriptor packs K
-(bits 15:0), the A and B modes (19:16 and 23:20), the wild flag (24), an
-injected fault (31:28), its pass (35:32) and beat (55:40), and in bit 56
-whether the model's ingress gives the block a result. The 512 results of block
-b start at word 64 + 512b, in row-major order.
+(bits 15:0), the A and B modes (19:16 and 23:20, 7 for listed), the wild flag
+(24), an injected fault (31:28), its pass (35:32) and beat (55:40), and in
+bit 56 whether the model's ingress gives the block a result. The 512 results
+of block b start at word 64 + 512b, in row-major order. The operands of the
+listed blocks follow the last result, A and then B of each block, each in
+the order of its generator (k by k, and inside each k row 0 to 15 or column
+0 to 31).
+
+A run may load a second case file, whose blocks follow those of the first.
+Only ``extremes`` does this: it reads ``extremes.hex`` (blocks 0 to 9) and
+then ``extremes_listed.hex`` (block 10).
 
 .. list-table:: Faults that a block can carry
    :header-rows: 1
@@ -219,12 +238,13 @@ the workload use K of 1 to 64.
        positions
      - interface, Results (nothing is lost while ``res_ready`` is low)
    * - ``extremes``
-     - 10 (48, 8, 1, 256 and 16): min x min, max x max, min x max, mixed
+     - 11 (48, 8, 1, 256, 16 and 32): min x min, max x max, min x max, mixed
        extremes, zero x random, wide x wide, small x small, small x wide,
-       extreme x random, random x random
+       extreme x random, random x random, listed
      - sums near ±K x 2^106, wide sums up to 2^124 in magnitude, wild residues,
-       +0.0 results, and results of either sign whose leading one lies in
-       every 16-bit block of the magnitude (table below)
+       +0.0 results, results of either sign whose leading one lies in
+       every 16-bit block of the magnitude, and every leading bit of blocks 2
+       and 5 with the rounding cases around it (tables below)
      - interface, Results
    * - ``reset_skid``
      - 11 random (16)
@@ -290,6 +310,73 @@ the random x random block three B operands lie between 2^39 and 2^47, which
 puts most of their columns into block 5 (bits 87 to 95). Results below 2^53
 are exact, so block 2 has no rounding to cover.
 
+Those seeded results reach only a few bits of blocks 2 and 5, and none of
+them is a tie in block 5, so the listed block covers both blocks bit by bit.
+For a leading one in block 2 the coarse stage shifts by 80 and drops nothing.
+For one in block 5 it shifts by 32 and keeps bits 95 to 27, so bits 26 to 0
+reach the rounding only through the coarse sticky bit. With the leading one
+at bit L the round bit is bit g = L - 53. At L = 80 that is bit 27, and the
+sticky bit then comes from the coarse stage alone. The block sends each
+magnitude below with both signs (251 magnitudes in 502 results) and fills
+its last 10 results with random magnitudes in blocks 2 and 5.
+``tb/listed_cases.py`` refuses to write the file unless every leading bit of
+both blocks occurs with either sign and block 5 has ties that round both
+ways.
+
+.. list-table:: Magnitudes of the listed block, with the round bit g = L - 53
+   :header-rows: 1
+
+   * - leading bit L
+     - magnitude
+     - rounding
+   * - 32 to 47
+     - 2^L, 2^L + 1, 2^(L+1) - 1, and 2^L with the bits of 0x5A5A_5A5A_5A5A
+       below it
+     - exact
+   * - 80 to 95
+     - 2^L
+     - exact
+   * - 80 to 95
+     - 2^(L+1) - 1
+     - up, to 2^(L+1)
+   * - 80 to 95
+     - 2^L + 2^g, a tie with an even mantissa
+     - down
+   * - 80 to 95
+     - 2^L + 3 x 2^g, a tie with an odd mantissa
+     - up
+   * - 80 to 95
+     - 2^L + 2^g + 1
+     - up, with only bit 0 set below the round bit
+   * - 80 to 95
+     - 2^L + 2^g - 1
+     - down
+   * - 80 to 95
+     - 2^L + 2^g + 2^26
+     - up, with only bit 26 set below the round bit
+   * - 81 to 95
+     - 2^L + 2^g + 2^27
+     - up, with only bit 27 set below the round bit (the lowest bit that
+       the coarse stage keeps)
+   * - 80 to 95
+     - 2^(L+1) - 2^g, all ones to the round bit
+     - up, the carry runs through the whole fraction into the exponent
+   * - 80 to 95
+     - 2^(L+1) - 3 x 2^g, all ones but the last mantissa bit, at a tie
+     - down
+   * - 80, 88 and 95
+     - 2^L + (2^8j - 1) x 2^(g+1) + 2^g + 1, for j = 1 to 6
+     - up, the carry stops at 8-bit block j of the fraction
+   * - neighbours
+     - 2^32 - 1, 2^48, 2^53 - 1 and 2^96
+     - exact
+   * - neighbours
+     - 2^53 + 1 and 2^96 + 2^43 (ties, even)
+     - down
+   * - neighbours
+     - 2^53 + 3, 2^54 - 1, 2^80 - 1 and 2^80 - 2^26
+     - up
+
 .. list-table:: Nonzero results of ``extremes`` by the leading 16-bit block of the exact sum
    :header-rows: 1
 
@@ -309,46 +396,46 @@ are exact, so block 2 has no rounding to cover.
      - 0
    * - 1
      - 2^16 to 2^32
-     - 126
-     - 117
-     - 243
+     - 127
+     - 118
+     - 245
      - 0
      - 0
    * - 2
      - 2^32 to 2^48
-     - 11
-     - 10
-     - 21
+     - 75
+     - 77
+     - 152
      - 0
      - 0
    * - 3
      - 2^48 to 2^64
-     - 134
-     - 147
-     - 224
-     - 27
-     - 30
+     - 139
+     - 152
+     - 228
+     - 31
+     - 32
    * - 4
      - 2^64 to 2^80
-     - 264
-     - 240
+     - 266
+     - 242
      - 0
-     - 245
+     - 249
      - 259
    * - 5
      - 2^80 to 2^96
-     - 18
-     - 18
-     - 5
-     - 16
-     - 15
+     - 199
+     - 198
+     - 37
+     - 245
+     - 115
    * - 6
      - 2^96 to 2^112
-     - 1,595
-     - 1,044
-     - 687
+     - 1,597
+     - 1,046
+     - 689
      - 932
-     - 1,020
+     - 1,022
    * - 7
      - 2^112 and above
      - 256
@@ -357,11 +444,23 @@ are exact, so block 2 has no rounding to cover.
      - 264
      - 248
 
-Without the two new blocks, a converter whose coarse stage never takes the
-16-bit step for a magnitude from 2^32 to 2^64 passed all eleven runs, and
-``extremes`` now fails at the first block-2 result. A converter that always
-takes that step from 2^64 to 2^96 already failed in ``stalls``, whose K = 1
-block has eight results in block 5, and now fails in ``extremes`` as well.
+Without the last two seeded blocks, a converter whose coarse stage never
+takes the 16-bit step for a magnitude from 2^32 to 2^64 passed all eleven
+runs, and ``extremes`` now fails at the first block-2 result. A converter
+that always takes that step from 2^64 to 2^96 already failed in ``stalls``,
+whose K = 1 block has eight results in block 5, and now fails in
+``extremes`` as well.
+
+A copy of the converter whose coarse sticky bit is tied to 0 for a magnitude
+from 2^80 to 2^96 (the ``3'b010`` arm of ``sticky``) passes all eleven runs
+without the listed block, because no seeded result there needs a bit below
+bit 27. With the listed block ``extremes`` fails 65 results, the first of
+them 2^80 + 2^27 + 1, which rounds up only because bit 0 is set::
+
+  FAIL extremes core cycle 92885: block 10 result 150 (row 4 column 22): got 44f0000000000000, expected 44f0000000000001
+
+A copy that rounds every tie up already failed in ``stalls`` and
+``extremes`` on ties in block 3.
 
 The sweep in ``registers`` checks what can be seen at the ports: a mismatch
 taken after the clear's acknowledge leaves the flag set, and one taken more
@@ -375,9 +474,11 @@ Results
 
 All eleven runs pass on the RTL in the sign-off bench check, with the kit's
 clock gate and a fakeram model that replaces the word on a write. Run one
-after another on one thread they take about 12 s in Verilator (table below).
-Sign-off's ``rtl_simulation_s`` gave 15.5 s, with other jobs on the
-machine.
+after another on one thread they take about 13 s in Verilator (table below).
+The ``extremes`` row was measured again after the listed block was added.
+Sign-off's ``rtl_simulation_s`` then gave 12.9 s
+(``signoff run signoff/gmme_top.toml --only lock,design,bench,coverage``),
+with other jobs on the machine.
 
 .. list-table::
    :header-rows: 1
@@ -398,8 +499,8 @@ machine.
      - 21,000
      - 0.7 s
    * - ``extremes``
-     - 85,000
-     - 2.2 s
+     - 93,000
+     - 2.1 s
    * - ``reset_skid``
      - 53,000
      - 2.2 s
@@ -502,9 +603,10 @@ fails at the next load in the tile bench's ``basic`` run.
 Coverage
 ~~~~~~~~
 
-The sign-off coverage check merges the eleven runs. The top reaches 602 of
-630 lines (95.6%) and 280 of 283 branches (98.9%). Every module is covered
-completely except the two below, whose points no run can reach.
+The sign-off coverage check merges the eleven runs. In the run above the top
+reaches 608 of 636 lines (95.6%) and 284 of 287 branches (99.0%). Every
+module is covered completely except the two below, whose points no run can
+reach.
 
 .. list-table::
    :header-rows: 1
@@ -559,6 +661,16 @@ reset from ever being applied (``tests/cases/xsim_no_reset.txt``) fails it.
 The check does not look at the ports during reset, and it sends no operand
 beats.
 
+The four-state check runs on the netlists only, because Icarus (13.0) cannot
+read the RTL. It stops at the package's unpacked parameter array of moduli::
+
+  rtl/gmme_pkg.sv:25: sorry: unpacked array parameters are not supported yet.
+
+``MODULUS`` is read by the package's constant functions, the tile's reducer
+and the top's fold, so the RTL of neither level elaborates in Icarus. The
+gate-level runs stand in for a four-state run on RTL. In the netlists every
+constant derived from the moduli is already folded into logic.
+
 Mutants
 -------
 
@@ -588,12 +700,18 @@ too.
    * - seed 1, this bench
      - 26 of 30 (1 set aside)
      - 20 of 20 (3 more proved equivalent, 2 set aside)
+   * - default, with the listed block
+     - 29 of 30
+     - 19 of 20 (1 more proved equivalent)
 
 In the seed 1 draw the check's own rule set aside and redrew three mutants
 (all, 28, and control, 101 and 103). The default draw was run again after the
-cases for 16-bit blocks 2 and 5 and the ``test_mode`` reset were added, and
-gave the same figures and the same two survivors. The seed 1 draw was not
-run again.
+seeded cases for 16-bit blocks 2 and 5 and the ``test_mode`` reset were
+added, and again before and after the listed block was added
+(``signoff run signoff/gmme_top.toml --only mutants``). Each time it gave the
+same figures and the same two survivors, 4 and 108, and both are equivalent
+mutants: no input that the interface allows can tell either of them apart
+from the RTL at the ports (table below). The seed 1 draw was not run again.
 
 Two mutants of the present draws needed new tests:
 
@@ -643,22 +761,31 @@ are kept:
      - why no legal input shows it
    * - default, 4
      - fold tree, level 5 counter 6, bit 4 of ``y & z`` stuck at 0
-     - The counter's inputs at bit 4 come from partial bytes 10 to 14 only,
-       and the mutant needs x = 0, y = z = 1 there. Yosys ``sat`` on
-       ``gmme_recon_fold`` found such partials in passes 4, 7, 8, 12 and 13
-       when the partial is free, and none in passes 1 to 15 once it is below
-       M_p, which the Garner recurrence guarantees (pass 0 reads 0). This
-       proof was made on the earlier fold, whose weights were not yet
-       registered, and has not been repeated on the present one.
+     - Equivalent. Bit 4 of the counter's inputs depends only on 21 bits of
+       the partial (bit 80 and bits 0 to 4 of bytes 11 to 14), and the mutant
+       needs x = 0, y = z = 1 there. Clearing every other bit keeps a partial
+       below M_p, so we enumerated all 2^21 values of those bits, with the
+       rest at 0, on a Python copy of the present tree and each pass's
+       weights. Passes 4, 7, 8, 12 and 13 have 65,536 such values each, and
+       every one is at least M_p. The partial read in pass p is below M_p,
+       which the Garner recurrence guarantees (pass 0 reads 0), so no legal
+       input reaches the changed bit. This agrees with the earlier Yosys
+       ``sat`` proof on the fold before its weights were registered. The
+       enumeration is not kept in the repository.
    * - default, 108
      - tile (3,3) reducer, ``advance`` reduced to ``out_ready``
-     - The reducer then stops with an empty pipeline while the drain forwards
-       the 96 north residues and refills in 4 cycles when the tile's own
-       segment starts. Values and order do not change, and the collector
-       reads chain 3 for only 8 of every 32 residues, so in the top runs the
-       refill is hidden behind the other chains and the ports do not change.
-       The tile bench catches the same change in 8 of its 12 runs with its
-       rate check.
+     - Equivalent at the ports. The reducer then stops with an empty
+       pipeline while the drain forwards the 96 north residues, and refills
+       in 4 cycles when the tile's own segment starts. Values and order do
+       not change. The refill starts at the latest when residue 95 of chain 3
+       leaves the tile, and the collector then takes 24 residues (3C) from
+       chains 0 to 2 before it needs residue 96, the tile's first own one, so
+       the refill is always hidden. We compared every output port of the
+       mutant with the RTL at every core_clk and cfg_clk edge in all eleven
+       runs, on the sign-off mutant netlist with ``+signoff_mutant=108`` and
+       with no mutant, through a copy of the bench that prints the ports
+       every cycle, and found no difference. The tile bench catches the
+       same change in 8 of its 12 runs with its rate check.
    * - seed 1, 4
      - skew, B valid of column 3 held at 1 after stage 5
      - B valid only opens the clock gates of the B registers below it, which
@@ -692,12 +819,9 @@ Open points
 The bench does not drive ``scan_en``, drives ``test_mode`` only for one
 core reset with the operand ports idle, and covers only ``MAC_COLS`` = 8 and
 K up to 512 (K = 4,096 is covered by the model alone). Sums above 2^118 in
-magnitude come only from the single wide block of one beat. The results in
-16-bit blocks 2 and 5 come from a few operands, so their leading ones sit at
-bits 34, 46 and 47 and at bits 87 to 95. No run gives a tie in block 5, nor a
-result there whose bits below the round bit are zero down to bit 27, where
-the coarse sticky bit alone would decide, because no operand mode of the
-model gives such sums.
+magnitude come only from the single wide block of one beat. Only 16-bit
+blocks 2 and 5 are covered bit by bit, by the listed block. The leading bits
+and ties of the other blocks come from seeded operands.
 
 No run makes a read meet a write on its bank, so the hold at acceptance in
 ``gmme_recon`` is never taken: with ``bank_conflict`` tied to 0 all eleven

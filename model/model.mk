@@ -11,3 +11,4 @@ model-check:
 
 model-cases: model-check
 	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) tb/listed_cases.py
