@@ -119,6 +119,14 @@ What each failure is
   (``output2245`` and ``output2247`` for these two), sized by the tile's repair for the
   4 fF that the tile's SDC puts on its outputs, with no transition bound there. The fix
   is in the tile, and new tile views mean the top's stages after them too.
+  Correction, found later on the same top: the five pins are not driven by the
+  neighbour's port buffer. On each of those nets the top's own repairs had put a chain
+  of buffers in the channel (``place11243``, a BUFx3 from the timing-driven global
+  placement, then ``wire13494`` and ``wire20743``, BUFx2 from wire repair), and the last
+  of them drives 6.25 fF into the tile pin, 40.8 ps at SS in a path report on
+  ``route.spef``. The neighbour's own output edge on the other A lanes arrives at
+  16.8 ps. The paths have 525 ps of setup and 287 ps of hold slack, so nothing in timing
+  asked for those buffers.
 - clocks, port skew: ``u_ingress.b_head[130]`` in the north strip, the register with the
   top's largest insertion delay (581.6 ps at SS in runs/top_route_5), is clocked 65.4 ps
   after the mean of the port registers at SS, against 5% of the period. It is the only
