@@ -58,26 +58,14 @@ set_output_delay {*}$cfg_outside -max 2000 [get_ports {cfg_ack cfg_rdata*}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {cfg_ack cfg_rdata*}]
 
 # Scan ports
-# In use scan_en is held low by the case analysis above, so scan_in reaches only scan
-# inputs that are not selected and scan_out follows the last register of its chain. They
-# are still timed against their chain's clock with the streams' budgets rather than
-# bounded as asynchronous pins. A bound that ignores clock latency cannot be carried by
-# the tile's model, which folds the tile's insertion delay into its arcs. The last chain
-# is the top's cfg_clk chain.
-set scan_core_inputs {}
-set scan_core_outputs {}
-for {set chain 0} {$chain < 143} {incr chain} {
-    lappend scan_core_inputs "scan_in\[$chain\]"
-    lappend scan_core_outputs "scan_out\[$chain\]"
-}
-set_input_delay {*}$core_outside -max 400 [get_ports $scan_core_inputs]
-set_input_delay {*}$core_outside -min 0 [get_ports $scan_core_inputs]
-set_output_delay {*}$core_outside -max 400 [get_ports $scan_core_outputs]
-set_output_delay {*}$core_outside -min 0 [get_ports $scan_core_outputs]
-set_input_delay {*}$cfg_outside -max 2000 [get_ports {scan_in[143]}]
-set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[143]}]
-set_output_delay {*}$cfg_outside -max 2000 [get_ports {scan_out[143]}]
-set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[143]}]
+# They carry data only in shift, which its own mode times. With scan_en held low they
+# hold still, so here they are bounded like asynchronous pins, to one core_clk cycle.
+# The limits give them no budget in this mode and sign-off wants a bound on every
+# asynchronous input, so neither an input delay nor a full false path serves.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency 1000 -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # Resets
 # Each reset is asserted asynchronously and reaches only the asynchronous clear of the

@@ -39,6 +39,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched after global placement, and the tile chains reach their ports through the hardened tile, whose chains are stitched at its own level"
 
+# Scan inputs in use
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only the scan inputs of the tiles' chains, which a scan flop takes only with scan_en high; in use scan_en is held low, and the shift mode times scan_in against core_clk"
+
 # Resets
 [[crossing]]
 scheme = "reset"
