@@ -85,7 +85,8 @@ $(TILE)/final.odb $(TILE)/final.gds &: $(TILE)/route.odb $(TILE)/final.inputs
 # Hand-off views from the final tile
 # LEF abstract, extracted SPEF, Liberty at each corner (one corner per session, from an
 # SDC without the driving cell, which would otherwise be counted into every arc of the
-# model), GDS, netlist, the two mode SDCs and the pin-order file.
+# model, and without the derates, which the top applies to the arcs itself), GDS,
+# netlist, the two mode SDCs and the pin-order file.
 TILE_VIEWS := $(TILE)/views
 $(TILE)/views.inputs: FORCE
 	$(call stamp,flow/tile/views.tcl flow/tile/pin_order.py $(TILE_SDC) $(TILE_SETTINGS),$(TOOL_VERSIONS))
@@ -98,7 +99,7 @@ $(TILE_VIEWS)/gmme_tile.spef: $(TILE)/final.odb $(TILE)/views.inputs
 
 $(TILE_VIEWS)/gmme_tile_views.sdc: $(TILE)/views.inputs
 	@mkdir -p $(@D)
-	grep -v set_driving_cell constraints/gmme_tile_func.sdc > $@
+	grep -v -e set_driving_cell -e set_timing_derate constraints/gmme_tile_func.sdc > $@
 
 $(TILE_VIEWS)/gmme_tile_%.lib $(TILE_VIEWS)/gmme_tile_clock_%.txt &: $(TILE)/final.odb $(TILE_VIEWS)/gmme_tile.spef $(TILE_VIEWS)/gmme_tile_views.sdc
 	$(call run,env VIEW=liberty VIEW_CORNER=$* $(OPENROAD) flow/tile/views.tcl,$(TILE)/logs/views_$*.log)

@@ -158,12 +158,22 @@ if {$view eq "lef"} {
     }
 
     # Derated checks
-    # write_timing_model leaves the SDC's derates out, so its setup and hold values count the
-    # tile's own paths underated, 20 to 30 ps optimistic at SS against flat timing. Each value
-    # is taken again from the derated timing of the tile alone, with every data input launched
+    # The model's arcs are written without derates, since the top derates every arc it
+    # times. With the tile's late derate in them, hold through a tile read about 5% of the
+    # arc optimistic against flat timing at the top (17 ps at SS on scan_out). Setup and
+    # hold values without derates count the tile's own paths underated, 20 to 30 ps
+    # optimistic at SS, so the derates come back here and each value is taken again from
+    # the derated timing of the tile alone, with every data input launched
     # at the clock's edge at the tile pin, no output constraint and no uncertainty: setup is
     # the period less the slack, hold the negated slack. A pin without a path keeps its value
     # and is listed.
+    set channel [open $sdc_func]
+    foreach line [split [read $channel] "\n"] {
+        if {[string match "set_timing_derate *" $line]} {
+            eval $line
+        }
+    }
+    close $channel
     unset_output_delay [all_outputs]
     unset_input_delay $data_inputs
     set_input_delay 0 -clock core_clk $data_inputs
