@@ -1,0 +1,111 @@
+# Hand-off views of the tile and the top, from their final databases
+
+VIEWS_DIR ?= build/views
+VIEWS_CORNERS := SS TT FF
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_LOGS := $(VIEWS_DIR)/logs
+
+# Sources
+# A flow that is running may replace the databases under build, so these can point at
+# copies to build the views from a fixed state.
+VIEWS_TILE_BUILD ?= $(TILE)
+VIEWS_TOP_BUILD ?= $(TOP)
+VIEWS_TOP_SPEF ?= $(VIEWS_TOP_BUILD)/$(TOP_ROUTED).spef
+VIEWS_TILE_SOURCE := $(VIEWS_TILE_BUILD)/views
+
+.PHONY: views views-tile views-top views-check-case
+
+VIEWS_TILE_FILES := $(addprefix gmme_tile,.gds .lef .v .spef .pins _func.sdc _shift.sdc) \
+	$(foreach corner,$(VIEWS_CORNERS),gmme_tile_$(corner).lib)
+
+# The top's rules pick the tile's views when make starts (flow/top.mk), so both folders
+# are made by a make of its own once the tile's views exist.
+views: $(addprefix $(VIEWS_TILE_SOURCE)/,$(VIEWS_TILE_FILES))
+	$(MAKE) --no-print-directory views-tile views-top
+
+# Tile
+VIEWS_TILE := $(VIEWS_DIR)/gmme_tile
+
+$(VIEWS_TILE)/gmme_tile%: $(VIEWS_TILE_SOURCE)/gmme_tile% $(VIEWS_WORK)/tile.inputs
+	@mkdir -p $(@D)
+	cp $< $@
+
+VIEWS_TILE_ARGS := $(VIEWS_TILE) --design gmme_tile --corners $(VIEWS_CORNERS) \
+	--database $(VIEWS_TILE_BUILD)/final.odb \
+	$(foreach file,$(VIEWS_TILE_FILES),--copy $(file)=$(VIEWS_TILE_SOURCE)/$(file))
+
+$(VIEWS_WORK)/tile.inputs: FORCE
+	$(call stamp,scripts/views_manifest.py,$(VIEWS_TILE_ARGS))
+
+$(VIEWS_TILE)/MANIFEST.txt: $(addprefix $(VIEWS_TILE)/,$(VIEWS_TILE_FILES)) $(VIEWS_WORK)/tile.inputs
+	$(PYTHON) scripts/views_manifest.py $(VIEWS_TILE_ARGS)
+
+views-tile: $(VIEWS_TILE)/MANIFEST.txt
+
+# Top
+VIEWS_TOP := $(VIEWS_DIR)/gmme_top
+VIEWS_TOP_ENV := TOP_DB=$(VIEWS_TOP_BUILD)/final.odb TOP_SPEF=$(VIEWS_TOP_SPEF) \
+	TILE_VIEWS=$(VIEWS_TILE_SOURCE) VIEWS_SDC=$(VIEWS_WORK)/gmme_top_views.sdc VIEWS_OUT=$(VIEWS_TOP)
+
+$(VIEWS_WORK)/top.inputs: FORCE
+	$(call stamp,flow/top/views.tcl $(TOP_SDC) $(TOP_SETTINGS_ALL),$(VIEWS_TOP_ENV) $(TOOL_VERSIONS))
+
+# The functional SDC without its driving cell, which write_timing_model would count into
+# every arc of the model, and without the derates, which the die applies to the arcs
+$(VIEWS_WORK)/gmme_top_views.sdc: $(VIEWS_WORK)/top.inputs
+	@mkdir -p $(@D)
+	grep -v -e set_driving_cell -e set_timing_derate constraints/gmme_top_func.sdc > $@
+
+$(VIEWS_TOP)/gmme_top.lef: $(VIEWS_TOP_BUILD)/final.odb $(VIEWS_WORK)/top.inputs
+	$(call run,env VIEW=lef $(VIEWS_TOP_ENV) $(OPENROAD) flow/top/views.tcl,$(VIEWS_LOGS)/top_lef.log)
+
+# One corner a session
+$(VIEWS_TOP)/gmme_top_%.lib: $(VIEWS_TOP_BUILD)/final.odb $(VIEWS_TOP_SPEF) $(VIEWS_TILE_SOURCE)/gmme_tile_%.lib \
+		$(VIEWS_WORK)/gmme_top_views.sdc $(LIB_READY)
+	$(call run,env VIEW=liberty VIEW_CORNER=$* $(VIEWS_TOP_ENV) $(OPENROAD) flow/top/views.tcl,$(VIEWS_LOGS)/top_$*.log)
+
+$(VIEWS_TOP)/gmme_top.gds: $(VIEWS_TOP_BUILD)/final.gds $(VIEWS_WORK)/top.inputs
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_TOP)/gmme_top.v: $(VIEWS_TOP_BUILD)/final.odb $(VIEWS_WORK)/top.inputs
+	@mkdir -p $(@D)
+	cp $(VIEWS_TOP_BUILD)/final.v $@
+
+$(VIEWS_TOP)/gmme_top.spef: $(VIEWS_TOP_SPEF) $(VIEWS_WORK)/top.inputs
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_TOP)/gmme_top_%.sdc: constraints/gmme_top_%.sdc $(VIEWS_WORK)/top.inputs
+	@mkdir -p $(@D)
+	cp $< $@
+
+VIEWS_TOP_FILES := $(addprefix gmme_top,.gds .lef .v .spef _func.sdc _shift.sdc) \
+	$(foreach corner,$(VIEWS_CORNERS),gmme_top_$(corner).lib)
+
+# What each file is a copy of, or was made from
+views_top_model_from = $(VIEWS_TOP_BUILD)/final.odb,$(VIEWS_TOP_SPEF),$(VIEWS_TILE_SOURCE)/gmme_tile_$(1).lib
+VIEWS_TOP_ARGS := $(VIEWS_TOP) --design gmme_top --corners $(VIEWS_CORNERS) \
+	--database $(VIEWS_TOP_BUILD)/final.odb \
+	--copy gmme_top.gds=$(VIEWS_TOP_BUILD)/final.gds --copy gmme_top.v=$(VIEWS_TOP_BUILD)/final.v \
+	--copy gmme_top.spef=$(VIEWS_TOP_SPEF) --file gmme_top.lef=$(VIEWS_TOP_BUILD)/final.odb \
+	$(foreach mode,func shift,--copy gmme_top_$(mode).sdc=constraints/gmme_top_$(mode).sdc) \
+	$(foreach corner,$(VIEWS_CORNERS),--file gmme_top_$(corner).lib=$(call views_top_model_from,$(corner)))
+
+$(VIEWS_WORK)/top_manifest.inputs: FORCE
+	$(call stamp,scripts/views_manifest.py,$(VIEWS_TOP_ARGS))
+
+$(VIEWS_TOP)/MANIFEST.txt: $(addprefix $(VIEWS_TOP)/,$(VIEWS_TOP_FILES)) $(VIEWS_WORK)/top_manifest.inputs
+	$(PYTHON) scripts/views_manifest.py $(VIEWS_TOP_ARGS)
+
+views-top: $(VIEWS_TOP)/MANIFEST.txt
+
+# The check must refuse the bad folder in tests/cases
+VIEWS_CASE_LOG := $(VIEWS_LOGS)/case.log
+views-check-case: $(VIEWS_TILE)/MANIFEST.txt
+	@mkdir -p $(VIEWS_LOGS)
+	@if $(PYTHON) scripts/views_manifest.py $(VIEWS_TILE_ARGS) --case tests/cases/views_bad_tile.toml \
+		> $(VIEWS_CASE_LOG) 2>&1; then cat $(VIEWS_CASE_LOG); echo "views_manifest passed a bad case"; exit 1; fi
+	@for check in present nonempty liberty_corner/TT liberty_pins/SS liberty_order/FF; do \
+		grep "^FAIL $$check:" $(VIEWS_CASE_LOG) || { cat $(VIEWS_CASE_LOG); echo "views_manifest let $$check pass"; exit 1; }; done
+	@echo "views_manifest refused tests/cases/views_bad_tile.toml"
