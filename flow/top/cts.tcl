@@ -525,6 +525,13 @@ foreach root $clock_nets {
     puts [format "cts: %s, %d of %d sink nets over the bounds, %d leaf buffers" \
         $root $spread [llength $nets] [expr {$leaf_count - $before}]]
 }
+
+# Long clock wires
+# The strips' trees still span up to 150 um between a branch buffer and its leaves. The
+# global route's own repair buffered those wires after the balance, which put one west
+# strip leaf 140 ps after an east strip register that it fed (-106 ps of setup at global
+# route, runs/top_route_6), so they are buffered here, with margin, before the balance.
+repair_clock_nets -max_wire_length $clock_max_wire_length
 detailed_placement
 foreach inst $tree_cells {
     $inst setPlacementStatus FIRM
@@ -676,6 +683,90 @@ foreach group $groups {
 }
 sta::worst_slack -max
 set target [tile_mean $balance_corner]
+
+# Leaves within a group
+# A group's root sets only the mean of its registers. Behind it, clock gates whose trees
+# differ in depth, and long strips, left the leaves of one group up to 110 ps apart on
+# placement estimates (472 to 584 ps in the west and north strips, runs/top_route_6).
+# Every leaf but the group's latest gets buffers ahead of its driver until its registers
+# reach the latest leaf's mean within half a buffer's delay. The group's root then brings
+# the whole group to the tiles.
+proc leaf_means {corner} {
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "cts: [get_full_name $pin] has no clock driver"
+        }
+        dict lappend times [[$driver getInst] getName] [expr {[dict get $corners $corner] * 1e12}]
+    }
+    return [dict map {leaf values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+proc delay_leaf {name count} {
+    set driver [$::block findInst $name]
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set pin [$driver findITerm $input]
+    lassign [centre $pin] x y
+    unset_dont_touch [get_cells [$driver getName]]
+    unset_dont_touch [get_nets [[$pin getNet] getName]]
+    for {set index 0} {$index < $count} {incr index} {
+        set number [incr ::leaf_delay_count]
+        set net [clock_net clk_leaf_delay_$number]
+        set previous [$pin getNet]
+        $pin disconnect
+        clock_buffer clkleaf_delay_$number $x $y $previous $net $::leaf_delay_buffer
+        $pin connect $net
+    }
+}
+
+set leaf_delay_count 0
+set leaf_groups {}
+foreach leaf [dict keys [leaf_means $balance_corner]] {
+    set driver [$block findInst $leaf]
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set group [group_of [$driver findITerm $input]]
+    if {$group eq ""} {
+        error "cts: leaf $leaf hangs from no register group"
+    }
+    dict lappend leaf_groups $group $leaf
+}
+set means [leaf_means $balance_corner]
+set lags {}
+dict for {group leaves} $leaf_groups {
+    set latest [tcl::mathfunc::max {*}[lmap leaf $leaves {dict get $means $leaf}]]
+    foreach leaf $leaves {
+        dict set lags $leaf [expr {$latest - [dict get $means $leaf]}]
+    }
+}
+set lagging [lmap leaf [dict keys $lags] {expr {[dict get $lags $leaf] > $leaf_tolerance_ps ? $leaf : [continue]}}]
+foreach leaf $lagging {
+    delay_leaf $leaf 1
+}
+estimate_parasitics -placement
+sta::worst_slack -max
+set after [leaf_means $balance_corner]
+set delayed 0
+foreach leaf $lagging {
+    set step [expr {[dict get $after $leaf] - [dict get $means $leaf]}]
+    if {$step < 1.0} {
+        error "cts: a leaf delay buffer moved $leaf by [format %.1f $step] ps"
+    }
+    set count [expr {int(round(([dict get $lags $leaf] - $step) / $step))}]
+    if {$count > 0} {
+        delay_leaf $leaf $count
+    }
+}
+estimate_parasitics -placement
+sta::worst_slack -max
+set means [leaf_means $balance_corner]
+dict for {group leaves} $leaf_groups {
+    set values [lmap leaf $leaves {dict get $means $leaf}]
+    puts [format "cts: %s, %d leaves at %.1f to %.1f ps at %s" $group [llength $leaves] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $balance_corner]
+}
+puts "cts: $leaf_delay_count leaf delay buffers ahead of [llength $lagging] leaves"
 set gaps [measure_gaps]
 puts "cts: gaps before balance: $gaps"
 

@@ -10,13 +10,8 @@ source flow/common/report.tcl
 if {$::env(ROUTE_STEP) eq "global"} {
     read_timing $build_dir/cts.odb -placement
 
-    # Long clock wires
-    # The tree over the reset copies beside the tiles spans the channels, and two of its
-    # wires left 360 to 410 ps of slew at their flops. The hand-built nets are dont_touch
-    # and stay as they are.
-    repair_clock_nets
-    detailed_placement
-    estimate_parasitics -placement
+    # Long clock wires are buffered at the tree, ahead of its balance (flow/top/cts.tcl).
+    # Buffered here, they moved single leaves by up to 100 ps after the balance.
     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $groute_adjustment
     # M2 and M3 carry the pin access in the strips and the south band. With the flat
     # adjustment the detailed route's first pass took 67 minutes on 4 threads and left

@@ -27,6 +27,12 @@ set leaf_fanout 16
 set leaf_span 45.0
 set leaf_load 12.0
 set leaf_buffer BUFx6f_ASAP7_75t_$clock_vt
+# Leaves of a group are brought within this of its latest one
+set leaf_delay_buffer BUFx4f_ASAP7_75t_$clock_vt
+set leaf_tolerance_ps 6.0
+# Clock wires are buffered at this length on placement estimates, which read them 10 to
+# 20% shorter than the global route does, so that the global route's 151 um holds.
+set clock_max_wire_length 120
 set clock_wire_layer M5
 set tile_tree_rise 5.0
 set clock_root_inset 4.0
