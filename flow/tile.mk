@@ -4,6 +4,9 @@ TILE := build/gmme_tile
 TILE_JSON := designs/gmme_tile.json
 TILE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TILE_JSON)"))["files"]))')
 TILE_SETTINGS := flow/common/settings.tcl flow/tile/settings.tcl
+# Each stage stamps the shared settings and its own file under flow/tile/settings
+tile_settings = $(TILE_SETTINGS) flow/tile/settings/$(1).tcl
+TILE_SETTINGS_ALL := $(TILE_SETTINGS) $(wildcard flow/tile/settings/*.tcl)
 TILE_SDC := constraints/gmme_tile_func.sdc constraints/gmme_tile_shift.sdc /opt/signoff/sdc.tcl
 TILE_CORNERS ?= SS TT FF
 
@@ -21,7 +24,7 @@ tile-final: $(TILE)/final.odb
 
 # Synthesis
 $(TILE)/synth.inputs: FORCE
-	$(call stamp,$(TILE_JSON) $(TILE_RTL) flow/tile/synth.tcl flow/common/synth_report.tcl $(TILE_SETTINGS),$(TOOL_VERSIONS))
+	$(call stamp,$(TILE_JSON) $(TILE_RTL) flow/tile/synth.tcl flow/common/synth_report.tcl $(call tile_settings,synth),$(TOOL_VERSIONS))
 
 $(TILE)/synth.v: $(TILE)/synth.inputs $(LIB_READY)
 	$(call keep_before,$@)
@@ -31,7 +34,7 @@ $(TILE)/synth.v: $(TILE)/synth.inputs $(LIB_READY)
 # Floorplan, scan swap, pins and power grid
 $(TILE)/floorplan.inputs: FORCE
 	$(call stamp,flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/regions.tcl flow/tile/pdn.tcl \
-		flow/common/scan_swap.tcl flow/common/report.tcl $(TILE_SETTINGS),$(TOOL_VERSIONS))
+		flow/common/scan_swap.tcl flow/common/report.tcl $(call tile_settings,floorplan),$(TOOL_VERSIONS))
 
 $(TILE)/floorplan.odb: $(TILE)/synth.v $(TILE)/floorplan.inputs
 	$(call run,$(OPENROAD) flow/tile/floorplan.tcl,$(TILE)/logs/floorplan.log)
@@ -39,14 +42,14 @@ $(TILE)/floorplan.odb: $(TILE)/synth.v $(TILE)/floorplan.inputs
 # Global placement and scan chains
 $(TILE)/global.inputs: FORCE
 	$(call stamp,flow/tile/global_place.tcl flow/common/scan_stitch.tcl flow/common/report.tcl \
-		$(TILE_SDC) $(TILE_SETTINGS),$(TOOL_VERSIONS))
+		$(TILE_SDC) $(call tile_settings,place),$(TOOL_VERSIONS))
 
 $(TILE)/global.odb: $(TILE)/floorplan.odb $(TILE)/global.inputs
 	$(call run,$(OPENROAD) flow/tile/global_place.tcl,$(TILE)/logs/global.log)
 
 # Repair and detailed placement
 $(TILE)/place.inputs: FORCE
-	$(call stamp,flow/tile/place.tcl flow/common/report.tcl $(TILE_SDC) $(TILE_SETTINGS),$(TOOL_VERSIONS))
+	$(call stamp,flow/tile/place.tcl flow/common/report.tcl $(TILE_SDC) $(call tile_settings,place),$(TOOL_VERSIONS))
 
 $(TILE)/place.odb: $(TILE)/global.odb $(TILE)/place.inputs
 	$(call run,$(OPENROAD) flow/tile/place.tcl,$(TILE)/logs/place.log)
@@ -56,14 +59,14 @@ TILE_LATE := flow/tile/post_cts.tcl flow/common/report.tcl $(TILE_SDC) $(TILE_SE
 
 # Clock tree and post-tree repair
 $(TILE)/cts.inputs: FORCE
-	$(call stamp,flow/tile/cts.tcl $(TILE_LATE),$(TOOL_VERSIONS))
+	$(call stamp,flow/tile/cts.tcl $(TILE_LATE) $(call tile_settings,cts),$(TOOL_VERSIONS))
 
 $(TILE)/cts.odb: $(TILE)/place.odb $(TILE)/cts.inputs $(LIB_READY)
 	$(call run,$(OPENROAD) flow/tile/cts.tcl,$(TILE)/logs/cts.log)
 
 # Global route with repair, then detailed route
 $(TILE)/route.inputs: FORCE
-	$(call stamp,flow/tile/route.tcl $(TILE_LATE),$(TOOL_VERSIONS))
+	$(call stamp,flow/tile/route.tcl $(TILE_LATE) $(call tile_settings,route),$(TOOL_VERSIONS))
 
 $(TILE)/groute.odb: $(TILE)/cts.odb $(TILE)/route.inputs
 	$(call run,env ROUTE_STEP=global $(OPENROAD) flow/tile/route.tcl,$(TILE)/logs/groute.log)
@@ -77,7 +80,7 @@ $(TILE)/route.odb: $(TILE)/groute.odb
 
 # Fill, final database and GDS
 $(TILE)/final.inputs: FORCE
-	$(call stamp,flow/tile/finish.tcl $(TILE_LATE),$(TOOL_VERSIONS))
+	$(call stamp,flow/tile/finish.tcl $(TILE_LATE) $(call tile_settings,final),$(TOOL_VERSIONS))
 
 $(TILE)/final.odb $(TILE)/final.gds &: $(TILE)/route.odb $(TILE)/final.inputs
 	$(call run,$(OPENROAD) flow/tile/finish.tcl,$(TILE)/logs/final.log)
@@ -89,7 +92,7 @@ $(TILE)/final.odb $(TILE)/final.gds &: $(TILE)/route.odb $(TILE)/final.inputs
 # netlist, the two mode SDCs and the pin-order file.
 TILE_VIEWS := $(TILE)/views
 $(TILE)/views.inputs: FORCE
-	$(call stamp,flow/tile/views.tcl flow/tile/pin_order.py $(TILE_SDC) $(TILE_SETTINGS),$(TOOL_VERSIONS))
+	$(call stamp,flow/tile/views.tcl flow/tile/pin_order.py $(TILE_SDC) $(TILE_SETTINGS_ALL),$(TOOL_VERSIONS))
 
 $(TILE_VIEWS)/gmme_tile.lef: $(TILE)/final.odb $(TILE)/views.inputs
 	$(call run,env VIEW=lef $(OPENROAD) flow/tile/views.tcl,$(TILE)/logs/views_lef.log)

@@ -34,3 +34,6 @@ top_route_5,2026-12-22,fc9f61d,top,groute,9.4,0.0,19.3,0,n/a,112174.4,61.06
 top_route_5,2026-12-22,fc9f61d,top,route,35.8,0.0,2.6,0,0,112174.4,61.06
 top_signoff_3,2026-12-22,d23c5f5,top,signoff,35.9,0.0,2.6,0,n/a,112174.4,61.06
 top_signoff_4,2026-12-23,1c432c6,top,signoff,35.9,0.0,2.6,0,0,112174.4,61.23
+tile_route_5,2026-12-23,80ca96e,tile,groute,2.7,0.0,15.0,0,n/a,3759.5,61.85
+tile_route_5,2026-12-23,80ca96e,tile,route,8.2,0.0,11.0,0,0,3759.5,61.85
+tile_signoff_6,2026-12-23,985fbdb,tile,signoff,8.2,0.0,11.1,0,0,3759.5,61.85

@@ -88,7 +88,7 @@ read_sdc $sdc_func
 set_max_fanout $max_fanout [current_design]
 
 # Repair at SS and FF
-repair_design
+repair_design -slew_margin $slew_margin_pct
 repair_timing -setup -setup_margin $tree_setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
 

@@ -16,7 +16,7 @@ estimate_parasitics -placement
 
 # Port buffers and electrical repair
 buffer_ports -inputs -outputs -buffer_cell [lindex $pass_buffer 0]
-repair_design
+repair_design -slew_margin $slew_margin_pct
 
 # Setup repair
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100

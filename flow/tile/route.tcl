@@ -23,7 +23,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     corner_report groute_before_repair
 
     # Repair on global-route parasitics
-    repair_design
+    repair_design -slew_margin $slew_margin_pct
     repair_timing -setup -setup_margin $tree_setup_margin_ps -repair_tns 100
     repair_timing -hold -hold_margin $groute_hold_margin_ps
     global_route -start_incremental

@@ -531,6 +531,7 @@ foreach root $clock_nets {
 # global route's own repair buffered those wires after the balance, which put one west
 # strip leaf 140 ps after an east strip register that it fed (-106 ps of setup at global
 # route, runs/top_route_6), so they are buffered here, with margin, before the balance.
+estimate_parasitics -placement
 repair_clock_nets -max_wire_length $clock_max_wire_length
 detailed_placement
 foreach inst $tree_cells {
