@@ -73,7 +73,7 @@ $(TOP)/global.odb: $(TOP)/floorplan.odb $(TOP)/global.inputs
 
 # Repair, detailed placement and the timing report
 $(TOP)/place.inputs: FORCE
-	$(call stamp,flow/top/place.tcl flow/top/libraries.tcl flow/common/report.tcl \
+	$(call stamp,flow/top/place.tcl flow/top/tile_inputs.tcl flow/top/libraries.tcl flow/common/report.tcl \
 		$(TOP_TILE_LIB) $(TOP_SDC) $(call top_settings,place),$(TOOL_VERSIONS))
 
 $(TOP)/place.odb: $(TOP)/global.odb $(TOP)/place.inputs
@@ -89,14 +89,14 @@ TOP_LATE := flow/top/corners.tcl flow/common/report.tcl $(TOP_TILE_VIEWS) $(TOP_
 
 # Clock trees and post-tree repair
 $(TOP)/cts.inputs: FORCE
-	$(call stamp,flow/top/cts.tcl $(TOP_LATE) $(call top_settings,cts),$(TOOL_VERSIONS))
+	$(call stamp,flow/top/cts.tcl flow/top/tile_inputs.tcl $(TOP_LATE) $(call top_settings,cts),$(TOOL_VERSIONS))
 
 $(TOP)/cts.odb: $(TOP)/place.odb $(TOP)/cts.inputs
 	$(call run,$(TOP_OPENROAD) flow/top/cts.tcl,$(TOP)/logs/cts.log)
 
 # Global route with repair, then detailed route
 $(TOP)/route.inputs: FORCE
-	$(call stamp,flow/top/route.tcl $(TOP_LATE) $(call top_settings,route),$(TOOL_VERSIONS))
+	$(call stamp,flow/top/route.tcl flow/top/tile_inputs.tcl $(TOP_LATE) $(call top_settings,route),$(TOOL_VERSIONS))
 
 $(TOP)/groute_func.odb: $(TOP)/cts.odb $(TOP)/route.inputs
 	$(call run,env ROUTE_STEP=global $(TOP_OPENROAD) flow/top/route.tcl,$(TOP)/logs/groute.log)

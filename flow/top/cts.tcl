@@ -2,6 +2,7 @@
 source flow/common/settings.tcl
 source flow/top/settings.tcl
 source flow/top/corners.tcl
+source flow/top/tile_inputs.tcl
 
 read_corners
 read_db $build_dir/place.odb
@@ -827,6 +828,8 @@ set test_pins [get_ports {scan_en test_mode}]
 unset_case_analysis $test_pins
 repair_design -slew_margin $slew_margin_pct
 set_case_analysis 0 $test_pins
+buffer_tile_inputs cts
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $tree_setup_margin_ps -repair_tns 100 -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct
 

@@ -2,6 +2,7 @@
 source flow/common/settings.tcl
 source flow/top/settings.tcl
 source flow/top/libraries.tcl
+source flow/top/tile_inputs.tcl
 
 read_db $build_dir/global.odb
 read_sdc $sdc_func
@@ -29,6 +30,8 @@ unset_case_analysis $test_pins
 buffer_ports -inputs -outputs -buffer_cell [lindex $pass_buffer 0]
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin_pct
 set_case_analysis 0 $test_pins
+buffer_tile_inputs place
+estimate_parasitics -placement
 
 # Setup repair
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes $repair_passes

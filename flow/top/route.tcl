@@ -3,6 +3,7 @@
 source flow/common/settings.tcl
 source flow/top/settings.tcl
 source flow/top/corners.tcl
+source flow/top/tile_inputs.tcl
 
 read_corners
 source flow/common/report.tcl
@@ -42,6 +43,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     set_case_analysis 0 $test_pins
     repair_timing -setup -setup_margin $tree_setup_margin_ps -repair_tns 100 -max_passes $repair_passes
     repair_timing -hold -hold_margin $groute_hold_margin_ps -max_buffer_percent $hold_buffer_pct
+    buffer_tile_inputs groute
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_repair.rpt

@@ -9,6 +9,10 @@ set max_wire_length 100
 # Every repair keeps slews 20% inside their limits. Extraction read tile inputs fed by
 # the top's repair buffers up to 40.8 ps against the tiles' 40 ps (runs/top_signoff_4).
 set slew_margin_pct 20
+# The tile Liberty's max_transition on every data input
+set tile_input_slew_ps 40.0
+# Buffers beside the tile inputs stand this far out in the channel
+set tile_input_offset 2.0
 set max_fanout 16
 set max_routing_layer M7
 set setup_margin_ps 0
