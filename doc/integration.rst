@@ -125,19 +125,24 @@ The tile is used only through its views in ``build/gmme_tile/views``:
 All of them are written by ``make tile-views`` from the final, routed and
 filled tile. Each Liberty file comes from a session with one corner loaded,
 extracted parasitics and the clock propagated through the tile's tree, and
-from the functional SDC without its driving cell, so every arc counts from
-the tile's clock pin and includes the tile's own insertion delay.
+from the functional SDC without its driving cell and without its derates, so
+every arc counts from the tile's clock pin, includes the tile's own insertion
+delay at nominal delays, and takes the derates of the level that places it.
 
-The model's setup and hold values are single numbers. OpenSTA's
-``write_timing_model`` leaves the SDC's derates out of them, which made them
-20 to 30 ps optimistic at SS against flat timing, so ``flow/tile/views.tcl``
-takes each of them again from the derated timing of the tile alone (setup is
+The model's setup and hold values are single numbers. Without the derates
+they were 20 to 30 ps optimistic at SS against flat timing, so
+``flow/tile/views.tcl`` puts the derates back and takes each of them again
+from the derated timing of the tile alone (setup is
 the period less the slack of a path launched at the pin, hold the negated
 slack). Setup is taken at a 40 ps edge on the data inputs, which the model
 states as each input's ``max_transition``, so that the top's repair keeps
 its edges at the tile pins within it; hold is taken at an ideal edge. The
-clock is taken at 55 ps, about what the H-tree delivers. The delay arcs
-(clock to output) are underated in the model and take the top's derates.
+clock is taken at 55 ps, about what the H-tree delivers. The tile's outputs
+are held to 30 ps at 4 fF by its SDC, which leaves 10 ps of the neighbour's
+40 ps for the channel. The top's resizer holds a net to its driver's limit,
+not to a tile input's, so the top's flow gives every tile input whose
+estimated edge is over 32 ps a buffer of its own in the channel
+(``flow/top/tile_inputs.tcl``).
 
 The abstract obstructs M1 to M5 over the whole tile and M6 outside the free
 bands. A third of the tile's M6 tracks are free, in horizontal bands that
