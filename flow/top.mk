@@ -110,22 +110,21 @@ $(TOP)/route.odb: $(TOP)/groute.odb
 
 # Hold ECO on the routed database, one round a mode (flow/top/eco.tcl): func from the
 # detailed route, then shift (the reset pins' removal with test_mode high, which the
-# flow's repairs under the functional SDC never see). Neither round is in the chain to
-# the final stage: the func round's detailed route reworked the whole top (804 violations
-# after its first pass, 722 after its second) and stopped after 97 minutes with DRT-1231
-# (a scan input without an access point) in its third (runs/top_eco_1).
+# flow's repairs under the functional SDC never see). Each round routes only the nets
+# that its new cells touch, with every other wire held as special wiring, and fails if
+# any held wire changes or any router violation is left.
 $(TOP)/eco.inputs: FORCE
-	$(call stamp,flow/top/eco.tcl $(TOP_LATE) $(call top_settings,route),$(TOOL_VERSIONS))
+	$(call stamp,flow/top/eco.tcl scripts/eco_wires.tcl $(TOP_LATE) $(call top_settings,route),$(TOOL_VERSIONS))
 
 $(TOP)/eco_func.odb $(TOP)/eco_func.spef &: $(TOP)/route.odb $(TOP)/eco.inputs
 	$(call run,env ECO_MODE=func $(TOP_OPENROAD) flow/top/eco.tcl,$(TOP)/logs/eco_func.log)
 
-$(TOP)/eco_shift.odb $(TOP)/eco_shift.spef &: $(TOP)/eco_func.odb $(TOP)/eco_func.spef
+$(TOP)/eco_shift.odb $(TOP)/eco_shift.spef &: $(TOP)/eco_func.odb $(TOP)/eco_func.spef $(TOP)/eco.inputs
 	$(call run,env ECO_MODE=shift $(TOP_OPENROAD) flow/top/eco.tcl,$(TOP)/logs/eco_shift.log)
 
 # The routed top that the final stage fills, and its parasitics for the clock check and
 # flat timing
-TOP_ROUTED := route
+TOP_ROUTED := eco_shift
 TOP_ROUTED_SPEF := $(TOP)/$(TOP_ROUTED).spef
 
 # Fill, final database and GDS with the tile's GDS merged

@@ -2,12 +2,14 @@
 # The func round starts from the detailed route, the shift round from the func round.
 # Each round reads the previous round's extracted parasitics and one mode's SDC, adds hold
 # buffers where that mode misses (or nearly misses) hold or removal, legalises them with
-# every other cell locked, routes the touched nets again and extracts. OpenSTA loads one
-# SDC a session, so the two modes take two rounds.
+# every other cell locked, routes the touched nets again with every other wire held as it
+# was, and extracts. OpenSTA loads one SDC a session, so the two modes take two rounds.
 source flow/common/settings.tcl
 source flow/top/settings.tcl
 source flow/top/corners.tcl
+source scripts/eco_wires.tcl
 
+set start_time [clock milliseconds]
 set mode $::env(ECO_MODE)
 switch -- $mode {
     func {
@@ -24,66 +26,157 @@ switch -- $mode {
 }
 set stage eco_$mode
 
-# ECO settings, here rather than in flow/top/settings.tcl, whose content every stage's
-# stamp holds: the flow's own hold margin, and at most 2% new buffers
-set eco_hold_margin_ps $hold_margin_ps
-set eco_buffer_pct 2
+# Inputs and outputs
+# ECO_INPUT names the database and parasitics to start from (the path without .odb or
+# .spef), ECO_OUTPUT the directory for the results and TILE_VIEWS the tile's views. Each
+# defaults to the build directories.
+set input $build_dir/$start
+if {[info exists ::env(ECO_INPUT)]} {
+    set input $::env(ECO_INPUT)
+}
+if {[info exists ::env(ECO_OUTPUT)]} {
+    set build_dir $::env(ECO_OUTPUT)
+}
+if {[info exists ::env(TILE_VIEWS)]} {
+    set tile_views $::env(TILE_VIEWS)
+}
 
+set step_times {}
+set step_start $start_time
+proc step_done {name} {
+    set now [clock milliseconds]
+    lappend ::step_times $name [expr {($now - $::step_start) / 1000.0}]
+    set ::step_start $now
+}
+
+# Timing
 read_corners
 source flow/common/report.tcl
-read_db $build_dir/$start.odb
+read_db $input.odb
 source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $place_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+# The global router's capacities as in flow/top/route.tcl
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $groute_adjustment
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
 set ::clock_tree_built 1
 foreach corner $timing_corners {
-    read_spef -corner $corner $build_dir/$start.spef
+    read_spef -corner $corner $input.spef
 }
 # The SDC places the port budgets at the mean clock arrival, so it is read once the
 # extracted parasitics are in.
 read_sdc $sdc
 set_max_fanout $max_fanout [current_design]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 set lines {}
 foreach corner $timing_corners {
     lappend lines [format "%-28s %.1f" before_hold_wns_${corner}_ps [sta::worst_slack -min -scene $corner]]
     lappend lines [format "%-28s %.1f" before_setup_wns_${corner}_ps [sta::worst_slack -max -scene $corner]]
 }
+step_done timing
 
-# Every cell placed before the ECO stays where it is
+# Cells, pins and wires before the edit
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
-
-# Hold repair
-# New nets have no parasitics until the extraction at the end of the round, so the
-# repair sees them without wire and, if anything, adds delay to spare.
-global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_buffer_pct
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 3]
-    }
-}
-check_placement -verbose
-
-# Nets of every new, moved or resized cell lose their wires and are routed again
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-    set state [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq $state} {
+set pins_before {}
+set signatures {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
         continue
     }
-    incr changed
+    dict set pins_before [$net getName] [net_pins $net]
+    if {[$net getWire] ne "NULL"} {
+        dict set signatures [$net getName] [wire_signature [$net getWire]]
+    }
+}
+step_done snapshot
+
+# New cells and cells with a new master or place
+proc changed_cells {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::before $name]
+                || [dict get $::before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+# Only the given cells move. Every other placed cell is locked and then placed again.
+proc legalise {movers} {
+    set moving {}
+    foreach inst $movers {
+        dict set moving [$inst getName] 1
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# The incremental global route destroys the wire of every net it routes again. With
+# -allow_congestion it routes only the nets whose pins changed and leaves the nets through
+# overflowed cells to the detailed router. It is given at the start too, which covers the
+# repair's own updates.
+proc end_global_route {} {
+    global_route -end_incremental -allow_congestion
+    set lost {}
+    dict for {name signature} $::signatures {
+        if {![dict exists $::touched $name] && [[$::block findNet $name] getWire] eq "NULL"} {
+            lappend lost $name
+        }
+    }
+    if {[llength $lost]} {
+        error "eco: the global route destroyed the wires of [llength $lost] held nets: [lrange $lost 0 9]"
+    }
+}
+
+# Edit
+global_route -start_incremental -allow_congestion
+if {[info exists ::env(ECO_EDIT)]} {
+    # A hand edit in place of the repair, for a small change or a test of this stage
+    source $::env(ECO_EDIT)
+} else {
+    # New nets have no parasitics until the extraction at the end of the round, so the
+    # repair sees them without wire and, if anything, adds delay to spare.
+    repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_buffer_pct
+}
+step_done edit
+
+set changed [changed_cells]
+legalise $changed
+set new_cells 0
+foreach inst $changed {
+    if {![dict exists $before [$inst getName]]} {
+        incr new_cells
+    }
+}
+step_done placement
+
+# Touched nets
+# The nets of every new, moved or resized cell, and every net whose pins changed, lose
+# their wires and are routed again.
+set touched {}
+foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -91,22 +184,80 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+        dict set touched $name $net
+    }
+}
+dict for {name pins} $pins_before {
+    if {[$block findNet $name] eq "NULL"} {
+        dict set touched $name NULL
+    }
+}
 set rerouted 0
 dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
         incr rerouted
     }
 }
-puts "eco: $changed new or changed cells, $rerouted routed nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $build_dir/${stage}_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+end_global_route
+puts "eco: [llength $changed] new or changed cells, [dict size $touched] touched nets, $rerouted with wires"
+step_done global_route
+
+# Detailed route of the touched nets
+# Every other routed net is held while the router runs, so a violation that the router
+# cannot mend lies between a touched net and a held one, usually at a new cell placed under
+# held wires. The stage then fails and names the new or changed cells beside each one, to
+# be moved by hand (ECO_EDIT). A second detailed_route in the same session starts from the
+# router's own model of the first, not from the database, so the cells are not moved here.
+set held {}
+dict for {name signature} $signatures {
+    if {![dict exists $touched $name]} {
+        dict set held $name [hold_net [$block findNet $name]]
+    }
+}
+detailed_route -output_drc $build_dir/${stage}_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
 set violations [drt::detailed_route_num_drvs]
-check_antennas -report_file $build_dir/${stage}_antennas.rpt
+dict for {name item} $held {
+    release_net [$block findNet $name] $item
+}
+step_done detailed_route
 if {$violations} {
+    set margin [expr {2 * round($row_height * $dbu)}]
+    foreach violation [route_violations $build_dir/${stage}_drc.rpt $dbu] {
+        lassign $violation sources box
+        lassign $box x0 y0 x1 y1
+        foreach inst $changed {
+            set cell [$inst getBBox]
+            if {[$cell xMax] + $margin >= $x0 && [$cell xMin] - $margin <= $x1
+                    && [$cell yMax] + $margin >= $y0 && [$cell yMin] - $margin <= $y1} {
+                puts "eco: violation of [join $sources] at $box beside [$inst getName] at [$inst getLocation]"
+            }
+        }
+    }
+}
+check_antennas -report_file $build_dir/${stage}_antennas.rpt
+
+# Held wires
+set held_changed 0
+set held_count 0
+dict for {name signature} $signatures {
+    if {[dict exists $touched $name]} {
+        continue
+    }
+    incr held_count
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL" || [wire_signature [$net getWire]] ne $signature} {
+        incr held_changed
+        puts "eco: held net $name changed"
+    }
+}
+step_done held_check
+if {$held_changed || $violations} {
     write_db $build_dir/${stage}_failed.odb
-    error "eco: $violations detailed-route violations after the $mode round"
+    error "eco: $violations detailed-route violations and $held_changed changed held wires after the $mode round"
 }
 
 # The router's patches go when parasitics are extracted, so the database is written first.
@@ -118,18 +269,30 @@ write_spef $build_dir/$stage.spef
 foreach corner $timing_corners {
     read_spef -corner $corner $build_dir/$stage.spef
 }
+step_done extraction
 
+# Report
 stage_report $stage
 foreach corner $timing_corners {
     lappend lines [format "%-28s %.1f" after_hold_wns_${corner}_ps [sta::worst_slack -min -scene $corner]]
     lappend lines [format "%-28s %.1f" after_setup_wns_${corner}_ps [sta::worst_slack -max -scene $corner]]
 }
+lappend lines [format "%-28s %d" eco_new_cells $new_cells]
+lappend lines [format "%-28s %d" eco_changed_cells [expr {[llength $changed] - $new_cells}]]
+lappend lines [format "%-28s %d" eco_nets [dict size $touched]]
+lappend lines [format "%-28s %d" held_nets $held_count]
+lappend lines [format "%-28s %d" held_nets_changed $held_changed]
+lappend lines [format "%-28s %d" cells [llength [$block getInsts]]]
+lappend lines [format "%-28s %d" nets [llength [$block getNets]]]
+lappend lines [format "%-28s %d" drc_violations $violations]
+step_done report
+foreach {name seconds} $step_times {
+    lappend lines [format "%-28s %.0f" time_${name}_s $seconds]
+}
+lappend lines [format "%-28s %.0f" wall_time_s [expr {([clock milliseconds] - $start_time) / 1000.0}]]
 set channel [open $build_dir/$stage.rpt a]
 puts $channel "\n$mode mode ($sdc)"
 puts $channel [join $lines "\n"]
-puts $channel [format "%-28s %d" drc_violations $violations]
-puts $channel [format "%-28s %d" eco_cells $changed]
-puts $channel [format "%-28s %d" eco_nets $rerouted]
 close $channel
 puts [join $lines "\n"]
 corner_report $stage

@@ -14,3 +14,12 @@ set groute_iterations 50
 set route_setup_floor_ps -20
 set droute_end_iteration 64
 set rcx_rules $platform_dir/rcx_patterns.rules
+
+# ECO
+# Hold is repaired to the 10 ps that the route stage leaves to the ECO, on extracted
+# parasitics, with at most 2% new buffers. With every other wire held, a violation that
+# ten router passes leave needs a cell moved, and each later pass over the stubborn tiles
+# takes about two minutes on the top.
+set eco_hold_margin_ps 10
+set eco_buffer_pct 2
+set eco_route_iterations 10
