@@ -1,17 +1,22 @@
 """Top-level slack on the tile's Liberty model against flat timing: compare_flat.py FLAT LIBERTY [FLAT LIBERTY ...]."""
 
 import argparse
+import collections
 import math
+import re
 import sys
 
 # The specification's limit
 TOLERANCE_PS = 15.0
 
-COLUMNS = ["group", "key", "setup_ps", "hold_ps", "setup_launch", "setup_check", "hold_launch", "hold_check"]
+COLUMNS = ["group", "key", "setup_ps", "hold_ps", "setup_launch", "setup_check", "hold_launch", "hold_check",
+           "setup_latency_ps", "hold_latency_ps"]
 GROUPS = ("endpoint", "crossing", "bus")
+GROUP_NAMES = {"endpoint": "endpoints", "crossing": "tile pins", "bus": "tile buses"}
 CHECKS = ("setup", "hold")
 KINDS = ("clock", "bound", "none")
 LISTED = 10
+INSIDE_TILE = re.compile(r"g_tile_row\[\d+\]\.g_tile_column\[\d+\]\.u_tile/")
 
 
 class TableError(Exception):
@@ -30,8 +35,20 @@ def parse_slack(text, where):
     return value
 
 
+def parse_latency(text, where):
+    if text == "-":
+        return None
+    try:
+        value = float(text)
+    except ValueError:
+        raise TableError(f"{where}: latency '{text}' is not a number") from None
+    if not math.isfinite(value) or value < 0:
+        raise TableError(f"{where}: latency '{text}' is not a clock latency")
+    return value
+
+
 def read_table(path):
-    """Header fields and {(group, key): {"setup": (slack, launch, kind), "hold": (...)}}."""
+    """Header fields and {(group, key): {"setup": (slack, launch, kind), "hold": (...), "latency": {...}}}."""
     header = {"reference": {}}
     rows = {}
     try:
@@ -47,7 +64,7 @@ def read_table(path):
             words = line[2:].split()
             if words and words[0] == "reference" and len(words) == 3:
                 header["reference"][words[1]] = words[2]
-            elif words and words[0] in ("model", "corner", "netlist", "spef") and len(words) == 2:
+            elif words and words[0] in ("model", "mode", "corner", "netlist", "spef") and len(words) == 2:
                 header[words[0]] = words[1]
             elif words and words[0] == "crpr":
                 header["crpr"] = " ".join(words[1:])
@@ -62,7 +79,7 @@ def read_table(path):
             continue
         if len(fields) != len(COLUMNS):
             raise TableError(f"{where}: {len(fields)} fields, expected {len(COLUMNS)}")
-        group, key, setup, hold, setup_launch, setup_check, hold_launch, hold_check = fields
+        group, key, setup, hold, setup_launch, setup_check, hold_launch, hold_check, setup_latency, hold_latency = fields
         if group not in GROUPS:
             raise TableError(f"{where}: unknown group '{group}'")
         if (group, key) in rows:
@@ -73,8 +90,9 @@ def read_table(path):
         rows[(group, key)] = {
             "setup": (parse_slack(setup, where), setup_launch, setup_check),
             "hold": (parse_slack(hold, where), hold_launch, hold_check),
+            "latency": {"setup": parse_latency(setup_latency, where), "hold": parse_latency(hold_latency, where)},
         }
-    for field in ("model", "corner", "netlist", "spef", "crpr"):
+    for field in ("model", "mode", "corner", "netlist", "spef", "crpr"):
         if field not in header:
             raise TableError(f"{path}: no '# {field}' line")
     if not columns_seen:
@@ -88,8 +106,17 @@ def show(value):
     return "inf" if math.isinf(value) else f"{value:.1f}"
 
 
+def tile_side(group, launch):
+    """Where the flat path of a bound meets a tile register: "launch", "capture" or None."""
+    if INSIDE_TILE.match(launch):
+        return "launch"
+    if group in ("crossing", "bus"):
+        return "capture"
+    return None
+
+
 def compare(flat_path, liberty_path, tolerance):
-    """Print one corner's comparison and return its faults and largest difference."""
+    """Print one mode and corner's comparison and return its faults and largest difference."""
     flat_header, flat = read_table(flat_path)
     liberty_header, liberty = read_table(liberty_path)
     faults = []
@@ -97,43 +124,73 @@ def compare(flat_path, liberty_path, tolerance):
         faults.append(f"{flat_path} is a {flat_header['model']} run, expected flat")
     if liberty_header["model"] != "liberty":
         faults.append(f"{liberty_path} is a {liberty_header['model']} run, expected liberty")
-    for field in ("corner", "netlist", "spef", "crpr"):
+    for field in ("mode", "corner", "netlist", "spef", "crpr"):
         if flat_header[field] != liberty_header[field]:
             faults.append(f"{field} differs: {flat_header[field]} (flat) and {liberty_header[field]} (liberty)")
-    corner = flat_header["corner"]
+    label = f"{flat_header['mode']} {flat_header['corner']}"
 
-    # Rows that only one run has
+    # Rows and checks that only one run times
+    one_sided = {"flat": [], "model": []}
     for key in sorted(flat.keys() - liberty.keys()):
         faults.append(f"{key[0]} {key[1]} is timed flat but not on the model")
+        one_sided["flat"].append(GROUP_NAMES[key[0]])
     for key in sorted(liberty.keys() - flat.keys()):
         faults.append(f"{key[0]} {key[1]} is timed on the model but not flat")
+        one_sided["model"].append(GROUP_NAMES[key[0]])
 
     # Differences, liberty minus flat
+    # A latency-free bound through a tile counts the tile's clock latency flat but not on the
+    # model, whose arcs fold it in. The flat table gives that latency for the tile register on
+    # the path, and the model's slack is taken back by it before the comparison: less the
+    # latency where the register captures (into a tile), plus it where the register launches
+    # (out of a tile). Every other check is compared as it is.
     differences = []
+    latencies = []
     for key in sorted(flat.keys() & liberty.keys()):
         for check in CHECKS:
-            flat_slack, _, flat_kind = flat[key][check]
+            flat_slack, flat_launch, flat_kind = flat[key][check]
             liberty_slack, _, liberty_kind = liberty[key][check]
+            latency = flat[key]["latency"][check]
+            register_side = tile_side(key[0], flat_launch) if flat_kind == "bound" else None
+            if liberty[key]["latency"][check] is not None:
+                faults.append(f"{key[0]} {key[1]} {check}: a latency in the model run")
+            if register_side is None and latency is not None:
+                faults.append(f"{key[0]} {key[1]} {check}: a latency on a {flat_kind} check without a tile register")
             if math.isinf(flat_slack) and math.isinf(liberty_slack):
                 continue
             if math.isinf(flat_slack) or math.isinf(liberty_slack):
                 faults.append(f"{key[0]} {key[1]} {check}: {show(flat_slack)} flat, {show(liberty_slack)} on the model")
+                one_sided["model" if math.isinf(flat_slack) else "flat"].append(f"{check} checks at {GROUP_NAMES[key[0]]}")
                 continue
             if flat_kind != liberty_kind:
                 faults.append(f"{key[0]} {key[1]} {check}: a {flat_kind} check flat, a {liberty_kind} check on the model")
                 continue
+            if register_side is not None:
+                if latency is None:
+                    faults.append(f"{key[0]} {key[1]} {check}: a bound through a tile without the tile's clock latency")
+                    continue
+                latencies.append(latency)
+                liberty_slack += latency if register_side == "launch" else -latency
             differences.append((liberty_slack - flat_slack, key, check, flat_slack, liberty_slack, flat_kind))
 
     counts = {name: " ".join(str(sum(1 for key in rows if key[0] == group)) for group in GROUPS)
               for name, rows in (("flat", flat), ("model", liberty))}
-    print(f"{corner}: endpoints, tile pins and tile buses: {counts['flat']} flat, {counts['model']} on the model")
+    print(f"{label}: endpoints, tile pins and tile buses: {counts['flat']} flat, {counts['model']} on the model")
     for clock, pin in sorted(flat_header["reference"].items()):
         other = liberty_header["reference"].get(clock, "none")
         if other != pin:
             print(f"  note: {clock} port budgets count from {pin} flat and from {other} on the model")
 
-    # Clocked checks and set_max_delay bounds apart, because a bound that ignores clock
-    # latency differs by the tile's insertion delay wherever it ends or starts inside a tile.
+    # A path that one run does not time has no difference to show in the table below.
+    for side, where in (("flat", "flat only"), ("model", "on the model only")):
+        if one_sided[side]:
+            tally = collections.Counter(one_sided[side])
+            print(f"  timed {where}: " + ", ".join(f"{count} {name}" for name, count in sorted(tally.items())))
+
+    # Clocked checks and bounds apart
+    if latencies:
+        print(f"  bounds through a tile: {len(latencies)}, on the model taken back by the tile's clock latency "
+              f"({min(latencies):.1f} to {max(latencies):.1f} ps)")
     print(f"  {'group':<9} {'check':<6} {'kind':<6} {'count':>6} {'worst flat':>11} {'worst model':>12} "
           f"{'largest diff':>13}  at")
     largest = None
@@ -157,12 +214,12 @@ def compare(flat_path, liberty_path, tolerance):
                       f"({difference:+.1f} ps)")
     if beyond:
         print(f"  {len(beyond)} of {len(differences)} slacks differ by more than {tolerance:g} ps")
-    return corner, faults, largest
+    return label, faults, largest
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("tables", nargs="+", help="slack tables, a flat run then a liberty run for each corner")
+    parser.add_argument("tables", nargs="+", help="slack tables, a flat run then a liberty run for each mode and corner")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="largest allowed difference, ps")
     args = parser.parse_args()
     if len(args.tables) % 2:
@@ -172,7 +229,7 @@ def main():
     failed = False
     for flat_path, liberty_path in zip(args.tables[0::2], args.tables[1::2]):
         try:
-            corner, faults, largest = compare(flat_path, liberty_path, args.tolerance)
+            label, faults, largest = compare(flat_path, liberty_path, args.tolerance)
         except TableError as error:
             print(f"compare_flat: FAIL, {error}")
             failed = True
@@ -185,7 +242,7 @@ def main():
             print(f"  FAIL and {len(faults) - LISTED} more")
         if largest is not None:
             difference, key, check = largest[:3]
-            print(f"{corner}: {'FAIL' if faults else 'PASS'}, largest difference {difference:+.1f} ps "
+            print(f"{label}: {'FAIL' if faults else 'PASS'}, largest difference {difference:+.1f} ps "
                   f"({check} at {key[0]} {key[1]}), tolerance {args.tolerance:g} ps")
         failed = failed or bool(faults)
 

@@ -1,4 +1,4 @@
-# gmme_top timing at one corner, with the tiles as their netlist or as their Liberty model
+# gmme_top timing in one mode at one corner, with the tiles as their netlist or as their Liberty model
 source flow/common/settings.tcl
 source flow/top/settings.tcl
 
@@ -22,6 +22,10 @@ if {$model eq "estimate"} {
     exit
 }
 
+set mode $::env(FLAT_MODE)
+if {$mode ni {func shift}} {
+    error "flat_timing: FLAT_MODE is func or shift, not $mode"
+}
 set corner $::env(FLAT_CORNER)
 set top_netlist $::env(FLAT_TOP_NETLIST)
 set out_dir $::env(FLAT_OUT)
@@ -89,14 +93,25 @@ proc worst_endpoint {pin min_max} {
 # The launch and the kind of check of the worst path through a pin. The path runs back
 # from the pin to its source, and the first register clock pin on the way belongs to the
 # launching register (or to the tile model). A set_max_delay -ignore_clock_latency bound,
-# as on the scan and reset ports, counts no clock latency, which a timing model folds into
-# its arcs, so those checks are told apart from clocked ones.
-proc launch_of {path} {
-    set launch "-"
+# as on the scan ports, the functional reset ports and between the two clocks, counts no
+# clock latency, which a timing model folds into its arcs, so those checks are told apart
+# from clocked ones.
+proc launch_clock_pin {path} {
     foreach step [$path pins] {
         if {[get_property $step is_register_clock]} {
-            return [get_full_name [$step instance]]
+            return $step
         }
+    }
+    return ""
+}
+
+proc launch_of {path} {
+    set clock_pin [launch_clock_pin $path]
+    if {$clock_pin ne ""} {
+        return [get_full_name [$clock_pin instance]]
+    }
+    set launch "-"
+    foreach step [$path pins] {
         if {[$step is_top_level_port]} {
             set launch [get_full_name $step]
         }
@@ -104,10 +119,93 @@ proc launch_of {path} {
     return $launch
 }
 
+# The tile that holds a pin, or "" at the top
+proc tile_of {pin} {
+    set name [get_full_name $pin]
+    foreach tile $::tiles {
+        if {[string first "$tile/" $name] == 0} {
+            return $tile
+        }
+    }
+    return ""
+}
+
+# The clock pin whose edge a check at an endpoint compares against
+proc check_clock_pin {endpoint} {
+    set found ""
+    set edges [[lindex [$endpoint vertices] 0] in_edge_iterator]
+    while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] in {setup hold}} {
+            set found [$edge from_pin]
+        }
+    }
+    $edges finish
+    return $found
+}
+
+# Late (max) or early (min) arrival of the rising clock at a pin in ps, with the pins of
+# that clock path back to the source
+proc clock_arrival {pin min_max} {
+    set found {}
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $min_max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![string match "* (clock prop) *" [$path tag]]} {
+            continue
+        }
+        set arrival [expr {[$path arrival] * 1e12}]
+        if {![llength $found] || ($min_max eq "max" ? $arrival > [lindex $found 0] : $arrival < [lindex $found 0])} {
+            set found [list $arrival [$path pins]]
+        }
+    }
+    $paths finish
+    return $found
+}
+
+# Clock latency inside a tile, from the tile's first clock buffer to a register's clock pin.
+# The short wire from the tile pin to that buffer is left out, which the model counts.
+proc tile_latency {clock_pin min_max} {
+    set tile [tile_of $clock_pin]
+    set found [clock_arrival $clock_pin $min_max]
+    if {![llength $found]} {
+        error "flat_timing: no propagated clock at [get_full_name $clock_pin]"
+    }
+    lassign $found arrival pins
+    foreach step $pins {
+        if {$step in [dict get $::clock_entries $tile]} {
+            return [expr {$arrival - [lindex [clock_arrival $step $min_max] 0]}]
+        }
+    }
+    error "flat_timing: the clock of [get_full_name $clock_pin] does not enter through $tile/core_clk"
+}
+
+# Tile latency on a latency-free bound
+# The tile register is the launching one where the path starts in a tile, and the capturing
+# one otherwise. The model counts a launch latency into its output arcs, which the top
+# derates like the data, and a capture latency into its setup and hold values the opposite
+# way, early for setup and late for hold.
+proc bound_latency {path endpoint min_max} {
+    if {$::model ne "flat"} {
+        return -
+    }
+    set launch [launch_clock_pin $path]
+    if {$launch ne "" && [tile_of $launch] ne ""} {
+        return [tile_latency $launch $min_max]
+    }
+    if {$endpoint ne "" && [tile_of $endpoint] ne ""} {
+        set capture [check_clock_pin $endpoint]
+        if {$capture ne ""} {
+            return [tile_latency $capture [expr {$min_max eq "max" ? "min" : "max"}]]
+        }
+    }
+    return -
+}
+
 proc describe {pin min_max} {
     set path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] $min_max]
     if {$path eq "NULL"} {
-        return {- none}
+        return {- none -}
     }
     set launch [launch_of $path]
     # A path from a port without an input delay is unclocked, and only a bound times it.
@@ -123,7 +221,11 @@ proc describe {pin min_max} {
             set kind bound
         }
     }
-    return [list $launch $kind]
+    set latency -
+    if {$kind eq "bound"} {
+        set latency [bound_latency $path $endpoint $min_max]
+    }
+    return [list $launch $kind $latency]
 }
 
 proc slack_text {slack} {
@@ -131,6 +233,13 @@ proc slack_text {slack} {
         return inf
     }
     return [format %.2f $slack]
+}
+
+proc latency_text {latency} {
+    if {$latency eq "-"} {
+        return -
+    }
+    return [format %.2f $latency]
 }
 
 # Cells and the SRAM
@@ -174,16 +283,83 @@ if {$model eq "flat"} {
 # of that mean. Their clock is cut while the SDC is read, so that a flat session takes the
 # same mean and the same reference registers.
 set macro_clocks {}
+set clock_entries {}
 foreach tile $tiles {
-    lappend macro_clocks {*}[tile_loads $tile [lindex [get_pins $tile/core_clk] 0] inside]
+    dict set clock_entries $tile [tile_loads $tile [lindex [get_pins $tile/core_clk] 0] inside]
+    lappend macro_clocks {*}[dict get $clock_entries $tile]
 }
 foreach sram [get_cells -filter "ref_name == $sram_master" *] {
     lappend macro_clocks {*}[get_pins [get_full_name $sram]/clk]
 }
 set_disable_timing $macro_clocks
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_sdc [set sdc_$mode]
 unset_disable_timing $macro_clocks
+
+# Scan enable in shift
+# OpenSTA turns off a clock gate's CLK to GCLK arc while its SE pin is held at 1, and every
+# register behind the gate goes untimed. The case on scan_en is therefore moved to the pins
+# that scan_en reaches through its buffers and inverters, each at the value that it had
+# there, and the clock gates' SE pins stay free, so that the gated registers are timed as in
+# sign-off. A tile model's scan_en pin stays free as well, having no gate behind it to
+# tell apart.
+if {$mode eq "shift"} {
+    set held {}
+    set free {}
+    set pending [list [sta::find_pin scan_en]]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending driver]
+        if {[dict exists $seen $driver]} {
+            continue
+        }
+        dict set seen $driver 1
+        set net [expr {[$driver is_top_level_port] ? [get_nets [get_full_name $driver]] : [$driver net]}]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set pins [$net connected_pin_iterator]
+        while {[$pins has_next]} {
+            set pin [$pins next]
+            if {[$pin is_top_level_port] || ![$pin is_leaf] || ![$pin is_load]} {
+                continue
+            }
+            set instance [$pin instance]
+            set cell [$instance liberty_cell]
+            if {$cell ne "NULL" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+                set outputs [$instance pin_iterator]
+                while {[$outputs has_next]} {
+                    set output [$outputs next]
+                    if {[$output is_driver]} {
+                        lappend pending $output
+                    }
+                }
+                $outputs finish
+                continue
+            }
+            set value [sta::pin_sim_logic_value $pin]
+            if {$value ni {0 1}} {
+                error "flat_timing: [get_full_name $pin] is at $value with scan_en held at 1"
+            }
+            set name [get_property $instance ref_name]
+            if {[string match ICG* $name] || $name eq "gmme_tile"} {
+                dict incr free $name
+            } else {
+                dict lappend held $value $pin
+            }
+        }
+        $pins finish
+    }
+    if {![dict size $held]} {
+        error "flat_timing: scan_en reaches no pin to hold"
+    }
+    unset_case_analysis [get_ports scan_en]
+    dict for {value pins} $held {
+        set_case_analysis $value $pins
+    }
+    puts "flat_timing: scan_en held at [join [lmap {value pins} $held {format "%d pins at %s" [llength $pins] $value}] {, }],\
+        left free at [join [lmap {name count} $free {format "%d %s" $count $name}] {, }]"
+}
 
 # OpenSTA keeps the clock network that it traced while the clock was cut. Setting the
 # propagated clocks again makes it trace the tiles' trees.
@@ -251,8 +427,8 @@ foreach tile $tiles {
         if {$setup >= 1e29 && $hold >= 1e29} {
             continue
         }
-        set setup_path [expr {$setup_load eq "" ? {- none} : [describe $setup_load max]}]
-        set hold_path [expr {$hold_load eq "" ? {- none} : [describe $hold_load min]}]
+        set setup_path [expr {$setup_load eq "" ? {- none -} : [describe $setup_load max]}]
+        set hold_path [expr {$hold_load eq "" ? {- none -} : [describe $hold_load min]}]
         lappend rows [list crossing [get_full_name $pin] $setup $hold {*}$setup_path {*}$hold_path]
         incr crossing_count
     }
@@ -279,14 +455,17 @@ foreach tile $tiles {
                 }
             }
             if {$worst eq ""} {
-                lappend row 1e30 - none
+                lappend row 1e30 - none -
+            } elseif {[$worst is_path_delay]} {
+                lappend row [expr {[$worst slack] * 1e12}] [launch_of [$worst path]] bound \
+                    [bound_latency [$worst path] [$worst pin] $min_max]
             } else {
-                lappend row [expr {[$worst slack] * 1e12}] [launch_of [$worst path]] \
-                    [expr {[$worst is_path_delay] ? "bound" : "clock"}]
+                lappend row [expr {[$worst slack] * 1e12}] [launch_of [$worst path]] clock -
             }
         }
-        lassign $row group key setup setup_launch setup_check hold hold_launch hold_check
-        lappend rows [list $group $key $setup $hold $setup_launch $setup_check $hold_launch $hold_check]
+        lassign $row group key setup setup_launch setup_check setup_latency hold hold_launch hold_check hold_latency
+        lappend rows [list $group $key $setup $hold $setup_launch $setup_check $setup_latency \
+            $hold_launch $hold_check $hold_latency]
     }
 }
 
@@ -295,6 +474,7 @@ set table $out_dir/slacks.tsv
 set channel [open $table w]
 puts $channel "# gmme_top slacks in ps, generated by scripts/flat_timing.tcl"
 puts $channel "# model $model"
+puts $channel "# mode $mode"
 puts $channel "# corner $corner"
 puts $channel "# netlist $top_netlist"
 puts $channel "# spef [expr {$top_spef eq "" ? "none" : $top_spef}]"
@@ -303,11 +483,12 @@ foreach {key pin} [array get ::clock_arrival::chosen] {
     lassign [split $key ,] clock label
     puts $channel "# reference $clock $label"
 }
-puts $channel [join {group key setup_ps hold_ps setup_launch setup_check hold_launch hold_check} "\t"]
+puts $channel [join {group key setup_ps hold_ps setup_launch setup_check hold_launch hold_check \
+    setup_latency_ps hold_latency_ps} "\t"]
 foreach row $rows {
-    lassign $row group key setup hold setup_launch setup_check hold_launch hold_check
+    lassign $row group key setup hold setup_launch setup_check setup_latency hold_launch hold_check hold_latency
     puts $channel [join [list $group $key [slack_text $setup] [slack_text $hold] \
-        $setup_launch $setup_check $hold_launch $hold_check] "\t"]
+        $setup_launch $setup_check $hold_launch $hold_check [latency_text $setup_latency] [latency_text $hold_latency]] "\t"]
 }
 close $channel
 
@@ -325,7 +506,14 @@ foreach {min_max column} {max 2 min 3} {
         -fields {slew cap fanout} -digits 1 >> $paths
 }
 
-puts "flat_timing: $model at $corner, $endpoint_count endpoints and $crossing_count tile pins in $table"
+set timed 0
+foreach pin $endpoints {
+    if {[pin_slack $pin max] < 1e29 || [pin_slack $pin min] < 1e29} {
+        incr timed
+    }
+}
+puts "flat_timing: $model in $mode at $corner, $endpoint_count endpoints and $crossing_count tile pins in $table,\
+    $timed of [llength $endpoints] endpoints of the whole design timed"
 
 # Paths through named pins, with CRPR off as in the tables (FLAT_DEBUG_PINS, for diagnosis)
 if {[info exists ::env(FLAT_DEBUG_PINS)]} {
