@@ -43,8 +43,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
     set_case_analysis 0 $test_pins
     repair_timing -setup -setup_margin $tree_setup_margin_ps -repair_tns 100 -max_passes $repair_passes
     repair_timing -hold -hold_margin $groute_hold_margin_ps -max_buffer_percent $hold_buffer_pct
-    buffer_tile_inputs groute
+    # The new cells must come after the incremental route starts, or its callbacks crash
+    # on their nets during legalization (GlobalRouter::addDirtyNet).
     global_route -start_incremental
+    buffer_tile_inputs groute
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_repair.rpt
     check_placement -verbose
