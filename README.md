@@ -19,18 +19,23 @@ around the two upright SRAMs.
 
 ## State
 
-The build machine has been replaced twice and each build lost, so both levels were
-rebuilt from the committed files by `make signoff`. The tile is routed, filled, in GDS
-and signed off: `signoff run signoff/gmme_tile.toml` gave SIGNOFF PASS in both modes
-(runs/tile_signoff_5, on runs/tile_route_4), and its hand-off views are built by `make
-tile-views`. The top on that tile is routed without violations, filled and in GDS
-(runs/top_route_5, final stage of runs/top_signoff_4). Its first whole sign-off run
-(runs/top_signoff_4) gave SIGNOFF FAIL. 25 groups pass, lvs, slack (setup +35.9 ps,
-hold +2.6 ps), grid and routing among them. drc found 0 violations, as did a drc-only
-run, and failed only on its pending row, which has since left signoff/pending.
-Electrical (five tile inputs 0.8 ps over their 40 ps transition), clocks (one port
-register 65 ps from the mean, 72 clock pins over 60 ps at TT) and ir (2.44% against 2%)
-fail, so the top is not signed off.
+Neither level is signed off at the head of main. The last tile that signed off
+(runs/tile_signoff_5) had no bound on its output transitions. With the 30 ps bound that
+its SDCs now set, the tile of runs/tile_route_5 routes clean (setup +8.2 ps, hold
++11.0 ps) but fails sign-off's electrical group on two outputs at 30.24 and 30.18 ps
+(runs/tile_signoff_6). The flow now keeps a 20% slew margin in every tile repair, and
+that tile has not been rebuilt yet. The top's last whole sign-off run
+(runs/top_signoff_4) gave SIGNOFF FAIL on electrical, clocks and ir, with 25 groups
+passing, lvs, slack, drc and routing among them.
+
+The top has been rebuilt on the tile of runs/tile_route_5 with the fixes for those three
+groups (runs/top_cts_6, runs/top_route_6): a supply grid twice as dense in the strips
+with a VDD pad row over the north edge, leaf buffers and leaf balance in the register
+trees, and buffers beside tile inputs. Hold repair at global route now takes minutes
+(860 s for the whole stage, against 5,461 s), and the hold ECO routes only the nets it
+touches (runs/top_eco_2) and sits in the chain to the final stage. No sign-off run has
+been made on that top yet.
+
 The sign-off command `signoff` (installed on the build machine) is the project's
 sign-off, and only its SIGNOFF PASS at both levels signs the block off.
 
@@ -44,7 +49,7 @@ one change made since is recorded there.
 | results | bit-exact | bit-exact in every run (11 top, 12 tile) | `signoff --only design,bench` |
 | cells, first synthesis | tile about 27,000, total about 450,000 | tile 25,040, top's own 27,505, total 428,145 | doc/plan.rst, section Sizes |
 | tile utilization | 57% | 57.15% at placement, 61.88% routed | runs/tile_place_4, runs/tile_route_4 |
-| tile timing, sign-off | 1.0 GHz at SS | setup +10.3 ps at SS, hold +14.8 ps at FF | runs/tile_signoff_5 |
+| tile timing, sign-off | 1.0 GHz at SS | setup +10.3 ps at SS, hold +14.8 ps at FF, signed off (commit fc9f61d); with the output bound +8.2 / +11.1 ps, electrical fails on two outputs | runs/tile_signoff_5, runs/tile_signoff_6 |
 | tile insertion and skew | 350 ps, 80 ps | 271.1 / 29.1 ps at SS, 161.6 / 19.5 ps at FF | `make tile-clock-check`, runs/tile_route_4 |
 | top insertion | 595 ps to every register | 581.6 ps at SS (top registers 581.6, tile registers 276.8 + 251.2), 416.2 ps at FF | `make top-clock-check` on the routed top, runs/top_route_5 |
 | top timing, sign-off | 1.0 GHz at SS | setup +35.9 ps at SS, hold +2.6 ps; the run fails electrical, clocks and ir | runs/top_signoff_4 |
@@ -58,46 +63,39 @@ one change made since is recorded there.
 | operand latency | at most 3 cycles, equal on every lane | 2 cycles on every lane and to every MAC | `make tile-operand-check` |
 | pin matching | east at west's offset and layer, south at north's | 114 pairs on the final LEF, 516 across the channels | `make tile-final-check`, `make top-check` |
 | free M6 share | a third of the tile's M6 tracks | the bands (a third) carry no signal metal; 84.9% of M6 tracks carry none | `make tile-final-check`, runs/tile_route_4 |
-| Liberty against flat | within 15 ps | every clocked slack within 13.4 ps at SS and 11.3 ps at FF; the 384 scan-port bounds differ by the tile's insertion delay (up to 250 ps): not met | `make top-flat-compare`, runs/top_route_5 |
+| Liberty against flat | within 15 ps | functional mode within 13.4 ps at SS and 11.3 ps at FF on every clocked slack, and within 8.2 ps on the scan-port bounds once the tile's internal clock latency is taken out; shift mode not met (the tiles' `scan_en` pins, up to 173.7 ps on hold at SS) | `make top-flat-compare` on copies of the top of runs/top_route_5 (commit 433e349) |
 | cross-tile setup and hold | met at SS and FF | 48 of 48 links; worst hold 80.1 ps at FF, setup 397.6 ps at SS | `make top-cross-tile`, runs/top_route_5 |
-| mutants | 26 of 30, 14 of 20 | tile 30/30 and 20/20, top 29/30 and 19/20 (default draw) | doc/verification_tile.rst, doc/verification.rst |
+| mutants | 26 of 30, 14 of 20 | tile 30/30 and 20/20, top 29/30 and 19/20 (default draw); both top survivors are equivalent | doc/verification_tile.rst, doc/verification.rst |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 95.6% / 98.9% | `signoff --only coverage`, in CI |
 
 Open (signoff/pending, with figures):
 
-- The top fails three groups of its whole sign-off run (runs/top_signoff_4). Electrical:
-  five tile data inputs see up to 40.8 ps at SS against the 40 ps that the tile's
-  Liberty states, driven across the channel by the neighbour's BUFx2 port buffers, which
-  the tile's SDC sizes for 4 fF with no transition bound. Clocks: `u_ingress.b_head[130]`
-  is clocked 65.4 ps after the port registers' mean at SS (limit 50 ps), and 72 clock
-  pins are over 60 ps at TT, the worst on a leaf that spans 148 um of the west strip.
-  IR: 2.44% on VDD, north of the last pad row, and 2.41% on VSS in the south band,
-  against the top's 2%. Each fix changes the tile's views or the top's clock tree or
-  grid, so the top is rebuilt from its clock tree or floorplan.
-- Liberty against flat timing: every clocked slack agrees within 15 ps, but
-  the set_max_delay bounds on the scan ports cannot be carried by a model that
-  folds the tile's insertion delay into its arcs, and differ by up to 250 ps
-  (runs/top_route_5).
-- Hold at the top's sign-off has 2.6 ps (runs/top_signoff_4), and the top
-  registers' insertion delay meets its limit with 13.4 ps to spare (581.6 of
-  595 ps at SS, runs/top_route_5). Both margins are small.
-- An ECO on the routed top (`flow/top/eco.tcl`, `make top-eco`) reworked the
-  whole detailed route and stopped with DRT-1231 (runs/top_eco_1); it is not in
-  the chain to the final stage.
-- The top's register trees are balanced on placement estimates that read the
-  clock 60 to 90 ps slower than extraction. Copies of the clock gates by
-  location (runs/top_cts_4) and roots along the strips (runs/top_cts_5)
-  tightened the spread at global route, at a cost in setup on one 400 um path,
-  and are not in the flow.
-- `make signoff` has not finished in one go. Started from an empty build
-  folder at commit fc9f61d, it took the tile to SIGNOFF PASS (runs/tile_route_4,
-  runs/tile_signoff_5) and the top to GDS (runs/top_route_5, about 3.4 hours of
-  stages, 91 minutes of them in the global route's hold repair) and ran the own
-  checks, which stopped make with the Liberty-against-flat miss above. The top's
-  whole sign-off run takes 2.2 hours on this machine (runs/top_signoff_4).
-- Hold repair at the top's global route found 7,854 endpoints under its 25 ps
-  margin and took 91 minutes; extraction then read hold up to 32 ps worse than
-  that estimate (runs/top_route_5).
+- The tile with its 30 ps output bound fails sign-off's electrical group on two outputs
+  (30.24 ps at `b_out_data[17]`, runs/tile_signoff_6). Its repairs met the bound only on
+  estimates; the flow now keeps a 20% slew margin, and the tile is not rebuilt with it.
+- The top's whole sign-off run (runs/top_signoff_4) fails electrical (five tile inputs
+  at up to 40.8 ps, fed by the top's own buffers in the channels), clocks (one port
+  register 65.4 ps from the mean, 72 clock pins over 60 ps at TT, all on unclustered
+  strip leaves) and ir (2.44% on VDD north of the last pad row, 2.41% on VSS at row ends
+  beside an SRAM, against 2%). The fixes are in the flow and in the top of
+  runs/top_route_6, which has not been signed off.
+- Liberty against flat timing passes in the functional mode on copies of the top of
+  runs/top_route_5 and fails in the shift mode: the model's `scan_en` pin of each tile
+  times every scan flop's enable, the flat run only the clock gates' (up to 173.7 ps on
+  hold at SS), and the two sessions' port-budget reference registers differ by about
+  11 ps.
+- One path across the die (`sequencer_busy` in the west strip to `u_core_regs.busy_q`
+  in the east, about 1,030 ps of data over 400 um) limits setup at global route: -18.7 ps
+  after repair in runs/top_route_6, 1.3 ps above the floor that gates the detailed route.
+- The leaf balance of the top's register trees adds 2,715 clock buffers ahead of 681
+  leaves (runs/top_route_6). The groups' leaves then lie within 15 to 20 ps on placement
+  estimates.
+- The hold ECO cannot move a new cell whose pins lie under held wires; it stops and names
+  the cell, which an `ECO_EDIT` then moves (runs/top_eco_2).
+- `make signoff` has not finished in one go. From an empty build folder it now takes
+  about 1 hour for the tile, about 2.5 hours of top stages (26 minutes of them in the
+  tree, 85 to 90 in the detailed route) and 2.2 hours for the top's sign-off, which
+  leaves little inside six hours.
 
 ## Hand-off of the tile
 
