@@ -21,9 +21,10 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Each output drives a neighbour's input across the channel, which the tile's Liberty
-# limits to 40 ps. The outputs keep 30 ps at the 4 fF above, leaving 10 ps for the
-# channel wire and the neighbour's own wire to its port buffer.
-set_max_transition 30 [all_outputs]
+# limits to 40 ps. At 30 ps the port buffers stayed BUFx2, whose edge grows by 5.5 ps a
+# fF (29 ps at 4 fF, 38 ps at 5.8 fF, runs/tile_route_5), so a neighbour input with a
+# little more wire than the 4 fF above was near its limit. At 20 ps they are sized up.
+set_max_transition 20 [all_outputs]
 
 # Port budgets against the mean clock arrival
 # The launching tile keeps 3 ns to its pin and the receiving tile gets the other 7 ns.

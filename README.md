@@ -72,7 +72,8 @@ Open (signoff/pending, with figures):
 
 - The tile with its 30 ps output bound fails sign-off's electrical group on two outputs
   (30.24 ps at `b_out_data[17]`, runs/tile_signoff_6). Its repairs met the bound only on
-  estimates; the flow now keeps a 20% slew margin, and the tile is not rebuilt with it.
+  estimates and kept BUFx2 port buffers, whose edge grows 5.5 ps a fF. The SDCs now ask
+  20 ps and the flow keeps a 20% slew margin; the tile is not rebuilt with either.
 - The top's whole sign-off run (runs/top_signoff_4) fails electrical (five tile inputs
   at up to 40.8 ps, fed by the top's own buffers in the channels), clocks (one port
   register 65.4 ps from the mean, 72 clock pins over 60 ps at TT, all on unclustered
