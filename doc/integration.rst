@@ -1,7 +1,7 @@
 Gallarate-MME integration notes
 ===============================
 
-``gmme_top`` is a hard block of 405.972 x 426.330 um on ASAP7. Its centre is a
+``gmme_top`` is a hard block of 405.972 x 457.110 um on ASAP7. Its centre is a
 4 x 4 grid of the hardened tile ``gmme_tile``, all in the same orientation.
 The top's own logic (about 27,500 cells after synthesis) and the two SRAMs sit in strips
 around the grid, in the order the data flows: operands enter on the west and
@@ -191,7 +191,8 @@ strap alternate every 3.125 um, and on M7 every 2.7 um. The strips and the south
 band have no M3 to M6 straps of their own, so their rails reach M7 only through
 the stacks at the M7 straps, and the M7 pitch sets how far a rail carries current.
 At twice this pitch the drop was 2.44% on VDD and 2.41% on VSS (runs/top_signoff_4),
-worst at row ends next to the SRAMs that had a stack on one side only. The top routes
+worst at row ends next to the SRAMs that had a stack on one side only. Both are estimates,
+because they rest on the SRAMs' stated power (SRAM caveats below). The top routes
 no signal above M7, so M8 and M9 are spent on power alone. Vias from M6 to M7 use a cut pitch of 0.078
 um and from M8 to M9 0.114 um, which keeps pdngen's arrays within the kit's
 cut spacing. The stacks from the M2 rails to the M7 straps pass through V6 at
@@ -226,7 +227,7 @@ Every pad covers M8 and M9 straps of its own net, and the sign-off IR-drop analy
 feeds each net at points of its M9 straps under its pads (``scripts/bump_sources.py``
 writes them into signoff/gmme_top.power.toml). The top's share of the specification's
 3% static drop is 2%. The tiles' drop comes on top of it, and each SRAM is counted at
-6 mW.
+6 mW, which is an estimate.
 
 Ports
 -----
@@ -289,3 +290,343 @@ top's ``cfg_clk`` chain, and every other chain is on ``core_clk``.
 
 Pins are on M4 on the east and west edges and on M5 on the north and south
 edges. Signals route up to M7. M8 and M9 carry only power.
+
+Clock
+-----
+
+The block has two clocks, which are asynchronous to each other and never balanced
+against each other. Both pins are on M4 on the east edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - place
+     - clocks
+   * - ``core_clk``
+     - east edge, within 2 um of the middle of the grid (y = 261.504 um), in the
+       channel between tile rows 1 and 2, beside ``core_rst_n``
+     - the 16 tiles, the top's data path and the two SRAMs (1.0 GHz)
+   * - ``cfg_clk``
+     - east edge, in the span of the north strip, with ``cfg_rst_n`` and the register
+       port
+     - the register file and the cfg side of the synchronizers (250 MHz)
+   * - tile ``core_clk``
+     - north edge of each tile, 39.516 um from its west edge, on M5
+       (``gmme_tile.lef``)
+     - the tile's own tree
+
+The tiles' clock pins all lie at the same place in their tile, so the 16 pins form a
+regular 4 x 4 grid. They are fed by an H-tree that the flow builds by hand on SLVT
+BUFx24 buffers. A root buffer 4 um inside the pin drives a trunk west along the middle
+channel to the centre of the grid, with a repeater at most every 100 um. Buffers can
+stand only where there are rows, that is in the horizontal channels and the strips, so
+each tile row is fed along the channel (or, for row 0, the north strip) 5 um above its
+tiles' clock pins. From the centre the tree goes 87.7 um up to the channel above row 1
+and 87.7 um down to the channel above row 3, and each of those feeds its own row and the
+row above it. The row beside the buffer gets one buffer more, which stands in for the
+longer wire to the other row. In each row two BUFx12 half-row buffers drive two tile pins
+each.
+
+The top's own registers get trees of their own, one for each region: the west, north and
+east strips, the south band, and each horizontal channel, where the tiles' reset copies
+stand. In each region the clock gates hang on one root and the free registers on another,
+so that the two can be balanced apart. Each root stands at the centroid of its sinks and
+is fed from the centre of the grid along the channels, with a repeater at every channel
+it crosses and at most every 100 um (the east strip is fed straight from the root buffer
+at the pin). A clock gate whose registers lie in more than one region is copied into each
+further region, on the same enable, because one tree behind it would cross the die (the
+ingress join gate, for example, has registers in both the west and the north strip).
+Behind each root and each gate, OpenROAD's tree builder builds the tree, with
+sink clusters of at most 16 registers and 30 um. On nets that it leaves unclustered, leaf
+buffers (BUFx6f) split the registers into groups of at most 16 sinks, 45 um of width plus
+height and 12 fF of pin load, and clock wires over 120 um are buffered. Each SRAM clock
+pin gets a buffer beside the nearest leaf of a free-register tree, on that leaf's input,
+so the SRAMs are clocked with the registers around them.
+
+The trees are then balanced at SS on placement estimates, in two steps. Inside each group,
+every leaf but the latest gets BUFx4f delay buffers until its registers reach the latest
+leaf's mean within 6 ps. Each group's root then gets up to 24 buffers ahead of it, until
+the group's mean arrival meets the tiles' mean arrival, which is the arrival at the tile
+pins plus the tile's own mean (222.3 ps at SS for the tile of runs/tile_route_5, in
+``gmme_tile_clock_SS.txt``). ``cfg_clk`` gets the tree builder's tree straight from its pin.
+No run records its insertion delay.
+
+Insertion delay is counted from the block's pin to the clock pin of a register, on the
+late analysis, with the SDC's 5% derate and its BUFx2 driving cell on the pin. At the top a
+tile register counts as the arrival at its tile pin plus the tile's own insertion delay
+from the tile's Liberty model, so skew across tiles is the spread of the 16 pin arrivals.
+The last routed top (runs/top_route_5, on the tile of runs/tile_route_4) gave, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - SS
+     - FF
+     - command and run
+   * - tile pin to its latest register
+     - 350
+     - 271.1
+     - 161.6
+     - ``make tile-clock-check``, runs/tile_route_4
+   * - skew inside a tile
+     - 80
+     - 29.1
+     - 19.5
+     - ``make tile-clock-check``, runs/tile_route_4
+   * - top pin to the 16 tile pins
+     -
+     - 259.2 to 276.8
+     -
+     - ``make top-clock-check``, runs/top_route_5
+   * - skew across tiles
+     - 100
+     - 17.6
+     - 14.4
+     - ``make top-clock-check``, runs/top_route_5
+   * - top pin to the tile registers
+     -
+     - 472.8 to 527.9
+     - up to 364.3 (207.9 + 156.4)
+     - ``make top-clock-check``, runs/top_route_5
+   * - top pin to the top's own registers
+     -
+     - 454.0 to 581.6 (mean 512.7)
+     - up to 416.2
+     - ``make top-clock-check``, runs/top_route_5
+   * - insertion, top pin to every register
+     - 595
+     - 581.6
+     - 416.2
+     - ``make top-clock-check``, runs/top_route_5
+
+The latest register of that top is ``u_ingress.b_head[130]`` in the north strip. Its
+trees had no leaf balance, so the top's own registers spread over 127.7 ps, and sign-off
+found that register 65.4 ps after the mean of the port registers at SS, against 50 ps
+(runs/top_signoff_4). The leaf buffers and the leaf balance above were added after that
+run.
+
+The top of runs/top_route_6 (on the tile of runs/tile_route_5) is the first with the new
+tree, and it has not been routed yet. Its figures are estimates from placement and from
+the global route. In runs/top_route_5 extraction read the latest register 62 ps earlier
+than the global route's estimate (581.6 against 643.4 ps). The leaves of each group in
+the strips and the south band lie within 13 to 21 ps of each other at SS on placement
+estimates, after 2,715 delay buffers ahead of 681 leaves, and the spread of the top's own
+registers at global route fell from 140 to 48 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - estimate, runs/top_route_6
+     - routed, ``make top-clock-check``
+   * - top's own registers at SS
+     - 517.4 to 553.1 (mean 536.0) on placement, 533.3 to 581.0 (mean 555.0) on the
+       global route
+     - not measured yet
+   * - tile registers at SS
+     - 534.0 to 548.0 on the global route
+     - not measured yet
+   * - insertion at SS
+     - 581.0 on the global route
+     - not measured yet
+   * - insertion at FF
+     - not estimated
+     - not measured yet
+   * - skew across tiles at SS and FF
+     - not estimated
+     - not measured yet
+
+The block's timing model carries the insertion delay in every arc, because its clocks
+are propagated through the built trees. The die's tree must therefore deliver
+``core_clk`` to each of the 64 pins early by about the mean arrival at the top's
+registers, or the die must hold its data for it (Gallarate-MME hand-off views, section
+The top's timing model).
+
+Resets
+------
+
+Each clock domain has an active-low reset pin, ``core_rst_n`` for core_clk and
+``cfg_rst_n`` for cfg_clk. Either may be asserted at any time. Each passes a synchronizer
+in its own domain (``gmme_reset_sync``), made of two flops that the pin clears
+asynchronously and two plain flops behind them. The first two release on a clock edge, and
+the plain flops make assertion reach the logic on an edge as well, so that a reset falling
+inside a running register's setup window can neither split a handshake nor cut a clock
+pulse short (Gallarate-MME design review, DR-11). Only the output of the plain flops feeds
+resets, port gating and clock-gate enables. Both clocks must run while a reset is held,
+and each reset must be held low for at least 8 cycles of its own clock.
+
+The synchronizers' first two flops are the only ones cleared asynchronously. Every other
+flop has a synchronous reset, because the kit's scan flop has no asynchronous clear, and
+every clock-gate enable includes the reset so that the gated registers see it. In the core
+domain the synchronized reset passes two levels of registered copies, so that every hop
+crosses at most about half the die in a cycle and all core logic enters and leaves reset
+at the same edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - copies
+     - drives
+   * - 1
+     - west, north, south and east, and one per tile row
+     - the unit copies of the region, the ``a_ready`` and ``b_ready`` flops, the
+       collector's ready flops
+   * - 2
+     - ingress A, skew A, ingress B, skew B, sequencer, collector, reconstruction,
+       result port, core registers, and one per tile
+     - the synchronous resets and clock-gate enables of each unit, the ``res_valid``
+       gate and each tile's ``core_rst_n`` pin
+
+The netlist keeps all 33 copies apart (16 of them on the tile pins), since synthesis
+would otherwise merge copies of equal function into one flop that drives the whole die.
+The tiles have no synchronizer of their own. A tile's ``core_rst_n`` comes from its copy
+in the channel beside it and acts as a synchronous reset inside the tile. In the cfg
+domain the synchronizer's output goes straight to the register file. The edges at which
+each port falls and the logic is cleared and released are given in the Gallarate-MME
+interface, section Resets.
+
+After reset the blocks are in this state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - after a core reset
+   * - ingress
+     - skid buffers empty, each stream discarding up to its next block start before the
+       join (Gallarate-MME interface, section Realignment)
+   * - sequencer and skew registers
+     - idle, every register cleared
+   * - tiles
+     - products, accumulators, shadow registers, reducers and drain cleared
+   * - collector, reconstruction and egress
+     - cleared, no result pending and every credit free. The egress slots' data
+       registers and the SRAM contents are not cleared, because each is written before it
+       is read.
+   * - core registers
+     - ``STATUS`` 0
+   * - register file
+     - kept. A cfg reset alone returns it to its reset values (``SCRATCH`` 0,
+       ``CORE_STATE`` 1) and leaves the engine running.
+
+With ``test_mode`` high both synchronizers are bypassed and each pin drives its
+synchronizer's output directly. The core pin then reaches the logic through the two
+levels of copies only, so the three core ports fall at the second core_clk edge after the
+pin and the logic is cleared at the third, and the register file takes ``cfg_rst_n``
+directly. This lets a tester control the resets from the pins in capture, where the copies
+are scan flops like any other. ``test_mode`` is a plain multiplexer select, so it should
+change only while the reset pin and its synchronizer's output are both high, where it
+cannot move the reset. It is held low in use.
+
+Scan
+----
+
+The block has 144 scan chains, each between ``scan_in[k]`` and ``scan_out[k]`` and each on
+one clock. Ports 0 to 127 carry the tile chains, which the RTL wires through the hardened
+tiles. The eight chains of tile (r, c) are on ports 8(4r + c) to 8(4r + c) + 7, as the tile
+itself orders them, and the top adds no flop to them. Ports 128 to 142 carry the top's own
+core_clk flops and port 143 its cfg_clk flops. The chain lengths are those that the
+stitcher writes into ``scan_chains.rpt`` of each level, and the same lengths were traced on
+the netlist of runs/top_route_5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - chains
+     - flops a chain
+     - report
+   * - 0 to 127
+     - core_clk, in the tiles
+     - 8 a tile
+     - 364 (tile chains 0 and 4) or 365
+     - ``build/gmme_tile/scan_chains.rpt``
+   * - 128 to 142
+     - core_clk
+     - 15
+     - 380 or 381
+     - ``build/gmme_top/scan_chains.rpt``
+   * - 143
+     - cfg_clk
+     - 1
+     - 78
+     - ``build/gmme_top/scan_chains.rpt``
+
+The specification allows at most 400 flops a chain. Only the four asynchronously cleared
+flops of the two synchronizers are left off the chains, and ``test_mode`` bypasses them.
+
+The top's chains are stitched by location after global placement. Each clock's flops are
+split into one strip per chain, from west to east, and each strip is taken row by row from
+north to south in alternate directions. The order of flops in a chain therefore changes
+with every layout, so test patterns must be made from the delivered netlist.
+``make top-scan-sim`` writes the traced order of every chain to
+``build/scan_sim/top-scan/chains.txt``.
+
+The kit's scan flop (SDFH) has only an inverted output, and each flop's QN drives the next
+one's scan input, so every chain inverts once per flop. A chain of 365 or 381 flops
+therefore gives its data inverted at ``scan_out``, and one of 364, 380 or 78 flops gives
+it as it went in. No chain passes from one clock to the other, and the chains have no
+lockup latches.
+
+The test pins act as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - in use
+     - in test
+   * - ``scan_en``
+     - low
+     - high to shift. It drives SE of every scan flop and of every clock gate, so every
+       clock gate is open while the chains shift.
+   * - ``test_mode``
+     - low
+     - high for the whole test. It bypasses the reset synchronizers (see Resets).
+
+Both clocks shift at 100 MHz (``gmme_top_shift.sdc``), with the port budgets given under
+Ports. The block's timing model covers the functional mode only, so shift timing at the
+die must be taken on the block's netlist and SPEF with the shift SDC (Gallarate-MME
+hand-off views, section Caveats).
+
+``make top-scan-sim`` holds ``scan_en`` and ``test_mode`` high and both resets released,
+drives both clocks from one 100 MHz clock, traces every chain through the gate-level top
+and its 16 tiles, and shifts a pseudo-random stream through each chain with its own
+length and polarity. It gave ``SCAN PASS 144 of 144 chains`` on the top of
+runs/top_route_5, the 128 tile chains included. On the tile alone ``make tile-scan-sim``
+gives ``SCAN PASS 8 of 8 chains`` (``build/scan_sim/tile-scan/run.log``). Only shift is
+simulated. Capture has not been simulated at either level.
+
+SRAM caveats
+------------
+
+The kit's ``fakeram_256x128`` comes with one typical Liberty view (0.7 V, 25 C) and no
+layout, so every figure in these notes that rests on the SRAMs is an estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - what it rests on
+   * - setup and hold of the paths into and out of the SRAMs, at every corner
+     - the typical view, which both SDCs read at SS, TT and FF alike, with the SRAM's
+       cells derated by 10% in place of the 5% of the rest
+   * - the block's power (220.7 mW in runs/top_signoff_4) and the IR drop under Power
+       (2.44% on VDD and 2.41% on VSS, runs/top_signoff_4)
+     - 6 mW for each SRAM, stated in sign-off's limits
+   * - drc and lvs in and around the SRAM outlines (both passed in runs/top_signoff_4,
+       drc on a draw of 378 of the 1,886 windows)
+     - the SRAM's LEF, that is its outline, its M4 pins and its obstructions
+
+The SRAM's cell in the top's GDS is empty. The macro grid under Power puts vias from its
+M5 straps down onto the SRAM's M4 supply pins, so the M4 enclosures of those vias stand
+alone in the GDS, with no SRAM metal under them. Sign-off's drc takes the SRAM as a black
+box made of its LEF pins. No path between a port of the block and an SRAM passes through
+the block's timing model, so the model's arcs do not rest on the SRAM. Once the real
+SRAM's views are available, the SRAM paths, the power, the IR drop, drc and lvs must be
+taken again.
