@@ -83,3 +83,27 @@ Tile inputs: one was over 32 ps when the tile-input buffers were placed, but aft
 incremental route nine ``a_in_data[12]`` pins read 41.7 to 44.0 ps, each at the end of a
 chain of the top's own buffers whose nets had no route yet when they were measured. The
 buffers must be placed again after the incremental route ends; that is for the next run.
+
+Stopped at the route gate
+-------------------------
+
+The detailed route did not start::
+
+    Error: route.tcl, 128 route: setup WNS -23.2 ps at SS after global route is below the -20.0 ps floor
+
+The shift session's hold repair and legalization took the functional setup of the one
+path above from -18.7 to -23.2 ps. Extraction has read setup 22 to 26 ps better than the
+global route in the two routed tops so far (top_route_3: +10.0 to +32.2 ps, top_route_5:
++9.4 to +35.8 ps), so the floor is now -30 ps (``flow/top/settings/route.tcl``). The run
+was not started again in this session.
+
+Tile-input buffers after the incremental route: tried in a scratch session on this run's
+``groute.odb`` (``global_route -start_incremental``, the buffers, ``detailed_placement``,
+``-end_incremental``), 13 inputs got a BUFx2_ASAP7_75t_L, and after legalization in the
+crowded channels the nine ``a_in_data[12]`` pins read 50.8 to 51.9 ps, worse than
+before. The buffer is now BUFx4f_ASAP7_75t_SL and the second round is not in the flow.
+The cause of those slews is the tile's output edge (BUFx2 port buffers, 5.5 ps a fF),
+which the tile's SDC now bounds at 20 ps (commit a5f29ce); the chains of top buffers on
+those nets then have no reason to be there.
+
+Nothing of this top was signed off.

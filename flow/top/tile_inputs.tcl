@@ -33,7 +33,7 @@ proc buffer_tile_inputs {stage} {
             # The buffer is made in the database and legalized by the stage's next
             # detailed placement: insert_buffer legalizes at once and crashes here.
             set block [ord::get_db_block]
-            set master [[ord::get_db] findMaster [lindex $::pass_buffer 0]]
+            set master [[ord::get_db] findMaster $::tile_input_buffer]
             set buffer [odb::dbInst_create $block $master ${stage}_tile_input_$count]
             $buffer setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] \
                 [expr {round($y * $dbu) - [$master getHeight] / 2}]
@@ -41,8 +41,8 @@ proc buffer_tile_inputs {stage} {
             set net [$iterm getNet]
             set new_net [odb::dbNet_create $block ${stage}_tile_input_net_$count]
             $iterm disconnect
-            [$buffer findITerm [lindex $::pass_buffer 1]] connect $net
-            [$buffer findITerm [lindex $::pass_buffer 2]] connect $new_net
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $new_net
             $iterm connect $new_net
             incr count
         }

@@ -11,8 +11,10 @@ set max_wire_length 100
 set slew_margin_pct 20
 # The tile Liberty's max_transition on every data input
 set tile_input_slew_ps 40.0
-# Buffers beside the tile inputs stand this far out in the channel
+# Buffers beside the tile inputs stand this far out in the channel. BUFx2 in LVT, legalized
+# in crowded channels, left nine inputs at 51 ps (runs/top_route_6).
 set tile_input_offset 2.0
+set tile_input_buffer BUFx4f_ASAP7_75t_SL
 set max_fanout 16
 set max_routing_layer M7
 set setup_margin_ps 0
