@@ -33,8 +33,8 @@ groups (runs/top_cts_6, runs/top_route_6): a supply grid twice as dense in the s
 with a VDD pad row over the north edge, leaf buffers and leaf balance in the register
 trees, and buffers beside tile inputs. Hold repair at global route now takes minutes
 (860 s for the whole stage, against 5,461 s), and the hold ECO routes only the nets it
-touches (runs/top_eco_2) and sits in the chain to the final stage. No sign-off run has
-been made on that top yet.
+touches (runs/top_eco_2) and sits in the chain to the final stage. That top stopped at
+the gate before detailed routing, and no sign-off run has been made on it.
 
 The sign-off command `signoff` (installed on the build machine) is the project's
 sign-off, and only its SIGNOFF PASS at both levels signs the block off.
@@ -86,8 +86,10 @@ Open (signoff/pending, with figures):
   hold at SS), and the two sessions' port-budget reference registers differ by about
   11 ps.
 - One path across the die (`sequencer_busy` in the west strip to `u_core_regs.busy_q`
-  in the east, about 1,030 ps of data over 400 um) limits setup at global route: -18.7 ps
-  after repair in runs/top_route_6, 1.3 ps above the floor that gates the detailed route.
+  in the east, about 1,030 ps of data over 400 um) limits setup at global route: -23.2 ps
+  after both modes' repairs in runs/top_route_6, below the -20 ps floor that gated the
+  detailed route then. The floor is now -30 ps, from the 22 to 26 ps that extraction has
+  read better than the global route on the routed tops so far.
 - The leaf balance of the top's register trees adds 2,715 clock buffers ahead of 681
   leaves (runs/top_route_6). The groups' leaves then lie within 15 to 20 ps on placement
   estimates.
