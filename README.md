@@ -138,6 +138,7 @@ Tools: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, KLayout and
     make top-cts       # top through its clock trees on the tile's views
     make top-final     # top through routing, fill and GDS
     make signoff       # both levels from a clean checkout, both sign-off runs and the own checks
+    make views         # the hand-off folders of both levels, build/views (doc/handoff.rst)
 
 Every stage writes a database under `build/` and is redone when the content
 of its inputs changes. `make -k -j2 signoff SIGNOFF_ARGS="--record -j 12"` runs
