@@ -94,8 +94,10 @@ The detailed route did not start::
 The shift session's hold repair and legalization took the functional setup of the one
 path above from -18.7 to -23.2 ps. Extraction has read setup 22 to 26 ps better than the
 global route in the two routed tops so far (top_route_3: +10.0 to +32.2 ps, top_route_5:
-+9.4 to +35.8 ps), so the floor is now -30 ps (``flow/top/settings/route.tcl``). The run
-was not started again in this session.
++9.4 to +35.8 ps), so the floor is now -30 ps (``flow/top/settings/route.tcl``). With it, the
+detailed route of this run's ``groute.odb`` was started by hand at commit 3904efd (``env
+ROUTE_STEP=detail openroad -threads 12 flow/top/route.tcl``, not through make, whose stamps
+would have run the global route again for the new floor), late in the session.
 
 Tile-input buffers after the incremental route: tried in a scratch session on this run's
 ``groute.odb`` (``global_route -start_incremental``, the buffers, ``detailed_placement``,
@@ -106,4 +108,22 @@ The cause of those slews is the tile's output edge (BUFx2 port buffers, 5.5 ps a
 which the tile's SDC now bounds at 20 ps (commit a5f29ce); the chains of top buffers on
 those nets then have no reason to be there.
 
-Nothing of this top was signed off.
+Detailed route
+--------------
+
+The first pass took 31 min 40 s and left 9,325 violations, against 15 min 47 s and 6,947
+in top_route_5. They lie on M2 and M3::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0      0    168      0    116      0      3      0
+    EOL                  0      0    218      0     81      0     46      0     15      0      3
+    Metal Spacing       35      0    155      0    774      0    151      0    104      0     21
+    Recheck             11      0   2354      0   1428      0    354      0     47      0      3
+    Short                0      2    507     16    343     13    130     16     67      0      4
+    eolKeepOut           0      0   1623      0    225      0    241      0     42      0      9
+
+The grid's stacks from the rails to M7 now stand every 2.7 um along each row of the strips
+and the south band, twice as often as before, and the tree added about 3,100 buffers held
+in place beside the leaves. Which of the two makes the lower layers harder was not
+measured. The route had not ended when the session stopped, and nothing of this top was
+signed off.
