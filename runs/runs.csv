@@ -37,3 +37,7 @@ top_signoff_4,2026-12-23,1c432c6,top,signoff,35.9,0.0,2.6,0,0,112174.4,61.23
 tile_route_5,2026-12-23,80ca96e,tile,groute,2.7,0.0,15.0,0,n/a,3759.5,61.85
 tile_route_5,2026-12-23,80ca96e,tile,route,8.2,0.0,11.0,0,0,3759.5,61.85
 tile_signoff_6,2026-12-23,985fbdb,tile,signoff,8.2,0.0,11.1,0,0,3759.5,61.85
+top_cts_6,2026-12-23,57a4506,top,cts,10.6,0.0,13.2,n/a,n/a,112070.6,61.00
+top_cts_6,2026-12-23,57a4506,top,groute,-106.1,-106.1,15.0,0,n/a,112079.4,61.01
+top_route_6,2026-12-23,6f9c90a,top,cts,11.2,0.0,15.2,n/a,n/a,112385.3,61.17
+top_route_6,2026-12-23,7471f72,top,groute,-23.2,-25.3,14.8,0,n/a,112395.7,61.18
