@@ -125,6 +125,6 @@ in top_route_5. They lie on M2 and M3::
 The grid's stacks from the rails to M7 now stand every 2.7 um along each row of the strips
 and the south band, twice as often as before, and the tree added about 3,100 buffers held
 in place beside the leaves. Which of the two makes the lower layers harder was not
-measured. The second pass left 1,066 violations after about 20 minutes more, and the third
+measured. The second pass left 1,066 violations after 30 minutes more, and the third
 was under way, at 760, when the session stopped (08:55). The route had not ended, and
 nothing of this top was signed off.
