@@ -136,7 +136,11 @@ proc legalise {movers} {
 # The incremental global route destroys the wire of every net it routes again. With
 # -allow_congestion it routes only the nets whose pins changed and leaves the nets through
 # overflowed cells to the detailed router. It is given at the start too, which covers the
-# repair's own updates.
+# repair's own updates. A few nets beside the edits can still lose their wires (3 in the
+# first functional round on the top of runs/top_signoff_5): those are routed again with
+# the touched ones and named. More than lost_limit of them means that the global route
+# reworked the design, as in runs/top_eco_1, and the stage stops.
+set lost_limit 50
 proc end_global_route {} {
     global_route -end_incremental -allow_congestion
     set lost {}
@@ -145,8 +149,12 @@ proc end_global_route {} {
             lappend lost $name
         }
     }
-    if {[llength $lost]} {
+    if {[llength $lost] > $::lost_limit} {
         error "eco: the global route destroyed the wires of [llength $lost] held nets: [lrange $lost 0 9]"
+    }
+    foreach name $lost {
+        dict set ::touched $name [$::block findNet $name]
+        puts "eco: held net $name lost its wire in the global route and is routed again"
     }
 }
 
