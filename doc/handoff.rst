@@ -40,7 +40,7 @@ Top views
      - 
    * - ``gmme_top.spef``
      - extracted parasitics of the top's own nets
-     - copy of the routed top's SPEF (``build/gmme_top/route.spef``)
+     - copy of the SPEF of the routed top after its last ECO round (``build/gmme_top/eco_shift.spef``)
      - every corner
    * - ``gmme_top_func.sdc``, ``gmme_top_shift.sdc``
      - constraints of the functional and the scan shift mode
@@ -196,7 +196,7 @@ A flow that is still running can replace the databases under ``build``. To
 hand off a fixed state, we copy them first and point the variables at the
 copies. The tile's copy needs ``final.odb``, ``final.gds``, ``final.v`` and
 the ``views`` folder, the top's ``final.odb``, ``final.gds``, ``final.v`` and
-``route.spef``. For example::
+``eco_shift.spef``. For example::
 
     make views VIEWS_DIR=/tmp/handoff \
         VIEWS_TILE_BUILD=/tmp/frozen/gmme_tile VIEWS_TOP_BUILD=/tmp/frozen/gmme_top
