@@ -46,3 +46,6 @@ tile_signoff_9,2026-12-23,9e2759b,tile,signoff,10.1,0.0,13.4,0,0,3778.1,62.15
 top_route_7,2026-12-23,f615be7,top,groute,-18.3,-18.3,10.9,0,n/a,112539.2,61.26
 top_route_7,2026-12-23,f615be7,top,cts,10.8,0.0,10.3,n/a,n/a,112524.5,61.25
 top_route_8,2026-12-23,c75c90a,top,groute,-18.3,-18.3,10.9,0,n/a,112540.0,61.26
+top_signoff_5,2026-12-23,daf8071,top,route,25.3,0.0,-18.0,0,0,112540.0,61.26
+top_signoff_5,2026-12-23,db0be12,top,eco_func,25.3,0.0,6.2,n/a,0,112541.5,61.26
+top_signoff_5,2026-12-23,db0be12,top,eco_shift,772.8,0.0,11.1,n/a,0,112541.6,61.26

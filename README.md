@@ -9,10 +9,10 @@ each exact sum by Garner's method in two SRAMs and rounds it to FP64. The
 block is built on ASAP7 for 1.0 GHz at SS (0.63 V, 100 C): the tile
 `gmme_tile` is hardened once and placed 16 times under `gmme_top`.
 
-![top after detailed route](runs/top_route_5.png)
+![signed-off top](runs/top_signoff_5.png)
 
 The top above is 406.0 x 457.1 um after detailed route and fill
-(runs/top_route_5): the 16 tiles (82.9 x 77.8 um each) with channels of 9.8
+(runs/top_signoff_5): the 16 tiles (82.9 x 77.8 um each) with channels of 9.8
 and 10.0 um, the ingress and skew registers along the west and north edges,
 and the collector, reconstruction, converter and egress in the south band
 around the two upright SRAMs.
@@ -24,21 +24,22 @@ built by make from an empty build folder in three steps (synthesis and floorplan
 commit b33ad88, global placement on at f615be7, the final stage at 9e2759b;
 runs/tile_signoff_9): setup +10.1 ps at SS, hold +13.4 ps at FF, its outputs at 15.1 ps
 against the 20 ps bound of its SDC, after the BUFx2 port buffers had left them at 30.3 ps
-(runs/tile_signoff_7). The top is not signed off. Its last whole sign-off run
-(runs/top_signoff_4, on an older tile) gave SIGNOFF FAIL on electrical, clocks and ir.
+(runs/tile_signoff_7). The same tile passed again in both make runs of runs/top_signoff_5.
 
-The top is being rebuilt on the signed-off tile's views with the fixes for those three
-groups: a supply grid twice as dense in the strips with a VDD pad row over the north edge,
-leaf buffers and leaf balance in the register trees, and buffers beside tile inputs. On
-that build (runs/top_route_7) the global route met setup at SS after the functional
-repairs (+1.0 ps) and read -18.3 ps after the shift mode's hold repair, inside the -30 ps
-gate; its detailed route was stopped in the second pass to take a second electrical
-repair into the global route. Rebuilt with it (runs/top_route_8), the global route lists no
-slew violator, and the first detailed-route pass took 20 minutes on 14 threads; that route
-had not ended at the last stop, and nothing after the global route of the top is kept.
+The top is signed off: SIGNOFF PASS of `signoff run signoff/gmme_top.toml` (7,802 s) on
+the top built on the signed-off tile's views, routed, hold-repaired by two scripted ECO
+rounds on the routed database and filled (make at commits daf8071 and db0be12; the run
+with commit 2bb4374's pending file; runs/top_signoff_5): setup +25.3 ps at SS, hold +6.2 ps,
+static drop 1.12% on VDD and 0.91% on VSS against the top's 2%, every tile input within
+the tile's 40 ps at SS with 9.5 ps of margin, insertion 565.3 ps at SS against 595 ps.
+The make that signed it off started from a build folder that held the top through its
+global route, not from a clean checkout, and `make signoff` from an empty folder is
+longer than six hours (below).
 
-Liberty against flat timing now passes in both modes on copies of an older routed top
-(runs/top_flat_1), not yet on the top that sign-off will judge.
+Liberty against flat timing, the project's own comparison, is met on that top in the
+functional mode at SS and FF and in the shift mode at FF, and missed in the shift mode at
+SS by 0.4 ps: 12 of 31,378 slacks differ by 15.1 to 15.4 ps, hold at scan outputs through
+two tiles (runs/top_signoff_5).
 
 The sign-off command `signoff` (installed on the build machine) is the project's
 sign-off, and only its SIGNOFF PASS at both levels signs the block off.
@@ -55,49 +56,50 @@ one change made since is recorded there.
 | tile utilization | 57% | 57.15% at placement (runs/tile_place_4), 62.15% routed without taps | runs/tile_signoff_9 (route.rpt) |
 | tile timing, sign-off | 1.0 GHz at SS | setup +10.1 ps at SS, hold +13.4 ps at FF, SIGNOFF PASS (commit 9e2759b); outputs at 15.1 ps against 20 ps | runs/tile_signoff_9 |
 | tile insertion and skew | 350 ps, 80 ps | 274.1 / 31.3 ps at SS, 161.7 / 18.8 ps at FF | scripts/clock_tree.tcl (the recipe of `make tile-clock-check`) on the tile of runs/tile_signoff_9 |
-| top insertion | 595 ps to every register | 581.6 ps at SS (top registers 581.6, tile registers 276.8 + 251.2), 416.2 ps at FF | `make top-clock-check` on the routed top, runs/top_route_5 |
-| top timing, sign-off | 1.0 GHz at SS | setup +35.9 ps at SS, hold +2.6 ps; the run fails electrical, clocks and ir | runs/top_signoff_4 |
-| top static IR drop | 2% (the top's share of 3%) | 2.44% VDD, 2.41% VSS: not met | runs/top_signoff_4 |
-| skew across tiles | 100 ps | 17.6 ps at SS, 14.4 ps at FF | `make top-clock-check`, runs/top_route_5 |
+| top insertion | 595 ps to every register | 565.3 ps at SS (top registers 565.3, tile registers 287.4 + 254.3), 379.9 ps at FF | `make top-clock-check` on the final top, runs/top_signoff_5 (commit db0be12) |
+| top timing, sign-off | 1.0 GHz at SS | setup +25.3 ps at SS, hold +6.2 ps, SIGNOFF PASS (commits db0be12, 2bb4374) | runs/top_signoff_5 |
+| top static IR drop | 2% (the top's share of 3%) | 1.12% VDD, 0.91% VSS (2.44% and 2.41% in runs/top_signoff_4) | sign-off's ir, runs/top_signoff_5 |
+| skew across tiles | 100 ps | 32.2 ps at SS, 29.6 ps at FF | `make top-clock-check`, runs/top_signoff_5 |
 | channels between tiles | at most 10 um | 9.792 (x), 9.984 (y) | `make top-check` |
-| SLVT share | at most 35% of cells | tile 21.3% of 28,265 cells (runs/tile_signoff_9), top 7.4% routed (runs/top_route_3) | scripts/check_placed.py (the recipe of `make tile-final-check`) |
+| SLVT share | at most 35% of cells | tile 21.3% of 28,265 cells (runs/tile_signoff_9), top 13.3% of 50,117 cells (taps left out) after the last ECO round (its stage report, runs/top_signoff_5) | scripts/check_placed.py (the recipe of `make tile-final-check`) |
 | scan chains | at most 400 flops | tile 8 x 364-365, top 16 of at most 381 | scan_chains.rpt of both levels |
-| scan shift | every chain | tile 8 of 8, top 144 of 144 (all tiles gate-level) | `make tile-scan-sim`, `make top-scan-sim`, runs/top_route_5 |
+| scan shift | every chain | tile 8 of 8, top 144 of 144 (all tiles gate-level) | `make tile-scan-sim`, `make top-scan-sim`, runs/top_signoff_5 |
 | four-state run | no unknown control output after reset | tile 5 and top 6 control outputs known | `make tile-xsim`, `make top-xsim` |
 | operand latency | at most 3 cycles, equal on every lane | 2 cycles on every lane and to every MAC | scripts/operand_latency.py on the tile of runs/tile_signoff_9 |
 | pin matching | east at west's offset and layer, south at north's | 114 pairs on the final LEF (runs/tile_signoff_9), 516 across the channels | `make tile-final-check`, `make top-check` |
 | free M6 share | a third of the tile's M6 tracks | the bands (a third) carry no signal metal; 84.9% of M6 tracks carry none | `make tile-final-check`, runs/tile_route_4 |
-| Liberty against flat | within 15 ps | functional mode within 13.4 ps at SS and 11.3 ps at FF on every clocked slack, and within 8.2 ps on the scan-port bounds once the tile's internal clock latency is taken out; shift mode not met (the tiles' `scan_en` pins, up to 173.7 ps on hold at SS) | `make top-flat-compare` on copies of the top of runs/top_route_5 (commit 433e349) |
-| cross-tile setup and hold | met at SS and FF | 48 of 48 links; worst hold 80.1 ps at FF, setup 397.6 ps at SS | `make top-cross-tile`, runs/top_route_5 |
+| Liberty against flat | within 15 ps | functional mode within 14.2 ps at SS and 11.6 ps at FF, shift mode within 11.6 ps at FF; shift mode at SS not met, 15.4 ps on hold at `scan_out[83]` (12 of 31,378 slacks over 15 ps) | `make top-flat-compare` on the final top, runs/top_signoff_5 |
+| cross-tile setup and hold | met at SS and FF | 48 of 48 links; worst hold 57.0 ps at FF, setup 403.7 ps at SS | `make top-cross-tile`, runs/top_signoff_5 |
 | mutants | 26 of 30, 14 of 20 | tile 30/30 and 20/20, top 29/30 and 19/20 (default draw); both top survivors are equivalent | doc/verification_tile.rst, doc/verification.rst |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 95.6% / 98.9% | `signoff --only coverage`, in CI |
 
 Open (signoff/pending, with figures):
 
-- The top is not signed off. Its last whole sign-off run (runs/top_signoff_4) fails
-  electrical (five tile inputs at up to 40.8 ps, fed by the top's own buffers in the
-  channels), clocks (one port register 65.4 ps from the mean, 72 clock pins over 60 ps at
-  TT, all on unclustered strip leaves) and ir (2.44% on VDD north of the last pad row,
-  2.41% on VSS at row ends beside an SRAM, against 2%). The fixes are in the flow; the top
-  that carries them and the signed-off tile has not reached sign-off yet.
-- Liberty against flat timing passes in both modes on copies of the top of
-  runs/top_route_5 (func within 13.4 ps, shift within 14.3 ps at SS; runs/top_flat_1),
-  which is thin in shift, and has not been run on the top that sign-off will judge.
-- The rail stacks of the top's grid block about a fifth of the M3 and M5 tracks in the
-  strips (a 15-cut V2 array, 0.53 um wide, at each rail under each M7 strap), and the
-  detailed route's first pass takes about twice as long as on the earlier grid. Stacks of
-  at most 8 cuts would halve that blockage; OpenROAD's static analysis of the same
-  placement read them 4 to 8% worse in drop, and sign-off's ir has not judged either.
-- The leaf balance of the top's register trees adds about 2,700 clock buffers. On the
-  global route's estimate of runs/top_route_7, the top registers' latest arrival at SS is
-  608.2 ps against the 595 ps insertion limit, in the skew stages of the north strip's east
-  half; no extraction of that top exists.
+- Liberty against flat timing in the shift mode at SS: 15.4 ps against 15 ps on the hold
+  of `scan_out[83]`, 12 of 31,378 slacks over, all 10 named ones hold at top scan outputs
+  and at the scan_out pins of tiles (2, 2) and (3, 0) (runs/top_signoff_5). The model
+  reads those holds 15 ps optimistic; the cause is not traced yet.
+- The project's flat sessions read absolute slacks below zero that sign-off's slack check
+  of the same top does not: setup -15.2 ps at `a_lane_data[128]` and hold -31.3 ps at SS
+  in the functional mode, hold -29.0 ps at `scan_out[64]` at FF in the shift mode, on both
+  the flat and the model side. The comparison judges only differences; why those sessions
+  constrain the ports more tightly than sign-off was not looked into.
+- The detailed route of the top takes 2 h 44 min on 14 threads: after 65 violations at
+  the 3rd pass, four to six M3 spacing violations between signal nets and VSS held it
+  through 57 more passes, and the first stubborn-tile pass took the router to 47.7 GB on
+  this 47 GB machine (a swap file kept it alive; runs/top_signoff_5). The rail stacks'
+  V2 arrays (runs/top_grid_probe_1) are the likely cause; not yet confirmed.
+- `make signoff` has not finished in one go from an empty build folder. Its parts, each
+  measured: the tile about 1 hour, the top's stages to global route 52 minutes, its
+  detailed route 2 h 44 min, the two ECO rounds 16 minutes, the final stage 4 minutes,
+  and the top's sign-off about 2 hours (runs/top_signoff_5): about 7.3 hours, over the
+  six-hour goal. The run of record took the top from its global route.
+- On the global route's estimate the clock reads 83 ps slower at SS than extracted
+  (648.7 against 565.3 ps to the latest top register), so the tree is balanced on figures
+  that are 15% slow; the shift mode's hold repair at global route costs the functional
+  setup about 19 ps; the tree stage's hold repair still inserts about 4,600 buffers.
 - The hold ECO cannot move a new cell whose pins lie under held wires; it stops and names
   the cell, which an `ECO_EDIT` then moves (runs/top_eco_2).
-- `make signoff` has not finished in one go. From an empty build folder it takes about
-  1 hour for the tile, about 3.5 hours of top stages (22 minutes of them in the tree and
-  most of the rest in the detailed route) and about 2.2 hours for the top's sign-off,
-  beyond six hours.
 
 ## Hand-off of the tile
 
