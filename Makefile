@@ -48,13 +48,23 @@ top-built: tile-views
 signoff-top: signoff-tile top-built
 	$(SIGNOFF) run signoff/gmme_top.toml $(SIGNOFF_ARGS)
 
-own-checks: top-built
-	$(MAKE) --no-print-directory tile-check tile-check-case tile-target-checks tile-target-cases \
+# Each group goes on past a failing check (make -k), so that one miss leaves the rest run.
+.PHONY: own-checks-quick own-checks-flat handoff
+own-checks: own-checks-quick own-checks-flat
+
+own-checks-quick: top-built
+	$(MAKE) -k --no-print-directory tile-check tile-check-case tile-target-checks tile-target-cases \
 		top-check top-check-case top-clock-check top-tile-inputs top-tile-inputs-case \
 		tile-scan-sim tile-scan-case top-scan-sim top-scan-case \
 		tile-xsim tile-xsim-case top-xsim top-xsim-case
+
+own-checks-flat: top-built
 	$(MAKE) --no-print-directory top-flat CORNER=SS
 	$(MAKE) --no-print-directory top-flat CORNER=FF
-	$(MAKE) --no-print-directory top-flat-compare top-cross-tile top-flat-case
+	$(MAKE) -k --no-print-directory top-flat-compare top-cross-tile top-flat-case
 
-signoff: signoff-top own-checks
+# The hand-off views of both levels, from the final databases of this make
+handoff: top-built
+	$(MAKE) --no-print-directory views
+
+signoff: signoff-top own-checks handoff

@@ -18,7 +18,7 @@ add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch
 add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch \
     -spacing [expr {$m9_strap_pitch / 2 - $m9_strap_width}] -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -max_columns $rail_stack_max_columns
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 

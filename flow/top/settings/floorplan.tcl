@@ -43,3 +43,11 @@ set m9_strap_width 1.6
 set m9_strap_pitch 6.25
 set m6_m7_cut_pitch {0.078 0.078}
 set m8_m9_cut_pitch {0.114 0.114}
+# The rail stacks from M2 to M7 are capped at 4 cut columns. pdngen's full arrays (15 V2
+# cuts, an M3 landing 0.522 um wide across 14 vertical M3 tracks at every rail crossing
+# under an M7 strap) blocked about a fifth of the strips' M3 tracks (runs/top_grid_probe_1),
+# and the detailed route of runs/top_signoff_5 spent its passes after the 3rd, two thirds of
+# its 2 h 44 min, on 4 to 6 M3 spacing violations between signal nets and VSS. At 4 columns
+# the V2 array is 0.136 um wide; OpenROAD's own drop estimate rose by 14% (VDD) and 8% (VSS)
+# of its value in that probe, against sign-off's 1.12% and 0.91% at the full arrays.
+set rail_stack_max_columns 4
