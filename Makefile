@@ -13,6 +13,7 @@ include flow/tile.mk
 -include model/model.mk
 -include flow/checks.mk
 -include flow/views.mk
+-include flow/proofs.mk
 
 # Mutants of both benches
 .PHONY: tile-mutants top-mutants
@@ -30,7 +31,7 @@ CI_OPERAND := OPERAND_DB=build/gmme_tile/global.odb
 ci-operand: build/gmme_tile/global.odb
 	$(MAKE) --no-print-directory tile-operand-check tile-operand-check-case $(CI_OPERAND)
 
-test: tile-ci top-ci ci-operand tile-mutants top-mutants
+test: tile-ci top-ci ci-operand top-fold-proof top-fold-proof-case tile-mutants top-mutants
 
 # Both levels from a clean checkout to GDS, the whole sign-off of each, and the project's
 # own checks of the targets that signoff does not measure. The top is built by a make of

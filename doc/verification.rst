@@ -761,17 +761,22 @@ are kept:
      - why no legal input shows it
    * - default, 4
      - fold tree, level 5 counter 6, bit 4 of ``y & z`` stuck at 0
-     - Equivalent. Bit 4 of the counter's inputs depends only on 21 bits of
-       the partial (bit 80 and bits 0 to 4 of bytes 11 to 14), and the mutant
-       needs x = 0, y = z = 1 there. Clearing every other bit keeps a partial
-       below M_p, so we enumerated all 2^21 values of those bits, with the
-       rest at 0, on a Python copy of the present tree and each pass's
-       weights. Passes 4, 7, 8, 12 and 13 have 65,536 such values each, and
-       every one is at least M_p. The partial read in pass p is below M_p,
-       which the Garner recurrence guarantees (pass 0 reads 0), so no legal
-       input reaches the changed bit. This agrees with the earlier Yosys
-       ``sat`` proof on the fold before its weights were registered. The
-       enumeration is not kept in the repository.
+     - Equivalent. The mutant changes the counter's majority bit 4 only where
+       x = 0 and y = z = 1 there, and bit 4 of x, y and z depends only on 18
+       bits of the partial (bits 0 to 2 of byte 11 and bits 0 to 4 of bytes
+       12 to 14). The partial read in pass p is below M_p, which the Garner
+       recurrence guarantees (pass 0 reads 0), and no such partial reaches
+       that combination. ``make top-fold-proof`` proves this on the RTL by
+       k-induction in a few seconds: ``scripts/fold_proof.py`` writes a copy
+       of the fold with that bit at 0 into the proof folder, and
+       ``tb/gmme_fold_miter.sv`` compares it with ``gmme_recon_fold`` under
+       sby, with the partial of every pass below M_p and the clock, reset
+       and read valid left free. A timeout, an unknown result or a tool
+       error fails it. ``make top-fold-proof-case`` repeats it with the bound
+       M_(p+1) (``tests/cases/fold_bound_next_pass.txt``) and must find
+       x = 0, y = z = 1 at that bit in pass 13. The smallest partial that
+       reaches the bit is 11.8 M_13, so a bound of 2 M_p would still pass.
+       Both run in CI.
    * - default, 108
      - tile (3,3) reducer, ``advance`` reduced to ``out_ready``
      - Equivalent at the ports. The reducer then stops with an empty

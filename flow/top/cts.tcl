@@ -309,7 +309,15 @@ proc region_path {region root_x root_y} {
             lappend points {*}[spaced $x [lindex $::channel_ys 0] $root_x [lindex $::channel_ys 0]]
         }
         south {
-            lappend points [list $x [lindex $::channel_ys 3]] [list $x $root_y]
+            # The hop nets are held from the clock-net repair, and the vertical channels
+            # have no rows, so a drop to the band's root longer than the repair's wire
+            # limit gets a repeater in the band's top row.
+            set channel_y [lindex $::channel_ys 3]
+            lappend points [list $x $channel_y]
+            if {$channel_y - $root_y > $::clock_max_wire_length} {
+                lappend points [list $x [expr {$::south_band - $::band_repeater_inset}]]
+            }
+            lappend points [list $x $root_y]
             lappend points {*}[spaced $x $root_y $root_x $root_y]
         }
         default {

@@ -33,6 +33,7 @@ set leaf_tolerance_ps 6.0
 # Clock wires are buffered at this length on placement estimates, which read them 10 to
 # 20% shorter than the global route does, so that the global route's 151 um holds.
 set clock_max_wire_length 120
+set band_repeater_inset 2.0
 set clock_wire_layer M5
 set tile_tree_rise 5.0
 set clock_root_inset 4.0
