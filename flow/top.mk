@@ -114,15 +114,18 @@ $(TOP)/groute.odb: $(TOP)/groute_func.odb
 $(TOP)/route.odb: $(TOP)/groute.odb
 	$(call run,env ROUTE_STEP=detail $(subst -threads $(TOP_THREADS),-threads $(TOP_ROUTE_THREADS),$(TOP_OPENROAD)) flow/top/route.tcl,$(TOP)/logs/route.log)
 
-# Hold ECO on the routed database, one round a mode (flow/top/eco.tcl): func from the
-# detailed route, then shift (the reset pins' removal with test_mode high, which the
+# ECO on the routed database (flow/top/eco.tcl): the port registers' clock, then hold one
+# round a mode, func and then shift (the reset pins' removal with test_mode high, which the
 # flow's repairs under the functional SDC never see). Each round routes only the nets
 # that its new cells touch, with every other wire held as special wiring, and fails if
 # any held wire changes or any router violation is left.
 $(TOP)/eco.inputs: FORCE
 	$(call stamp,flow/top/eco.tcl scripts/eco_wires.tcl $(TOP_LATE) $(call top_settings,route),$(TOOL_VERSIONS))
 
-$(TOP)/eco_func.odb $(TOP)/eco_func.spef &: $(TOP)/route.odb $(TOP)/eco.inputs
+$(TOP)/eco_clock.odb $(TOP)/eco_clock.spef &: $(TOP)/route.odb $(TOP)/eco.inputs
+	$(call run,env ECO_MODE=clock $(TOP_OPENROAD) flow/top/eco.tcl,$(TOP)/logs/eco_clock.log)
+
+$(TOP)/eco_func.odb $(TOP)/eco_func.spef &: $(TOP)/eco_clock.odb $(TOP)/eco_clock.spef $(TOP)/eco.inputs
 	$(call run,env ECO_MODE=func $(TOP_OPENROAD) flow/top/eco.tcl,$(TOP)/logs/eco_func.log)
 
 $(TOP)/eco_shift.odb $(TOP)/eco_shift.spef &: $(TOP)/eco_func.odb $(TOP)/eco_func.spef $(TOP)/eco.inputs

@@ -1,5 +1,5 @@
-# gmme_top hold ECO on the routed database, one mode a round (ECO_MODE=func or shift)
-# The func round starts from the detailed route, the shift round from the func round.
+# gmme_top ECO on the routed database: the port registers' clock, then hold one mode a round
+# (ECO_MODE=clock, func or shift, each round starting from the one before).
 # Each round reads the previous round's extracted parasitics and one mode's SDC, adds hold
 # buffers where that mode misses (or nearly misses) hold or removal, legalises them with
 # every other cell locked, routes the touched nets again with every other wire held as it
@@ -12,16 +12,20 @@ source scripts/eco_wires.tcl
 set start_time [clock milliseconds]
 set mode $::env(ECO_MODE)
 switch -- $mode {
-    func {
+    clock {
         set sdc $sdc_func
         set start route
+    }
+    func {
+        set sdc $sdc_func
+        set start eco_clock
     }
     shift {
         set sdc $sdc_shift
         set start eco_func
     }
     default {
-        error "eco: ECO_MODE is func or shift, not $mode"
+        error "eco: ECO_MODE is clock, func or shift, not $mode"
     }
 }
 set stage eco_$mode
@@ -78,6 +82,27 @@ foreach corner $timing_corners {
     lappend lines [format "%-28s %.1f" before_setup_wns_${corner}_ps [sta::worst_slack -max -scene $corner]]
 }
 step_done timing
+
+# Hold misses on the extracted view
+# The resizer times its hold repair on its own wire estimates, not on the parasitics read
+# above. On the top of runs/top_signoff_6 it read a scan input 20 ps better than the
+# extraction and left it at -4.2 ps at FF, so this stage lists the endpoints from the
+# extraction and buffers them itself.
+proc hold_misses {margin} {
+    set misses {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+            -unique_paths_to_endpoint -slack_max $margin] {
+        set pin [get_property $path_end endpoint]
+        set slack [get_property $path_end slack]
+        set name [get_full_name $pin]
+        if {![dict exists $misses $name] || $slack < [lindex [dict get $misses $name] 1]} {
+            dict set misses $name [list $pin $slack]
+        }
+    }
+    return $misses
+}
+set hold_misses [hold_misses $eco_hold_margin_ps]
+puts "eco: [dict size $hold_misses] endpoints under $eco_hold_margin_ps ps of hold on the extracted view"
 
 # Cells, pins and wires before the edit
 set before {}
@@ -159,14 +184,115 @@ proc end_global_route {} {
 }
 
 # Edit
+# New cells stand back from the core's edge, where the ports' buffers and their hold
+# chains crowd and a new cell's pins could not be reached past the held wires.
+set core [$block getCoreArea]
+set keepout [expr {round($eco_edge_keepout_um * $dbu)}]
+proc eco_location {inst} {
+    lassign [$inst getLocation] x y
+    set x [expr {min(max($x, [$::core xMin] + $::keepout), [$::core xMax] - $::keepout)}]
+    set y [expr {min(max($y, [$::core yMin] + $::keepout), [$::core yMax] - $::keepout)}]
+    return [list $x $y]
+}
+
+# A chain of count new buffers ahead of an instance's input pin
+proc buffer_chain {iterm master count prefix} {
+    lassign [eco_location [$iterm getInst]] x y
+    set previous [$iterm getNet]
+    $iterm disconnect
+    for {set index 0} {$index < $count} {incr index} {
+        set number $::added
+        set buffer [odb::dbInst_create $::block $master ${prefix}_$number]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $::block ${prefix}_net_$number]
+        if {$prefix eq "eco_clock"} {
+            $net setSigType CLOCK
+        }
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $net
+        set previous $net
+        incr ::added
+    }
+    $iterm connect $previous
+}
+
 global_route -start_incremental -allow_congestion
+set added 0
 if {[info exists ::env(ECO_EDIT)]} {
     # A hand edit in place of the repair, for a small change or a test of this stage
     source $::env(ECO_EDIT)
+} elseif {$mode eq "clock"} {
+    # Registers on port paths must see the clock within 50 ps of the mean arrival at every
+    # register (the specification's port skew, 5% of the period). The strips' trees are
+    # balanced on placement estimates of the clock wires, whose error differs from group
+    # to group (runs/top_signoff_6: the west strip's free group 53 ps early at SS once
+    # extracted), so a port register that the extraction puts more than the target ahead
+    # of the mean gets delay buffers on its clock pin, if its launch paths can give it.
+    set port_registers {}
+    foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set pin [get_property $path_end endpoint]
+        if {![$pin is_top_level_port]} {
+            dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    foreach path_end [find_timing_paths -to [all_outputs] -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+        set pin [get_property $path_end startpoint]
+        if {![$pin is_top_level_port]} {
+            dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    lassign [::clock_arrival::measure core_clk] clock_name latencies means
+    set mean [expr {[dict get $means $eco_clock_corner] * 1e12}]
+    set master [[ord::get_db] findMaster $eco_clock_buffer]
+    set delayed 0
+    set early_count 0
+    dict for {pin corners} $latencies {
+        set name [get_full_name [$pin instance]]
+        if {![dict exists $port_registers $name]} {
+            continue
+        }
+        set early [expr {$mean - [dict get $corners $eco_clock_corner] * 1e12}]
+        if {$early <= $eco_port_skew_target_ps} {
+            continue
+        }
+        incr early_count
+        set count [expr {int(ceil(($early - $eco_port_skew_target_ps) / $eco_clock_buffer_slow_ps))}]
+        set launch [tcl::mathfunc::min {*}[lmap output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+            get_property $output slack_max}]]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$launch < $count * $eco_clock_buffer_slow_ps * 1.5 + $eco_hold_margin_ps} {
+            puts [format "eco: %s left %.1f ps ahead of the mean (launch setup %.1f ps)" $name $early $launch]
+            continue
+        }
+        buffer_chain $iterm $master $count eco_clock
+        incr delayed
+        puts [format "eco: %s %.1f ps ahead of the mean clock, %d delay buffers" $name $early $count]
+    }
+    puts [format "eco: mean clock arrival %.1f ps at %s, %d port registers, %d over %.0f ps ahead, %d delayed" \
+        $mean $eco_clock_corner [dict size $port_registers] $early_count $eco_port_skew_target_ps $delayed]
 } else {
-    # New nets have no parasitics until the extraction at the end of the round, so the
-    # repair sees them without wire and, if anything, adds delay to spare.
-    repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_buffer_pct
+    # A chain of hold buffers ahead of each listed endpoint pin, enough to bring it to the
+    # margin at the buffer's fast-corner delay, as long as the pin's setup slack covers the
+    # chain at the slow corner. A port, or a pin without that setup slack, is left and named.
+    set master [[ord::get_db] findMaster $eco_hold_buffer]
+    set buffered 0
+    dict for {name entry} $hold_misses {
+        lassign $entry pin slack
+        set count [expr {int(ceil(($eco_hold_margin_ps - $slack) / $eco_hold_buffer_fast_ps))}]
+        set setup [get_property $pin slack_max]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $count > $eco_hold_chain_max
+                || $setup < $count * $eco_hold_buffer_slow_ps + $eco_hold_margin_ps} {
+            puts [format "eco: %s left at %.1f ps of hold (setup %.1f ps, %d buffers wanted)" $name $slack $setup $count]
+            continue
+        }
+        buffer_chain $iterm $master $count eco_hold_$mode
+        incr buffered
+    }
+    puts "eco: $added hold buffers ahead of $buffered endpoints"
 }
 step_done edit
 
