@@ -6,6 +6,7 @@
 # was, and extracts. OpenSTA loads one SDC a session, so the two modes take two rounds.
 source flow/common/settings.tcl
 source flow/top/settings.tcl
+source flow/top/settings/eco.tcl
 source flow/top/corners.tcl
 source scripts/eco_wires.tcl
 

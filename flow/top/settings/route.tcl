@@ -17,23 +17,3 @@ set groute_iterations 50
 set route_setup_floor_ps -30
 set droute_end_iteration 64
 set rcx_rules $platform_dir/rcx_patterns.rules
-
-# ECO
-# Hold is brought to the 10 ps that the route stage leaves to the ECO, on extracted
-# parasitics, by chains of hold buffers ahead of the endpoints. A buffer's delay at a light
-# load is taken low at FF, to size the chain, and high at SS, to check the pin's setup
-# slack. With every other wire held, a violation that ten router passes leave needs a cell
-# moved, and each later pass over the stubborn tiles takes about two minutes on the top.
-set eco_hold_margin_ps 10
-set eco_hold_buffer BUFx2_ASAP7_75t_R
-set eco_hold_buffer_fast_ps 8.0
-set eco_hold_buffer_slow_ps 30.0
-set eco_hold_chain_max 4
-set eco_edge_keepout_um 5.0
-# Port registers are brought within this of the mean clock arrival at SS, against the
-# specification's 50 ps, by delay buffers of about this much each on their clock pins.
-set eco_clock_corner SS
-set eco_port_skew_target_ps 40.0
-set eco_clock_buffer BUFx4f_ASAP7_75t_SL
-set eco_clock_buffer_slow_ps 12.0
-set eco_route_iterations 10
