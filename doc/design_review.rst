@@ -99,7 +99,7 @@ counts per edge and the IR-drop split.
        0 ps.
      - The cross-tile timing script (``make top-cross-tile``) at SS and FF on
        flat timing of the final top: all 48 neighbour links pass, worst hold
-       57.0 ps at FF and worst setup 403.7 ps at SS (runs/top_signoff_5).
+       46.4 ps at FF and worst setup 393.2 ps at SS (runs/top_signoff_6).
    * - DR-9
      - serious
      - A core reset finds A's skid buffer holding the last beat of block n
@@ -138,9 +138,9 @@ counts per edge and the IR-drop split.
        tile's workload power at its M6 supply pins, and fails if a tile has
        no current.
      - The top's sign-off ir check, which adds each tile instance's own
-       sign-off power (11.32 mW, runs/tile_signoff_9) at its supply pins, in
-       229.4 mW for the top; drop 1.12% on VDD and 0.91% on VSS
-       (runs/top_signoff_5).
+       sign-off power (11.32 mW, runs/tile_signoff_9 and again in
+       runs/top_signoff_6) at its supply pins, in 229.3 mW for the top;
+       drop 0.96% on VDD and 0.97% on VSS (runs/top_signoff_6).
    * - DR-13
      - minor
      - After a cfg reset alone the cfg copy of the core state reads 'in

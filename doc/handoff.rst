@@ -168,7 +168,7 @@ Building the views
 date (the ``make tile-views`` targets), then builds the folders in a make of
 its own, because ``flow/top.mk`` picks the tile's views when make starts. Any
 database older than its inputs is rebuilt first, the top's layout included.
-Each Liberty corner of the top takes 5 to 6 minutes on 4 threads, and the
+Each Liberty corner of the top takes 2 to 6 minutes on 4 threads, and the
 abstract under a minute. The settings are:
 
 .. list-table::
@@ -204,6 +204,17 @@ the ``views`` folder, the top's ``final.odb``, ``final.gds``, ``final.v`` and
 Content stamps in ``VIEWS_DIR/work`` hold the scripts, the constraints, the
 settings and the source paths, so the views are rebuilt when any of those
 change, and not when only their dates do.
+
+Views of release 1.0
+--------------------
+
+The views of release 1.0 were built by ``make signoff`` (runs/top_signoff_6), which
+ends with ``make views``. The top's folder comes from ``build/gmme_top/final.odb``
+written at commit cea4a9e (SHA-256 ``e6a15e20...``), the tile's from
+``build/gmme_tile/final.odb`` written at commit b524733 (SHA-256 ``85a0985d...``),
+whose tile inputs are those of cea4a9e. Each ``MANIFEST.txt`` gives the full checksums.
+The top's Liberty corners took 144, 161 and 121 s at SS, TT and FF on 4 threads, and the
+abstract 17 s.
 
 Manifest and checks
 -------------------

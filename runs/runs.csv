@@ -49,3 +49,9 @@ top_route_8,2026-12-23,c75c90a,top,groute,-18.3,-18.3,10.9,0,n/a,112540.0,61.26
 top_signoff_5,2026-12-23,daf8071,top,route,25.3,0.0,-18.0,0,0,112540.0,61.26
 top_signoff_5,2026-12-23,db0be12,top,eco_func,25.3,0.0,6.2,n/a,0,112541.5,61.26
 top_signoff_5,2026-12-23,db0be12,top,eco_shift,772.8,0.0,11.1,n/a,0,112541.6,61.26
+top_signoff_6,2026-12-23,b524733,tile,signoff,10.1,0.0,13.4,0,0,3778.1,62.15
+top_signoff_6,2026-12-24,cea4a9e,top,route,32.4,0.0,-14.4,0,0,112532.1,61.25
+top_signoff_6,2026-12-24,cea4a9e,top,eco_clock,32.4,0.0,-14.4,n/a,0,112532.9,61.25
+top_signoff_6,2026-12-24,cea4a9e,top,eco_func,32.4,0.0,10.4,n/a,0,112534.9,61.26
+top_signoff_6,2026-12-24,cea4a9e,top,eco_shift,775.3,0.0,11.3,n/a,0,112535.4,61.26
+top_signoff_6,2026-12-24,cea4a9e,top,signoff,32.4,0.0,6.8,0,0,112535.4,61.26

@@ -1,0 +1,93 @@
+Gallarate-MME release 1.0
+=========================
+
+Gallarate-MME computes a 16 x 32 block of an FP64 matrix product exactly with
+int8 arithmetic on residues. Release 1.0 is the hardened top ``gmme_top``
+(405.972 x 457.110 um on ASAP7, 1.0 GHz at SS, 0.63 V, 100 C) with its 16
+copies of the hardened tile ``gmme_tile`` (82.944 x 77.760 um), and the views
+that the accelerator's owner needs to place the top 64 times on the die.
+
+The figures below come from ``make -k -j4 signoff SIGNOFF_ARGS="--record -j 12"`` on a
+clean checkout from an empty build folder, whose last make ran at commit cea4a9e
+(runs/top_signoff_6).
+
+Delivered
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+   * - RTL, frozen at commit 62c1396
+     - ``rtl/``
+   * - constraints of both levels, functional and scan shift modes
+     - ``constraints/``
+   * - the flow from RTL to GDS, ECO rounds included
+     - ``flow/``, driven by ``make``
+   * - testbenches, reference model and test cases
+     - ``tb/``, ``model/``, ``tests/cases/``
+   * - sign-off configurations and the specification's limits
+     - ``signoff/``
+   * - the tile's views: GDS, LEF abstract, Liberty at SS, TT and FF, pin-order
+       file, netlist, SPEF, SDC of each mode
+     - ``build/views/gmme_tile`` from ``make views``
+   * - the top's views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist,
+       SPEF, SDC of each mode
+     - ``build/views/gmme_top`` from ``make views``
+   * - integration notes, hand-off views, verification and design review
+     - ``doc/``
+
+Nothing built is kept in the repository. ``make signoff`` rebuilds both levels
+from a clean checkout, runs the sign-off of each and the project's own checks,
+and writes both view folders. Each folder's ``MANIFEST.txt`` names the
+database and the commit that its files come from (Gallarate-MME hand-off
+views, section Manifest and checks).
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - result
+     - run
+   * - ``gmme_tile``
+     - SIGNOFF PASS: setup +10.1 ps at SS, hold +13.4 ps at FF, outputs at 15.1 ps
+       against 20 ps
+     - runs/tile_signoff_9, again in runs/top_signoff_6
+   * - ``gmme_top``
+     - SIGNOFF PASS: setup +32.4 ps at SS, hold +6.8 ps, drop 0.96% on VDD and
+       0.97% on VSS, 229.3 mW
+     - runs/top_signoff_6
+
+The project's own checks pass on the same databases: insertion 566.5 ps at SS against
+595 ps, skew across tiles 43.8 ps, every tile input within 40 ps, Liberty within 14.3 ps
+of flat timing in both modes at SS and FF, 48 of 48 links between tiles, every scan
+chain flushed, and no unknown control output after reset. The README's table gives
+every target with its figure and run.
+
+Open items
+----------
+
+- The signed-off build took three makes from an empty folder, each stopped by a fault
+  of the flow that the next commit fixed. One make without a stop has not been run.
+- The tree stage's hold repair and the balance of the trees still work on placement
+  estimates, which read the clock about 80 ps slow at SS. The ECO rounds on the routed
+  database correct the port registers' clock and the hold that remains.
+- Liberty against flat timing passes with 0.7 ps to spare, and the cause of the
+  0.4 ps miss on an earlier placement was never traced.
+
+Known hazards
+-------------
+
+The kit's ``fakeram_256x128`` has a typical Liberty view only and an empty
+layout. The top times it at every corner with 10% derates, and its GDS holds
+an empty SRAM cell, so the paths into and out of the SRAMs, the power, the
+IR drop and DRC and LVS inside the SRAM outlines are estimates. The grid's M4
+via enclosures stand alone where the SRAM's pins would be.
+
+Four-state simulation runs on the netlists only, because Icarus cannot read
+the package's unpacked parameter array (Gallarate-MME verification, section
+Four-state check).
