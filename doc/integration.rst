@@ -410,36 +410,32 @@ found that register 65.4 ps after the mean of the port registers at SS, against 
 (runs/top_signoff_4). The leaf buffers and the leaf balance above were added after that
 run.
 
-The top of runs/top_route_6 (on the tile of runs/tile_route_5) is the first with the new
-tree, and it has not been routed yet. Its figures are estimates from placement and from
-the global route. In runs/top_route_5 extraction read the latest register 62 ps earlier
-than the global route's estimate (581.6 against 643.4 ps). The leaves of each group in
-the strips and the south band lie within 13 to 21 ps of each other at SS on placement
-estimates, after 2,715 delay buffers ahead of 681 leaves, and the spread of the top's own
-registers at global route fell from 140 to 48 ps:
+The signed-off top (runs/top_signoff_6) has the leaf balance of runs/top_route_6 and an
+ECO round that delays the clock of port registers that extraction puts more than 40 ps
+ahead of the mean (5 registers). Its figures from ``make top-clock-check`` on the final
+database and its extraction, late with the 5% derate:
 
 .. list-table::
    :header-rows: 1
 
    * - figure (ps)
-     - estimate, runs/top_route_6
-     - routed, ``make top-clock-check``
-   * - top's own registers at SS
-     - 517.4 to 553.1 (mean 536.0) on placement, 533.3 to 581.0 (mean 555.0) on the
-       global route
-     - not measured yet
-   * - tile registers at SS
-     - 534.0 to 548.0 on the global route
-     - not measured yet
-   * - insertion at SS
-     - 581.0 on the global route
-     - not measured yet
-   * - insertion at FF
-     - not estimated
-     - not measured yet
-   * - skew across tiles at SS and FF
-     - not estimated
-     - not measured yet
+     - SS
+     - FF
+   * - top's own registers
+     - 453.8 to 566.5 (mean 519.1)
+     - up to 380.5
+   * - tile clock pins
+     - 253.9 to 297.7
+     - 186.4 to 227.4
+   * - insertion, top pin to every register
+     - 566.5, against 595
+     - 383.6
+   * - skew across tiles
+     - 43.8
+     - 41.0
+
+Sign-off found every port register within 50 ps of the mean arrival at SS. The figures
+in the table further up are those of the earlier top of runs/top_route_5.
 
 The block's timing model carries the insertion delay in every arc, because its clocks
 are propagated through the built trees. The die's tree must therefore deliver
