@@ -120,7 +120,7 @@ $(TOP)/route.odb: $(TOP)/groute.odb
 # that its new cells touch, with every other wire held as special wiring, and fails if
 # any held wire changes or any router violation is left.
 $(TOP)/eco.inputs: FORCE
-	$(call stamp,flow/top/eco.tcl scripts/eco_wires.tcl $(TOP_LATE) $(call top_settings,route) flow/top/settings/eco.tcl,$(TOOL_VERSIONS))
+	$(call stamp,flow/top/eco.tcl flow/top/hold_list.tcl scripts/eco_wires.tcl $(TOP_LATE) $(call top_settings,route) flow/top/settings/eco.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/eco_clock.odb $(TOP)/eco_clock.spef &: $(TOP)/route.odb $(TOP)/eco.inputs
 	$(call run,env ECO_MODE=clock $(TOP_OPENROAD) flow/top/eco.tcl,$(TOP)/logs/eco_clock.log)

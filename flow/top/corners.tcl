@@ -46,6 +46,37 @@ proc read_timing {database parasitics {sdc ""}} {
     estimate_parasitics $parasitics
     read_sdc $sdc
     set_max_fanout $::max_fanout [current_design]
+    check_clocked_registers
+}
+
+# Every register of the top has a clock
+# A register without a clock arrival is left out of every timing check of the session. The
+# kit's clock gates passed no rising edge while held open, which left 5,323 of the top's
+# 5,708 registers without a clock under the shift SDC (runs/top_hold_census_1); the
+# unpacked Liberty now carries the fix (flow/common/liberty.py), and this stops a session
+# that would time without them. The tiles and SRAMs are no registers here.
+proc check_clocked_registers {} {
+    sta::worst_slack -max
+    set macros [::clock_arrival::macros]
+    set count 0
+    set missing {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[[[$pin instance] cell] name] in $macros} {
+            continue
+        }
+        incr count
+        set vertex [lindex [$pin vertices] 0]
+        if {![dict size [::clock_arrival::at_vertex $vertex rise]] && ![dict size [::clock_arrival::at_vertex $vertex fall]]} {
+            lappend missing [get_full_name $pin]
+        }
+    }
+    if {!$count} {
+        error "no register clock pins in the design"
+    }
+    if {[llength $missing]} {
+        error "[llength $missing] of $count register clock pins have no clock, such as [lrange $missing 0 4]"
+    }
+    puts "clocks: all $count register clock pins have a clock"
 }
 
 # Slack and clock arrivals at each corner

@@ -74,6 +74,7 @@ foreach corner $timing_corners {
 # extracted parasitics are in.
 read_sdc $sdc
 set_max_fanout $max_fanout [current_design]
+check_clocked_registers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -84,26 +85,58 @@ foreach corner $timing_corners {
 }
 step_done timing
 
-# Hold misses on the extracted view
+# Hold misses on the extracted view, one corner a session
 # The resizer times its hold repair on its own wire estimates, not on the parasitics read
 # above. On the top of runs/top_signoff_6 it read a scan input 20 ps better than the
 # extraction and left it at -4.2 ps at FF, so this stage lists the endpoints from the
-# extraction and buffers them itself.
+# extraction and buffers them itself. Sign-off times one corner a session, and the port
+# budgets follow the corners loaded, so each corner's endpoints come from a session of its
+# own (flow/top/hold_list.tcl), both corners side by side. An endpoint keeps its worst slack.
 proc hold_misses {margin} {
+    set runs {}
+    foreach corner $::timing_corners {
+        set list $::build_dir/${::stage}_hold_$corner.txt
+        set log $::build_dir/logs/${::stage}_hold_$corner.log
+        file mkdir [file dirname $log]
+        file delete -force $list
+        set command [list env HOLD_CORNER=$corner HOLD_INPUT=$::input HOLD_SDC=$::sdc HOLD_MARGIN=$margin \
+            HOLD_OUT=$list TILE_VIEWS=$::tile_views [info nameofexecutable] -no_init -no_splash -exit \
+            -threads $::eco_list_threads flow/top/hold_list.tcl]
+        lappend runs $corner $list $log [open "|$command >& $log" w]
+    }
     set misses {}
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-            -unique_paths_to_endpoint -slack_max $margin] {
-        set pin [get_property $path_end endpoint]
-        set slack [get_property $path_end slack]
-        set name [get_full_name $pin]
-        if {![dict exists $misses $name] || $slack < [lindex [dict get $misses $name] 1]} {
-            dict set misses $name [list $pin $slack]
+    foreach {corner list log channel} $runs {
+        if {[catch {close $channel} message]} {
+            error "eco: the $corner hold list failed ($log): $message"
         }
+        if {![file exists $list]} {
+            error "eco: the $corner hold list wrote no $list ($log)"
+        }
+        set source [open $list]
+        set lines [lsearch -all -inline -not -exact [split [read $source] "\n"] ""]
+        close $source
+        foreach line $lines {
+            if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+                error "eco: unreadable line in $list: $line"
+            }
+            lassign $line name slack
+            set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+            if {[llength $pin] != 1} {
+                error "eco: $name of the $corner hold list is no single pin here"
+            }
+            if {![dict exists $misses $name] || $slack < [lindex [dict get $misses $name] 1]} {
+                dict set misses $name [list $pin $slack]
+            }
+        }
+        puts "eco: [llength $lines] endpoints under $margin ps at $corner in a session of its own"
     }
     return $misses
 }
-set hold_misses [hold_misses $eco_hold_margin_ps]
-puts "eco: [dict size $hold_misses] endpoints under $eco_hold_margin_ps ps of hold on the extracted view"
+set hold_misses {}
+if {$mode ne "clock"} {
+    set hold_misses [hold_misses $eco_hold_margin_ps]
+    puts "eco: [dict size $hold_misses] endpoints under $eco_hold_margin_ps ps of hold on the extracted view"
+}
 
 # Cells, pins and wires before the edit
 set before {}

@@ -18,3 +18,5 @@ set eco_port_skew_target_ps 40.0
 set eco_clock_buffer BUFx4f_ASAP7_75t_SL
 set eco_clock_buffer_slow_ps 12.0
 set eco_route_iterations 10
+# Threads of each corner's hold-list session; the two run side by side
+set eco_list_threads 6
