@@ -60,3 +60,9 @@ $(LIB_DIR)/inputs: FORCE
 $(LIB_READY): $(LIB_DIR)/inputs
 	$(PYTHON) flow/common/liberty.py --platform $(PLATFORM_DIR) --out $(LIB_DIR)
 	touch $@
+
+# The clock-gate fix of the unpacking takes the open arc's condition and refuses a gate
+# without one (scripts/liberty_gate_case.py on tests/cases/icg_*.lib)
+.PHONY: lib-gate-case
+lib-gate-case:
+	$(PYTHON) scripts/liberty_gate_case.py

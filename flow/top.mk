@@ -180,3 +180,17 @@ top-sources-case: $(TILE)/floorplan.odb
 	@grep "has no M9 strap" $(TOP)/logs/sources_case.log
 
 top-ci: top-fn top-early top-check top-check-case top-sources top-sources-case
+
+# Hold census (an analysis, not a check): the endpoints that the tree stage's hold repair
+# works on, with that stage's hold buffers taken out, and every register's clock arrival
+# on the tree stage's placement estimates against the final extraction
+# (flow/top/hold_census.tcl, scripts/hold_census.py).
+.PHONY: top-hold-census
+TOP_CENSUS := build/checks/hold_census
+top-hold-census: $(TOP)/cts.odb $(TOP)/final.odb $(TOP_ROUTED_SPEF)
+	@mkdir -p $(TOP_CENSUS)
+	env CENSUS_DB=$(TOP)/cts.odb CENSUS_OUT=$(TOP_CENSUS) CENSUS_TAG=cts CENSUS_HOLD=1 \
+		$(OPENROAD) flow/top/hold_census.tcl > $(TOP_CENSUS)/cts.log 2>&1
+	env CENSUS_DB=$(TOP)/final.odb CENSUS_SPEF=$(TOP_ROUTED_SPEF) CENSUS_OUT=$(TOP_CENSUS) CENSUS_TAG=final \
+		$(OPENROAD) flow/top/hold_census.tcl > $(TOP_CENSUS)/final.log 2>&1
+	$(PYTHON) scripts/hold_census.py $(TOP_CENSUS) --extracted final | tee $(TOP_CENSUS)/census.txt

@@ -1,0 +1,31 @@
+/* Written for scripts/liberty_gate_case.py: a clock gate whose open arc has lost its
+   condition, as in a release the unpacking must refuse. Not a kit file. */
+library (gate_case) {
+  cell (ICGx1_CASE) {
+    clock_gating_integrated_cell : latch_posedge_precontrol;
+    pin (GCLK) {
+      direction : output;
+      timing () {
+        related_pin : "CLK";
+        timing_sense : positive_unate;
+        timing_type : combinational_fall;
+      }
+      timing () {
+        related_pin : "CLK";
+        timing_sense : positive_unate;
+        timing_type : combinational_fall;
+        when : "(!ENA * !SE)";
+      }
+      timing () {
+        related_pin : "CLK";
+        timing_sense : positive_unate;
+      }
+    }
+  }
+  cell (BUF_CASE) {
+    pin (Y) {
+      direction : output;
+      function : "A";
+    }
+  }
+}
