@@ -46,6 +46,23 @@ if {[info exists ::env(TILE_VIEWS)]} {
     set tile_views $::env(TILE_VIEWS)
 }
 
+# A round whose detailed route leaves violations beside its new cells starts again once,
+# in a session of its own, with those cells moved (below). ECO_ATTEMPT counts the
+# attempts and ECO_MOVES names the cells to move.
+set attempt 1
+if {[info exists ::env(ECO_ATTEMPT)]} {
+    set attempt $::env(ECO_ATTEMPT)
+}
+set movers {}
+if {[info exists ::env(ECO_MOVES)]} {
+    set channel [open $::env(ECO_MOVES)]
+    set movers [lsearch -all -inline -not -exact [split [read $channel] "\n"] ""]
+    close $channel
+    if {![llength $movers]} {
+        error "eco: $::env(ECO_MOVES) names no cell to move"
+    }
+}
+
 set step_times {}
 set step_start $start_time
 proc step_done {name} {
@@ -330,6 +347,20 @@ if {[info exists ::env(ECO_EDIT)]} {
 }
 step_done edit
 
+# Cells that the first attempt left beside a violation stand eco_retry_rows rows further
+# towards the core's centre, so that their pins come under other tracks.
+foreach name $movers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: $name, to be moved, is not among this round's cells"
+    }
+    lassign [$inst getLocation] x y
+    set step [expr {$eco_retry_rows * round($row_height * $dbu)}]
+    set centre [expr {([$core yMin] + [$core yMax]) / 2}]
+    set y [expr {$y < $centre ? $y + $step : $y - $step}]
+    $inst setLocation $x $y
+    puts "eco: $name moved to $x $y for attempt $attempt"
+}
 set changed [changed_cells]
 legalise $changed
 set new_cells 0
@@ -392,6 +423,7 @@ dict for {name item} $held {
     release_net [$block findNet $name] $item
 }
 step_done detailed_route
+set beside {}
 if {$violations} {
     set margin [expr {2 * round($row_height * $dbu)}]
     foreach violation [route_violations $build_dir/${stage}_drc.rpt $dbu] {
@@ -402,6 +434,9 @@ if {$violations} {
             if {[$cell xMax] + $margin >= $x0 && [$cell xMin] - $margin <= $x1
                     && [$cell yMax] + $margin >= $y0 && [$cell yMin] - $margin <= $y1} {
                 puts "eco: violation of [join $sources] at $box beside [$inst getName] at [$inst getLocation]"
+                if {![dict exists $before [$inst getName]]} {
+                    dict set beside [$inst getName] 1
+                }
             }
         }
     }
@@ -425,6 +460,21 @@ dict for {name signature} $signatures {
 step_done held_check
 if {$held_changed || $violations} {
     write_db $build_dir/${stage}_failed.odb
+    # Violations beside new cells: the round starts again from its input in a new session,
+    # since a second detailed_route here would start from the router's model of the first.
+    # The new cells come out as before, and those beside a violation, with any moved in
+    # this attempt, are moved.
+    if {!$held_changed && $attempt < $eco_attempts && [dict size $beside]} {
+        set moves $build_dir/${stage}_moves_$attempt.txt
+        set channel [open $moves w]
+        puts $channel [join [lsort -unique [concat $movers [dict keys $beside]]] "\n"]
+        close $channel
+        puts "eco: attempt $attempt left $violations violations beside [dict size $beside] new cells;\
+            the round starts again with them moved ($moves)"
+        exec env ECO_ATTEMPT=[expr {$attempt + 1}] ECO_MOVES=$moves [info nameofexecutable] -no_init -no_splash \
+            -exit -threads [ord::thread_count] flow/top/eco.tcl >@ stdout 2>@ stderr
+        exit 0
+    }
     error "eco: $violations detailed-route violations and $held_changed changed held wires after the $mode round"
 }
 

@@ -20,3 +20,8 @@ set eco_clock_buffer_slow_ps 12.0
 set eco_route_iterations 10
 # Threads of each corner's hold-list session; the two run side by side
 set eco_list_threads 6
+# A round whose detailed route leaves violations beside its new cells starts again with
+# those cells this many rows further towards the core's centre, up to eco_attempts in all
+# (runs/top_signoff_7: one short on M2 between a held net and a new hold buffer's net).
+set eco_attempts 2
+set eco_retry_rows 2
