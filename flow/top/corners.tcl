@@ -49,12 +49,13 @@ proc read_timing {database parasitics {sdc ""}} {
     check_clocked_registers
 }
 
-# Every register of the top has a clock
-# A register without a clock arrival is left out of every timing check of the session. The
-# kit's clock gates passed no rising edge while held open, which left 5,323 of the top's
-# 5,708 registers without a clock under the shift SDC (runs/top_hold_census_1); the
-# unpacked Liberty now carries the fix (flow/common/liberty.py), and this stops a session
-# that would time without them. The tiles and SRAMs are no registers here.
+# Every register of the top has its clock's active edge
+# A register whose clock pin sees no active edge is left out of every timing check of the
+# session. The kit's clock gates passed falls only while held open, which left 5,323 of
+# the top's 5,788 registers without a rising clock under the shift SDC
+# (runs/top_hold_census_1); the unpacked Liberty now carries the fix (flow/common/liberty.py),
+# and this stops a session that would time without them. Clock gates, whose output is a
+# clock, and the tiles and SRAMs are no registers here.
 proc check_clocked_registers {} {
     sta::worst_slack -max
     set macros [::clock_arrival::macros]
@@ -64,9 +65,13 @@ proc check_clocked_registers {} {
         if {[[[$pin instance] cell] name] in $macros} {
             continue
         }
-        incr count
         set vertex [lindex [$pin vertices] 0]
-        if {![dict size [::clock_arrival::at_vertex $vertex rise]] && ![dict size [::clock_arrival::at_vertex $vertex fall]]} {
+        set edge [::clock_arrival::active_edge $vertex]
+        if {$edge eq ""} {
+            continue
+        }
+        incr count
+        if {![dict size [::clock_arrival::at_vertex $vertex $edge 1]]} {
             lappend missing [get_full_name $pin]
         }
     }
@@ -74,9 +79,9 @@ proc check_clocked_registers {} {
         error "no register clock pins in the design"
     }
     if {[llength $missing]} {
-        error "[llength $missing] of $count register clock pins have no clock, such as [lrange $missing 0 4]"
+        error "[llength $missing] of $count registers see no active clock edge, such as [lrange $missing 0 4]"
     }
-    puts "clocks: all $count register clock pins have a clock"
+    puts "clocks: all $count registers see their active clock edge"
 }
 
 # Slack and clock arrivals at each corner
