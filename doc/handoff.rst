@@ -205,16 +205,17 @@ Content stamps in ``VIEWS_DIR/work`` hold the scripts, the constraints, the
 settings and the source paths, so the views are rebuilt when any of those
 change, and not when only their dates do.
 
-Views of release 1.0
+Views of release 1.1
 --------------------
 
-The views of release 1.0 were built by ``make signoff`` (runs/top_signoff_6), which
+The views of release 1.1 were built by ``make signoff`` (runs/top_signoff_7), which
 ends with ``make views``. The top's folder comes from ``build/gmme_top/final.odb``
-written at commit cea4a9e (SHA-256 ``e6a15e20...``), the tile's from
-``build/gmme_tile/final.odb`` written at commit b524733 (SHA-256 ``85a0985d...``),
-whose tile inputs are those of cea4a9e. Each ``MANIFEST.txt`` gives the full checksums.
-The top's Liberty corners took 144, 161 and 121 s at SS, TT and FF on 4 threads, and the
-abstract 17 s.
+written at commit 8035fd6 (SHA-256 ``7325e75d...``), the tile's from
+``build/gmme_tile/final.odb`` written at commit 6648472 (SHA-256 ``650f9bc3...``),
+whose tile inputs are those of 8035fd6. Both manifests were written at 8035fd6, and each
+``MANIFEST.txt`` gives the full checksums. The tile's LEF, Liberty, netlist and pin-order
+file have the checksums of release 1.0's. The top's Liberty corners took 164, 180 and
+132 s at SS, TT and FF on 4 threads, and the abstract 21 s.
 
 Manifest and checks
 -------------------

@@ -590,7 +590,12 @@ The test pins act as follows:
 Both clocks shift at 100 MHz (``gmme_top_shift.sdc``), with the port budgets given under
 Ports. The block's timing model covers the functional mode only, so shift timing at the
 die must be taken on the block's netlist and SPEF with the shift SDC (Gallarate-MME
-hand-off views, section Caveats).
+hand-off views, section Caveats). OpenSTA with the kit's ICG views times no register
+behind a clock gate under that SDC: the gate's open arc carries a ``when`` condition that,
+with SE held at 1, stands in for the arc that carries the rise, so the gate passes falls
+only. The flow's own copy of the Liberty takes that condition off (``flow/common/liberty.py``);
+a shift-mode session on the kit's files left 5,323 of the top's 5,788 registers without
+their clock (runs/top_hold_census_1).
 
 ``make top-scan-sim`` holds ``scan_en`` and ``test_mode`` high and both resets released,
 drives both clocks from one 100 MHz clock, traces every chain through the gate-level top

@@ -1,15 +1,32 @@
-Gallarate-MME release 1.0
+Gallarate-MME release 1.1
 =========================
 
 Gallarate-MME computes a 16 x 32 block of an FP64 matrix product exactly with
-int8 arithmetic on residues. Release 1.0 is the hardened top ``gmme_top``
+int8 arithmetic on residues. Release 1.1 is the hardened top ``gmme_top``
 (405.972 x 457.110 um on ASAP7, 1.0 GHz at SS, 0.63 V, 100 C) with its 16
 copies of the hardened tile ``gmme_tile`` (82.944 x 77.760 um), and the views
 that the accelerator's owner needs to place the top 64 times on the die.
 
 The figures below come from ``make -k -j4 signoff SIGNOFF_ARGS="--record -j 12"`` on a
-clean checkout from an empty build folder, whose last make ran at commit cea4a9e
-(runs/top_signoff_6).
+clean checkout from an empty build folder, whose last make ran at commit 8035fd6
+(runs/top_signoff_7).
+
+Changes from release 1.0
+------------------------
+
+- The flow's shift-mode timing sessions time the registers behind the clock gates. The
+  kit's ICG views pass falls only while ``scan_en`` holds a gate open, so those
+  registers had no clock there, and the shift ECO round never saw them: release 1.0's
+  sign-off read +6.8 ps of hold at FF in the shift mode. The flow's copy of the Liberty
+  takes the gates' open-arc condition off, and a top session with an unclocked register
+  stops (runs/top_hold_census_1).
+- The ECO's hold rounds list their endpoints one corner a session, as sign-off times
+  them, and a round whose detailed route leaves a violation beside its new cells starts
+  again once with those cells moved.
+- Hold at FF is now +10.5 ps in both modes. The die, the floorplan, the grid and the RTL
+  are as in release 1.0, and the tile's LEF, Liberty, netlist and pin-order file have the
+  checksums of release 1.0's (its GDS and SPEF were written again and differ; they were
+  not compared further).
 
 Delivered
 ---------
@@ -56,13 +73,13 @@ Sign-off
    * - ``gmme_tile``
      - SIGNOFF PASS: setup +10.1 ps at SS, hold +13.4 ps at FF, outputs at 15.1 ps
        against 20 ps
-     - runs/tile_signoff_9, again in runs/top_signoff_6
+     - runs/tile_signoff_9, again in runs/top_signoff_6 and runs/top_signoff_7
    * - ``gmme_top``
-     - SIGNOFF PASS: setup +32.4 ps at SS, hold +6.8 ps, drop 0.96% on VDD and
-       0.97% on VSS, 229.3 mW
-     - runs/top_signoff_6
+     - SIGNOFF PASS: setup +31.9 ps at SS, hold +10.5 ps at FF in both modes, drop
+       0.96% on VDD and 0.97% on VSS, 229.3 mW
+     - runs/top_signoff_7
 
-The project's own checks pass on the same databases: insertion 566.5 ps at SS against
+The project's own checks pass on the same databases: insertion 567.2 ps at SS against
 595 ps, skew across tiles 43.8 ps, every tile input within 40 ps, Liberty within 14.3 ps
 of flat timing in both modes at SS and FF, 48 of 48 links between tiles, every scan
 chain flushed, and no unknown control output after reset. The README's table gives
@@ -71,13 +88,17 @@ every target with its figure and run.
 Open items
 ----------
 
-- The signed-off build took three makes from an empty folder, each stopped by a fault
-  of the flow that the next commit fixed. One make without a stop has not been run.
-- The tree stage's hold repair and the balance of the trees still work on placement
-  estimates, which read the clock about 80 ps slow at SS. The ECO rounds on the routed
-  database correct the port registers' clock and the hold that remains.
-- Liberty against flat timing passes with 0.7 ps to spare, and the cause of the
-  0.4 ps miss on an earlier placement was never traced.
+- The signed-off build took two makes: one from an empty folder, stopped in the ECO by a
+  router violation that the next commit handles, and one in the folder it left. One make
+  without a stop has not been run.
+- The trees are balanced on placement estimates of the clock wires, whose error differs
+  by up to 40 ps from one group of registers to another at SS. The tree stage's hold
+  repair buffers 7,866 endpoints, the paths without logic (runs/top_hold_census_1). The
+  ECO rounds on the routed database correct the port registers' clock and the hold that
+  remains.
+- Flat timing reads +3.7 ps of hold at FF into one tile input where the tile's Liberty
+  reads +10.5 ps, and Liberty against flat timing passes with 0.7 ps to spare; the cause
+  of a 0.4 ps miss on an earlier placement was never traced.
 
 Known hazards
 -------------

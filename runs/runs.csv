@@ -55,3 +55,6 @@ top_signoff_6,2026-12-24,cea4a9e,top,eco_clock,32.4,0.0,-14.4,n/a,0,112532.9,61.
 top_signoff_6,2026-12-24,cea4a9e,top,eco_func,32.4,0.0,10.4,n/a,0,112534.9,61.26
 top_signoff_6,2026-12-24,cea4a9e,top,eco_shift,775.3,0.0,11.3,n/a,0,112535.4,61.26
 top_signoff_6,2026-12-24,cea4a9e,top,signoff,32.4,0.0,6.8,0,0,112535.4,61.26
+top_signoff_7,2026-12-24,8035fd6,top,eco_func,31.9,0.0,10.5,n/a,0,112535.2,61.26
+top_signoff_7,2026-12-24,8035fd6,top,eco_shift,773.5,0.0,10.5,n/a,0,112535.5,61.26
+top_signoff_7,2026-12-24,8035fd6,top,signoff,31.9,0.0,10.5,0,0,112535.5,61.26
