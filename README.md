@@ -38,8 +38,11 @@ on VSS against the top's 2%, every tile input within the tile's 40 ps at SS, ins
 The build took two makes (runs/top_signoff_7): one from an empty folder at 6648472, which
 stopped in the functional ECO round on one router violation beside two new hold buffers,
 and one in the folder it left at 8035fd6, whose ECO round starts again once with such
-cells moved. Together they took 3 h 05 min. One make from an empty folder at the last
-commit has not been run in one go; its stages, each measured, add up to about 2 h 57 min.
+cells moved. Together they took 3 h 05 min. The last commit that changes the flow,
+c7d9c2e, only makes a session's register-clock check ask for the active edge; on the
+signed-off database it passes in both modes at SS and FF. One make from an empty folder at
+the last commit has not been run in one go; its stages, each measured, add up to about
+2 h 57 min.
 
 Release 1.1 times the flow's shift mode as sign-off does. The kit's clock gates passed
 falls only while `scan_en` held them open, so the flow's shift-mode sessions left the
