@@ -194,3 +194,26 @@ top-hold-census: $(TOP)/cts.odb $(TOP)/final.odb $(TOP_ROUTED_SPEF)
 	env CENSUS_DB=$(TOP)/final.odb CENSUS_SPEF=$(TOP_ROUTED_SPEF) CENSUS_OUT=$(TOP_CENSUS) CENSUS_TAG=final \
 		$(OPENROAD) flow/top/hold_census.tcl > $(TOP_CENSUS)/final.log 2>&1
 	$(PYTHON) scripts/hold_census.py $(TOP_CENSUS) --extracted final | tee $(TOP_CENSUS)/census.txt
+
+# Clock estimates against extraction (an analysis, not a check): every register's and tile
+# clock pin's arrival at SS on the final top, on its extraction and on placement estimates
+# whose clock wires take the flow's layer or each resistance (kohm/um) and capacitance
+# (fF/um) pair of CLOCK_ESTIMATE_RC, group by group (flow/top/clock_estimates.tcl,
+# scripts/clock_estimates.py).
+.PHONY: top-clock-estimates
+TOP_ESTIMATES := build/checks/clock_estimates
+CLOCK_ESTIMATE_RC ?= 0.012_0.145 0.012_0.170 0.020_0.120
+TOP_ESTIMATE_INPUTS := $(TOP)/final.odb flow/top/clock_estimates.tcl flow/top/corners.tcl
+$(TOP_ESTIMATES)/extracted.txt: $(TOP_ESTIMATE_INPUTS) $(TOP_ROUTED_SPEF)
+	$(call run,env ESTIMATE_MODEL=extracted ESTIMATE_DB=$(TOP)/final.odb ESTIMATE_SPEF=$(TOP_ROUTED_SPEF) \
+		ESTIMATE_OUT=$@ $(OPENROAD) flow/top/clock_estimates.tcl,$(TOP_ESTIMATES)/extracted.log)
+$(TOP_ESTIMATES)/layer.txt: $(TOP_ESTIMATE_INPUTS)
+	$(call run,env ESTIMATE_MODEL=layer ESTIMATE_DB=$(TOP)/final.odb ESTIMATE_OUT=$@ \
+		$(OPENROAD) flow/top/clock_estimates.tcl,$(TOP_ESTIMATES)/layer.log)
+$(TOP_ESTIMATES)/rc_%.txt: $(TOP_ESTIMATE_INPUTS)
+	$(call run,env ESTIMATE_MODEL=rc ESTIMATE_R=$(word 1,$(subst _, ,$*)) ESTIMATE_C=$(word 2,$(subst _, ,$*)) \
+		ESTIMATE_DB=$(TOP)/final.odb ESTIMATE_OUT=$@ $(OPENROAD) flow/top/clock_estimates.tcl,$(TOP_ESTIMATES)/rc_$*.log)
+top-clock-estimates: $(TOP_ESTIMATES)/extracted.txt $(TOP_ESTIMATES)/layer.txt \
+		$(foreach rc,$(CLOCK_ESTIMATE_RC),$(TOP_ESTIMATES)/rc_$(rc).txt)
+	$(PYTHON) scripts/clock_estimates.py $(TOP_ESTIMATES)/extracted.txt layer=$(TOP_ESTIMATES)/layer.txt \
+		$(foreach rc,$(CLOCK_ESTIMATE_RC),rc_$(rc)=$(TOP_ESTIMATES)/rc_$(rc).txt) | tee $(TOP_ESTIMATES)/estimates.txt

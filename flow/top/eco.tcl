@@ -1,4 +1,4 @@
-# gmme_top ECO on the routed database: the port registers' clock, then hold one mode a round
+# gmme_top ECO on the routed database: the register groups' and port registers' clock, then hold one mode a round
 # (ECO_MODE=clock, func or shift, each round starting from the one before).
 # Each round reads the previous round's extracted parasitics and one mode's SDC, adds hold
 # buffers where that mode misses (or nearly misses) hold or removal, legalises them with
@@ -257,7 +257,7 @@ proc buffer_chain {iterm master count prefix} {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $::block ${prefix}_net_$number]
-        if {$prefix eq "eco_clock"} {
+        if {$prefix in {eco_clock eco_balance}} {
             $net setSigType CLOCK
         }
         [$buffer findITerm A] connect $previous
@@ -274,6 +274,154 @@ if {[info exists ::env(ECO_EDIT)]} {
     # A hand edit in place of the repair, for a small change or a test of this stage
     source $::env(ECO_EDIT)
 } elseif {$mode eq "clock"} {
+    # Register groups against the tiles
+    # The tree stage balances each group of the top's registers (core_clk_GROUP, the tree
+    # from one root) to the tile registers' mean arrival, on placement estimates of the
+    # clock wires. On the routed top of runs/top_signoff_7 those read the groups 38 to 94 ps
+    # slow at SS, and the H-tree to the tiles 52 ps slow, with an error that differs from
+    # group to group, so that the groups came out of extraction 39 ps ahead of the tiles to
+    # 24 ps behind them. None of the clock wire resistances and capacitances tried took
+    # the spread of that error below 29 ps (runs/top_clock_balance_1): part of it is
+    # routing, such as the H-tree's two nets that run side by side from the centre to the
+    # channel above the last tile row and back, with 9.8 fF between them. So each group is
+    # balanced again here on the extraction: a group more than half a balance buffer ahead
+    # of the tiles gets balance buffers ahead of its root, and one more than half a buffer
+    # behind loses links of its balance chain, as far as the chain goes. A group moves only
+    # by as much as its registers' setup slack at SS allows, and only so far that the hold
+    # round after it can mend what the move takes from hold.
+    set balance_master [[ord::get_db] findMaster $eco_balance_buffer]
+    proc group_of_pin {iterm} {
+        set net [$iterm getNet]
+        for {set seen 0} {$seen < 64} {incr seen} {
+            if {[regexp {^core_clk_(.+)$} [$net getName] -> group]} {
+                return $group
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                return ""
+            }
+            set inst [$driver getInst]
+            set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+            set net [[$inst findITerm $input] getNet]
+            if {$net eq "NULL"} {
+                return ""
+            }
+        }
+        return ""
+    }
+    proc mean {values} {
+        return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    }
+    # The chain of balance links ahead of a group's root, nearest the root first
+    proc balance_chain {group} {
+        set links {}
+        set pin [[$::block findInst clk${group}_root] findITerm A]
+        while 1 {
+            set net [$pin getNet]
+            set driver [[$net getFirstOutput] getInst]
+            if {![regexp "^(clk${group}_balance_\\d+|eco_balance_\\d+)\$" [$driver getName]]
+                    || [llength [$net getITerms]] != 2} {
+                return $links
+            }
+            lappend links $driver
+            set pin [$driver findITerm A]
+        }
+    }
+    # Whether every pin of the list keeps the slack given
+    proc slack_above {pins property floor} {
+        foreach pin $pins {
+            set slack [get_property $pin $property]
+            if {$slack ne "" && $slack ne "INF" && $slack < $floor} {
+                return 0
+            }
+        }
+        return 1
+    }
+
+    set all_latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+    set group_pins {}
+    dict for {pin corners} $all_latencies {
+        set group [group_of_pin [sta::sta_to_db_pin $pin]]
+        if {$group eq ""} {
+            error "eco: [get_full_name $pin] hangs from no register group"
+        }
+        dict lappend group_pins $group $pin
+    }
+    set tile_mean [mean [lmap pin [tile_clock_pins] {
+        expr {[pin_arrival $pin $eco_clock_corner] + [tile_arrival $eco_clock_corner]}}]]
+    set shifts {}
+    set balance_lines {}
+    dict for {group pins} $group_pins {
+        set group_mean [mean [lmap pin $pins {expr {[dict get $all_latencies $pin $eco_clock_corner] * 1e12}}]]
+        set gap [expr {$tile_mean - $group_mean}]
+        set count [expr {min($eco_balance_max, int(round(abs($gap) / $eco_balance_step_ps)))}]
+        set chain [balance_chain $group]
+        if {$gap < 0} {
+            set count [expr {min($count, [llength $chain])}]
+        }
+        # The registers' outputs launch later and their data inputs capture later, by the
+        # step at SS and the fast step at FF, or earlier where the chain is shortened.
+        set outputs {}
+        set inputs {}
+        foreach pin $pins {
+            set inst [$pin instance]
+            foreach other [get_pins -of_objects $inst] {
+                set direction [get_property $other direction]
+                if {$direction eq "output"} {
+                    lappend outputs $other
+                } elseif {$direction eq "input" && ![get_property $other is_clock]} {
+                    lappend inputs $other
+                }
+            }
+        }
+        set hold_floor [expr {$eco_hold_margin_ps - $eco_hold_chain_max * $eco_hold_buffer_fast_ps}]
+        while {$count > 0} {
+            set slow [expr {$count * $eco_balance_step_ps}]
+            set fast [expr {$count * $eco_balance_step_fast_ps}]
+            if {$gap > 0} {
+                set fits [expr {[slack_above $outputs slack_max [expr {$slow + $eco_balance_setup_margin_ps}]]
+                    && [slack_above $inputs slack_min [expr {$hold_floor + $fast}]]}]
+            } else {
+                set fits [expr {[slack_above $inputs slack_max [expr {$slow + $eco_balance_setup_margin_ps}]]
+                    && [slack_above $outputs slack_min [expr {$hold_floor + $fast}]]}]
+            }
+            if {$fits} {
+                break
+            }
+            incr count -1
+        }
+        set root_pin [[$block findInst clk${group}_root] findITerm A]
+        if {$count > 0 && $gap > 0} {
+            foreach item [list [$root_pin getNet] [$root_pin getInst]] {
+                $item setDoNotTouch 0
+            }
+            buffer_chain $root_pin $balance_master $count eco_balance
+            dict set shifts $group [expr {$count * $eco_balance_step_ps}]
+        } elseif {$count > 0} {
+            foreach link [lrange $chain 0 $count-1] {
+                set output [[$link findITerm Y] getNet]
+                set input [[$link findITerm A] getNet]
+                foreach item [list $output $input $link [$root_pin getInst]] {
+                    $item setDoNotTouch 0
+                }
+                $root_pin disconnect
+                odb::dbInst_destroy $link
+                odb::dbNet_destroy $output
+                $root_pin connect $input
+            }
+            dict set shifts $group [expr {-$count * $eco_balance_step_ps}]
+        } else {
+            dict set shifts $group 0.0
+        }
+        set line [format "eco: group %s, %d registers at %.1f ps, %.1f ps from the tiles at %s, chain of %d, %s %d" \
+            $group [llength $pins] $group_mean [expr {-$gap}] $eco_clock_corner [llength $chain] \
+            [expr {$gap > 0 ? "added" : "removed"}] $count]
+        puts $line
+        lappend balance_lines [format "%-28s %+.1f %+d" balance_${group}_ps [expr {-$gap}] \
+            [expr {$gap > 0 ? $count : -$count}]]
+    }
+    puts [format "eco: tile registers at %.1f ps at %s" $tile_mean $eco_clock_corner]
+
     # Registers on port paths must see the clock within 50 ps of the mean arrival at every
     # register (the specification's port skew, 5% of the period). The strips' trees are
     # balanced on placement estimates of the clock wires, whose error differs from group
@@ -295,8 +443,16 @@ if {[info exists ::env(ECO_EDIT)]} {
             dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
         }
     }
+    # Arrivals after the groups' moves above, as the step predicts them
     lassign [::clock_arrival::measure core_clk] clock_name latencies means
-    set mean [expr {[dict get $means $eco_clock_corner] * 1e12}]
+    set moved {}
+    dict for {group pins} $group_pins {
+        foreach pin $pins {
+            dict set moved $pin [dict get $shifts $group]
+        }
+    }
+    set mean [expr {[dict get $means $eco_clock_corner] * 1e12
+        + [mean [dict values $moved]]}]
     set master [[ord::get_db] findMaster $eco_clock_buffer]
     set delayed 0
     set early_count 0
@@ -305,7 +461,7 @@ if {[info exists ::env(ECO_EDIT)]} {
         if {![dict exists $port_registers $name]} {
             continue
         }
-        set early [expr {$mean - [dict get $corners $eco_clock_corner] * 1e12}]
+        set early [expr {$mean - [dict get $corners $eco_clock_corner] * 1e12 - [dict get $moved $pin]}]
         if {$early <= $eco_port_skew_target_ps} {
             continue
         }
@@ -488,6 +644,23 @@ foreach corner $timing_corners {
     read_spef -corner $corner $build_dir/$stage.spef
 }
 step_done extraction
+
+# Each register group against the tiles on the new extraction, with what the edit did
+if {$mode eq "clock"} {
+    lappend lines {*}$balance_lines
+    set all_latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+    set group_times {}
+    dict for {pin corners} $all_latencies {
+        dict lappend group_times [group_of_pin [sta::sta_to_db_pin $pin]] \
+            [expr {[dict get $corners $eco_clock_corner] * 1e12}]
+    }
+    set tile_mean [mean [lmap pin [tile_clock_pins] {
+        expr {[pin_arrival $pin $eco_clock_corner] + [tile_arrival $eco_clock_corner]}}]]
+    lappend lines [format "%-28s %.1f" tile_registers_${eco_clock_corner}_ps $tile_mean]
+    dict for {group times} $group_times {
+        lappend lines [format "%-28s %+.1f" after_${group}_ps [expr {[mean $times] - $tile_mean}]]
+    }
+}
 
 # Report
 stage_report $stage

@@ -25,3 +25,12 @@ set eco_list_threads 6
 # (runs/top_signoff_7: one short on M2 between a held net and a new hold buffer's net).
 set eco_attempts 2
 set eco_retry_rows 2
+# Register groups are balanced again against the tiles on the extraction, by links of
+# the tree stage's balance buffer, whose delay in a chain was 19.4 to 19.8 ps at SS and
+# about 13 ps at FF on the extraction of runs/top_signoff_7. A group moves by at most
+# eco_balance_max links, as long as its registers keep this much setup slack at SS.
+set eco_balance_buffer $clock_buffer
+set eco_balance_step_ps 19.5
+set eco_balance_step_fast_ps 13.5
+set eco_balance_max 3
+set eco_balance_setup_margin_ps 10.0
