@@ -205,17 +205,35 @@ Content stamps in ``VIEWS_DIR/work`` hold the scripts, the constraints, the
 settings and the source paths, so the views are rebuilt when any of those
 change, and not when only their dates do.
 
-Views of release 1.1
+Views of release 1.2
 --------------------
 
-The views of release 1.1 were built by ``make signoff`` (runs/top_signoff_7), which
-ends with ``make views``. The top's folder comes from ``build/gmme_top/final.odb``
-written at commit 8035fd6 (SHA-256 ``7325e75d...``), the tile's from
-``build/gmme_tile/final.odb`` written at commit 6648472 (SHA-256 ``650f9bc3...``),
-whose tile inputs are those of 8035fd6. Both manifests were written at 8035fd6, and each
-``MANIFEST.txt`` gives the full checksums. The tile's LEF, Liberty, netlist and pin-order
-file have the checksums of release 1.0's. The top's Liberty corners took 164, 180 and
-132 s at SS, TT and FF on 4 threads, and the abstract 21 s.
+The views of release 1.2 were built by one ``make signoff`` at commit a73c696 from an
+empty build folder (runs/top_signoff_8), which ends with ``make views``. The top's folder
+comes from ``build/gmme_top/final.odb`` (SHA-256 ``c3826c3c...``), the tile's from
+``build/gmme_tile/final.odb`` (SHA-256 ``17876725...``), both written by that make, and
+both manifests were written at a73c696. Each ``MANIFEST.txt`` gives the full checksums;
+those of the tile's views begin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``gmme_tile.lef``
+     - ``bc9a981e...``
+   * - ``gmme_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``77132692...``, ``665f9850...``, ``6a77d012...``
+   * - ``gmme_tile.v``
+     - ``70cfaf4c...``
+   * - ``gmme_tile.pins``
+     - ``e1384b6e...``
+   * - ``gmme_tile.gds``
+     - ``7d00b757...``
+
+Release 1.1's folders were not kept, so these were not compared with its checksums. The
+top's Liberty corners took 138, 155 and 108 s at SS, TT and FF on 4 threads, and the
+abstract 20 s.
 
 Manifest and checks
 -------------------

@@ -410,10 +410,16 @@ found that register 65.4 ps after the mean of the port registers at SS, against 
 (runs/top_signoff_4). The leaf buffers and the leaf balance above were added after that
 run.
 
-The signed-off top (runs/top_signoff_6) has the leaf balance of runs/top_route_6 and an
-ECO round that delays the clock of port registers that extraction puts more than 40 ps
-ahead of the mean (5 registers). Its figures from ``make top-clock-check`` on the final
-database and its extraction, late with the 5% derate:
+The signed-off top (runs/top_signoff_8) has the leaf balance of runs/top_route_6 and an
+ECO clock round on the routed database. The round first times each register group (the
+tree from one root ``core_clk_GROUP`` of the tree stage) on the extraction against the
+tiles' registers, and adds ``BUFx12`` links of about 19.5 ps ahead of a group's root or
+takes out links of its balance chain, at most three a group, within the group's setup at
+SS and the hold that the hold rounds can mend (runs/top_clock_balance_1). It then delays
+the clock of any port register that the extraction still puts more than 40 ps ahead of
+the mean (none in runs/top_signoff_8; five in runs/top_signoff_7, before the groups were
+balanced). Its figures from ``make top-clock-check`` on the final database and its
+extraction, late with the 5% derate:
 
 .. list-table::
    :header-rows: 1
@@ -422,13 +428,13 @@ database and its extraction, late with the 5% derate:
      - SS
      - FF
    * - top's own registers
-     - 453.8 to 566.5 (mean 519.1)
-     - up to 380.5
+     - 480.5 to 567.2 (mean 519.5)
+     - up to 381.2
    * - tile clock pins
      - 253.9 to 297.7
      - 186.4 to 227.4
    * - insertion, top pin to every register
-     - 566.5, against 595
+     - 567.2, against 595
      - 383.6
    * - skew across tiles
      - 43.8

@@ -1,17 +1,37 @@
-Gallarate-MME release 1.1
+Gallarate-MME release 1.2
 =========================
 
 Gallarate-MME computes a 16 x 32 block of an FP64 matrix product exactly with
-int8 arithmetic on residues. Release 1.1 is the hardened top ``gmme_top``
+int8 arithmetic on residues. Release 1.2 is the hardened top ``gmme_top``
 (405.972 x 457.110 um on ASAP7, 1.0 GHz at SS, 0.63 V, 100 C) with its 16
 copies of the hardened tile ``gmme_tile`` (82.944 x 77.760 um), and the views
 that the accelerator's owner needs to place the top 64 times on the die.
 
-The figures below come from ``make -k -j4 signoff SIGNOFF_ARGS="--record -j 12"`` on a
-clean checkout from an empty build folder, whose last make ran at commit 8035fd6
-(runs/top_signoff_7).
+The figures below come from one ``make -k -j4 signoff SIGNOFF_ARGS="--record -j 12"`` on
+a clean checkout at commit a73c696, from an empty build folder and without a stop, in
+2 h 33 min (runs/top_signoff_8).
 
-Changes from release 1.0
+Changes from release 1.1
+------------------------
+
+- The ECO's clock round balances each group of the top's registers (the tree from one
+  root of the tree stage) against the tiles' registers on the routed database's
+  extraction, by adding links of about 19.5 ps ahead of a group's root or taking out
+  links of its balance chain, at most three a group, within setup at SS and the hold
+  that the hold rounds can mend. The tree stage balances on placement estimates, whose
+  error differs by up to 45 ps from group to group (runs/top_clock_balance_1). In
+  runs/top_signoff_8 the round moved four groups, and every group but ``north_gated``
+  (23.7 ps behind) lies within 9 ps of the tiles' registers.
+- Port skew at SS is 36.1 ps in both modes (35.8 and 48.3 ps in release 1.1), and hold
+  at FF +10.1 ps in both modes (+10.5 ps).
+- ``make top-clock-estimates`` times each register group on the final top on the
+  extraction and on placement estimates.
+- The build is one make without a stop. The die, the floorplan, the grid, the RTL and the
+  tile's flow are as in release 1.1, and the tile's sign-off figures are release 1.1's.
+  Release 1.1's view folders were not kept, so the checksums of the tile's views were not
+  compared with them; doc/handoff.rst gives release 1.2's.
+
+Changes from release 1.0 to 1.1
 ------------------------
 
 - The flow's shift-mode timing sessions time the registers behind the clock gates. The
@@ -23,9 +43,9 @@ Changes from release 1.0
 - The ECO's hold rounds list their endpoints one corner a session, as sign-off times
   them, and a round whose detailed route leaves a violation beside its new cells starts
   again once with those cells moved.
-- Hold at FF is now +10.5 ps in both modes. The die, the floorplan, the grid and the RTL
-  are as in release 1.0, and the tile's LEF, Liberty, netlist and pin-order file have the
-  checksums of release 1.0's (its GDS and SPEF were written again and differ; they were
+- Hold at FF became +10.5 ps in both modes. The die, the floorplan, the grid and the RTL
+  were as in release 1.0, and the tile's LEF, Liberty, netlist and pin-order file have the
+  checksums of release 1.0's (its GDS and SPEF were written again and differed; they were
   not compared further).
 
 Delivered
@@ -73,11 +93,12 @@ Sign-off
    * - ``gmme_tile``
      - SIGNOFF PASS: setup +10.1 ps at SS, hold +13.4 ps at FF, outputs at 15.1 ps
        against 20 ps
-     - runs/tile_signoff_9, again in runs/top_signoff_6 and runs/top_signoff_7
+     - runs/tile_signoff_9, again in runs/top_signoff_6, runs/top_signoff_7 and
+       runs/top_signoff_8
    * - ``gmme_top``
-     - SIGNOFF PASS: setup +31.9 ps at SS, hold +10.5 ps at FF in both modes, drop
-       0.96% on VDD and 0.97% on VSS, 229.3 mW
-     - runs/top_signoff_7
+     - SIGNOFF PASS: setup +31.9 ps at SS, hold +10.1 ps at FF in both modes, port skew
+       36.1 ps at SS, drop 0.965% on VDD and 0.966% on VSS, 229.3 mW
+     - runs/top_signoff_8
 
 The project's own checks pass on the same databases: insertion 567.2 ps at SS against
 595 ps, skew across tiles 43.8 ps, every tile input within 40 ps, Liberty within 14.3 ps
@@ -88,14 +109,14 @@ every target with its figure and run.
 Open items
 ----------
 
-- The signed-off build took two makes: one from an empty folder, stopped in the ECO by a
-  router violation that the next commit handles, and one in the folder it left. One make
-  without a stop has not been run.
-- The trees are balanced on placement estimates of the clock wires, whose error differs
-  by up to 40 ps from one group of registers to another at SS. The tree stage's hold
-  repair buffers 7,866 endpoints, the paths without logic (runs/top_hold_census_1). The
-  ECO rounds on the routed database correct the port registers' clock and the hold that
-  remains.
+- The trees are balanced on placement estimates of the clock wires; the ECO's clock round
+  balances the register groups again on the extraction, by whole links. ``north_gated``
+  stays 23.7 ps behind the tiles' registers, since its tree has no link to take out, and
+  the H-tree's lower half reaches its tiles 15 to 40 ps after the upper half, from a net
+  that runs back beside the trunk (runs/top_clock_balance_1).
+- The tree stage's hold repair buffers 7,866 endpoints, the paths without logic
+  (runs/top_hold_census_1). The ECO rounds on the routed database correct the groups'
+  clock and the hold that remains.
 - Flat timing reads +3.7 ps of hold at FF into one tile input where the tile's Liberty
   reads +10.5 ps, and Liberty against flat timing passes with 0.7 ps to spare; the cause
   of a 0.4 ps miss on an earlier placement was never traced.

@@ -58,3 +58,7 @@ top_signoff_6,2026-12-24,cea4a9e,top,signoff,32.4,0.0,6.8,0,0,112535.4,61.26
 top_signoff_7,2026-12-24,8035fd6,top,eco_func,31.9,0.0,10.5,n/a,0,112535.2,61.26
 top_signoff_7,2026-12-24,8035fd6,top,eco_shift,773.5,0.0,10.5,n/a,0,112535.5,61.26
 top_signoff_7,2026-12-24,8035fd6,top,signoff,31.9,0.0,10.5,0,0,112535.5,61.26
+top_signoff_8,2026-12-24,a73c696,top,eco_clock,31.9,0.0,-4.3,n/a,0,112532.5,61.25
+top_signoff_8,2026-12-24,a73c696,top,eco_func,31.9,0.0,10.1,n/a,0,112533.5,61.25
+top_signoff_8,2026-12-24,a73c696,top,eco_shift,773.5,0.0,10.1,n/a,0,112533.6,61.25
+top_signoff_8,2026-12-24,a73c696,top,signoff,31.9,0.0,10.1,0,0,112533.6,61.25

@@ -9,47 +9,42 @@ each exact sum by Garner's method in two SRAMs and rounds it to FP64. The
 block is built on ASAP7 for 1.0 GHz at SS (0.63 V, 100 C): the tile
 `gmme_tile` is hardened once and placed 16 times under `gmme_top`.
 
-![signed-off top](runs/top_signoff_7.png)
+![signed-off top](runs/top_signoff_8.png)
 
 The top above is 406.0 x 457.1 um after detailed route and fill
-(runs/top_signoff_7): the 16 tiles (82.9 x 77.8 um each) with channels of 9.8
+(runs/top_signoff_8): the 16 tiles (82.9 x 77.8 um each) with channels of 9.8
 and 10.0 um, the ingress and skew registers along the west and north edges,
 and the collector, reconstruction, converter and egress in the south band
 around the two upright SRAMs.
 
 ## State
 
-Release 1.1 (doc/release.rst): both levels are signed off by `make signoff` on a clean
-checkout (runs/top_signoff_7). The figures below come from commit 8035fd6 unless the
-table names another run.
+Release 1.2 (doc/release.rst): both levels are signed off by one
+`make -k -j4 signoff SIGNOFF_ARGS="--record -j 12"` on a clean checkout at commit
+a73c696, from an empty build folder and without a stop, in 2 h 33 min
+(runs/top_signoff_8). The figures below come from that make unless the table names
+another run.
 
 The tile: SIGNOFF PASS of `signoff run signoff/gmme_tile.toml`, setup +10.1 ps at SS,
 hold +13.4 ps at FF, its outputs at 15.1 ps against the 20 ps bound of its SDC. Rebuilt
-from an empty folder in runs/top_signoff_6 and again in runs/top_signoff_7, it gave the
-same figures as runs/tile_signoff_9.
+from an empty folder in runs/top_signoff_6, runs/top_signoff_7 and runs/top_signoff_8,
+it gave the same figures as runs/tile_signoff_9.
 
-The top: SIGNOFF PASS of `signoff run signoff/gmme_top.toml` (3,880 s) on the top built
-on the tile's views, routed, given three scripted ECO rounds on the routed database
-(port registers' clock, then hold in each mode) and filled: setup +31.9 ps at SS, hold
-+10.5 ps at FF in both modes, port skew within 50 ps, static drop 0.96% on VDD and 0.97%
-on VSS against the top's 2%, every tile input within the tile's 40 ps at SS, insertion
-567.2 ps at SS against 595 ps.
+The top: SIGNOFF PASS of `signoff run signoff/gmme_top.toml` on the top built on the
+tile's views, routed, given three scripted ECO rounds on the routed database (the
+register groups' and port registers' clock, then hold in each mode) and filled: setup
++31.9 ps at SS, hold +10.1 ps at FF in both modes, port skew 36.1 ps at SS in both modes
+against 50 ps, static drop 0.965% on VDD and 0.966% on VSS against the top's 2%, every
+tile input within the tile's 40 ps at SS, insertion 567.2 ps at SS against 595 ps.
 
-The build took two makes (runs/top_signoff_7): one from an empty folder at 6648472, which
-stopped in the functional ECO round on one router violation beside two new hold buffers,
-and one in the folder it left at 8035fd6, whose ECO round starts again once with such
-cells moved. Together they took 3 h 05 min. The last commit that changes the flow,
-c7d9c2e, only makes a session's register-clock check ask for the active edge; on the
-signed-off database it passes in both modes at SS and FF. One make from an empty folder at
-the last commit has not been run in one go; its stages, each measured, add up to about
-2 h 57 min.
-
-Release 1.1 times the flow's shift mode as sign-off does. The kit's clock gates passed
-falls only while `scan_en` held them open, so the flow's shift-mode sessions left the
-registers behind every clock gate untimed, and in release 1.0 sign-off read +6.8 ps of
-hold at FF in the shift mode where the flow had read +11.3 ps. The flow's copy of the
-Liberty now takes the gates' open-arc condition off, and the ECO lists its hold
-endpoints one corner a session, as sign-off times them (runs/top_hold_census_1).
+Release 1.2 balances each group of the top's registers against the tiles on the
+extraction. The tree stage balances on placement estimates of the clock wires, which read
+the clock about 54 ps slow at SS with an error that differs by up to 45 ps from group to
+group (runs/top_clock_balance_1). The ECO's clock round now times each group on the routed
+database's extraction and adds or takes out links of its balance chain, so that in
+runs/top_signoff_8 every group but one lies within 9 ps of the tiles' registers. In
+release 1.1 the west strip's free registers lay 41.5 ps ahead of them, and the round
+delayed five port registers one by one.
 
 The sign-off command `signoff` (installed on the build machine) is the project's
 sign-off, and only its SIGNOFF PASS at both levels signs the block off.
@@ -64,34 +59,40 @@ one change made since is recorded there.
 | results | bit-exact | bit-exact in every run (11 top, 12 tile) | `signoff --only design,bench` |
 | cells, first synthesis | tile about 27,000, total about 450,000 | tile 25,040, top's own 27,505, total 428,145 | doc/plan.rst, section Sizes |
 | tile utilization | 57% | 57.15% at placement (runs/tile_place_4), 62.15% routed without taps | runs/tile_signoff_9 (route.rpt) |
-| tile timing, sign-off | 1.0 GHz at SS | setup +10.1 ps at SS, hold +13.4 ps at FF, SIGNOFF PASS; outputs at 15.1 ps against 20 ps | runs/tile_signoff_9 (commit 9e2759b), again from an empty folder in runs/top_signoff_6 (commit b524733) and runs/top_signoff_7 (commit 6648472) |
+| tile timing, sign-off | 1.0 GHz at SS | setup +10.1 ps at SS, hold +13.4 ps at FF, SIGNOFF PASS; outputs at 15.1 ps against 20 ps | runs/tile_signoff_9 (commit 9e2759b), again from an empty folder in runs/top_signoff_6 (commit b524733), runs/top_signoff_7 (commit 6648472) and runs/top_signoff_8 (commit a73c696) |
 | tile insertion and skew | 350 ps, 80 ps | 274.1 / 31.3 ps at SS, 161.7 / 18.8 ps at FF | scripts/clock_tree.tcl (the recipe of `make tile-clock-check`) on the tile of runs/tile_signoff_9 |
-| top insertion | 595 ps to every register | 567.2 ps at SS (top registers 567.2, tile registers 297.7 + 254.3), 383.6 ps at FF | `make top-clock-check` on the final top, runs/top_signoff_7 |
-| top timing, sign-off | 1.0 GHz at SS | setup +31.9 ps at SS, hold +10.5 ps at FF in both modes, SIGNOFF PASS | runs/top_signoff_7 |
-| top static IR drop | 2% (the top's share of 3%) | 0.96% VDD, 0.97% VSS (1.12% and 0.91% with the full rail stacks in runs/top_signoff_5) | sign-off's ir, runs/top_signoff_7 |
-| skew across tiles | 100 ps | 43.8 ps at SS, 41.0 ps at FF | `make top-clock-check`, runs/top_signoff_7 |
+| top insertion | 595 ps to every register | 567.2 ps at SS (top registers 567.2, tile registers 297.7 + 254.3), 383.6 ps at FF | `make top-clock-check` on the final top, runs/top_signoff_8 |
+| top timing, sign-off | 1.0 GHz at SS | setup +31.9 ps at SS, hold +10.1 ps at FF in both modes, port skew 36.1 ps at SS, SIGNOFF PASS | runs/top_signoff_8 |
+| top static IR drop | 2% (the top's share of 3%) | 0.965% VDD, 0.966% VSS (1.12% and 0.91% with the full rail stacks in runs/top_signoff_5) | sign-off's ir, runs/top_signoff_8 |
+| skew across tiles | 100 ps | 43.8 ps at SS, 41.0 ps at FF | `make top-clock-check`, runs/top_signoff_8 |
 | channels between tiles | at most 10 um | 9.792 (x), 9.984 (y) | `make top-check` |
-| SLVT share | at most 35% of cells | tile 21.3% of 28,265 cells (runs/tile_signoff_9), top 13.5% of 50,068 cells (taps left out) after the last ECO round (its stage report, runs/top_signoff_7) | scripts/check_placed.py (the recipe of `make tile-final-check`) |
+| SLVT share | at most 35% of cells | tile 21.3% of 28,265 cells (runs/tile_signoff_9), top 13.5% of 50,044 cells (taps left out) after the last ECO round (its stage report, runs/top_signoff_8) | scripts/check_placed.py (the recipe of `make tile-final-check`) |
 | scan chains | at most 400 flops | tile 8 x 364-365, top 16 of at most 381 | scan_chains.rpt of both levels |
-| scan shift | every chain | tile 8 of 8, top 144 of 144 (all tiles gate-level) | `make tile-scan-sim`, `make top-scan-sim`, runs/top_signoff_7 |
-| four-state run | no unknown control output after reset | tile 5 and top 6 control outputs known, on the netlists | `make tile-xsim`, `make top-xsim`, runs/top_signoff_7 |
-| operand latency | at most 3 cycles, equal on every lane | 2 cycles on every lane and to every MAC | scripts/operand_latency.py (`make tile-target-checks`) on the final tile, runs/top_signoff_7 |
-| pin matching | east at west's offset and layer, south at north's | 114 pairs on the final LEF, 516 across the channels | `make tile-final-check`, `make top-check`, runs/top_signoff_7 |
+| scan shift | every chain | tile 8 of 8, top 144 of 144 (all tiles gate-level) | `make tile-scan-sim`, `make top-scan-sim`, runs/top_signoff_8 |
+| four-state run | no unknown control output after reset | tile 5 and top 6 control outputs known, on the netlists | `make tile-xsim`, `make top-xsim`, runs/top_signoff_8 |
+| operand latency | at most 3 cycles, equal on every lane | 2 cycles on every lane and to every MAC | scripts/operand_latency.py (`make tile-target-checks`) on the final tile, runs/top_signoff_8 |
+| pin matching | east at west's offset and layer, south at north's | 114 pairs on the final LEF, 516 across the channels | `make tile-final-check`, `make top-check`, runs/top_signoff_8 |
 | free M6 share | a third of the tile's M6 tracks | the bands (a third) carry no signal metal; 84.9% of M6 tracks carry none | `make tile-final-check`, runs/tile_route_4 |
-| Liberty against flat | within 15 ps | functional mode within 13.5 ps at SS and 10.7 ps at FF, shift mode within 14.3 ps at SS and 10.7 ps at FF | `make top-flat-compare` on the final top, runs/top_signoff_7 |
-| cross-tile setup and hold | met at SS and FF | 48 of 48 links; worst hold 46.4 ps at FF, setup 393.2 ps at SS | `make top-cross-tile`, runs/top_signoff_7 |
+| Liberty against flat | within 15 ps | functional mode within 13.5 ps at SS and 10.7 ps at FF, shift mode within 14.3 ps at SS and 10.7 ps at FF | `make top-flat-compare` on the final top, runs/top_signoff_8 |
+| cross-tile setup and hold | met at SS and FF | 48 of 48 links; worst hold 46.4 ps at FF, setup 393.2 ps at SS | `make top-cross-tile`, runs/top_signoff_8 |
 | mutants | 26 of 30, 14 of 20 | tile 30/30 and 20/20, top 29/30 and 19/20 (default draw); both top survivors are equivalent, the fold tree's by a proof in CI (`make top-fold-proof`) | doc/verification_tile.rst, doc/verification.rst |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 95.6% / 98.9% | `signoff --only coverage`, in CI |
 
 Open (signoff/pending holds no row):
 
-- One `make signoff` from an empty folder at the last commit, without a stop, has not
-  been run (above).
-- The trees are balanced on placement estimates of the clock wires. Against the final
-  extraction those read the clock 38 to 94 ps slow at SS, by 42 to 84 ps on average from
-  one group of registers to another, so the groups come out of extraction up to 40 ps
-  apart (runs/top_hold_census_1). The ECO's clock round corrects only the port registers
-  that the extraction puts over 40 ps ahead of the mean (5 in runs/top_signoff_7).
+- The trees are balanced on placement estimates of the clock wires with M5's values.
+  Against the final extraction those read the clock 38 to 95 ps slow at SS, and the error
+  differs by up to 45 ps from one group of registers to another; no calibrated wire
+  value tried took that spread below 29 ps (runs/top_clock_balance_1). The ECO's clock
+  round balances the groups on the extraction instead, by whole links of about 19.5 ps.
+- `north_gated` (1,552 registers) stays 23.7 ps behind the tiles' registers after that
+  round: its tree has no balance link to take out (runs/top_clock_balance_1,
+  runs/top_signoff_8).
+- The lower half of the H-tree reaches its tile clock pins 15 to 40 ps after the upper
+  half on extraction, where the estimates put all sixteen within 4 ps: the row buffer's
+  input net of the lower half runs back up to the centre beside the trunk (14.6 fF, 9.8 fF
+  of it coupled to the trunk, against 7.3 fF in the upper half). The H-tree was not
+  changed (runs/top_clock_balance_1).
 - The tree stage's hold repair buffers 7,866 endpoints (11,488 buffers) in its 553 s. They
   are the paths without logic, scan links and register-to-register transfers, whose one
   clock-to-output at FF is less than the uncertainty, library hold, capture lateness and
@@ -101,8 +102,8 @@ Open (signoff/pending holds no row):
   port budgets' reference is outside the flow's control. On the top of runs/top_signoff_6
   the choice moved one scan input's hold by 2.2 ps between sessions.
 - Flat timing reads +3.7 ps of hold at FF into `b_in_data[58]` of tile (0, 3), where the
-  tile's Liberty reads +10.5 ps (runs/top_signoff_7): within the comparison's 15 ps, but
-  thinner than sign-off shows.
+  tile's Liberty reads +10.5 ps (runs/top_signoff_8, as in runs/top_signoff_7): within
+  the comparison's 15 ps, but thinner than sign-off shows.
 - Liberty against flat timing passes within 14.3 ps, close to its 15 ps. On the top of
   runs/top_signoff_5 it missed by 0.4 ps on scan-out holds in the shift mode at SS, a
   cause that was never traced; the change of placement since moved those paths.
@@ -157,6 +158,7 @@ Tools: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, KLayout and
     make views         # the hand-off folders of both levels, build/views (doc/handoff.rst)
     make top-fold-proof  # the proof that the fold tree's surviving mutant is equivalent
     make top-hold-census # the tree stage's hold endpoints and the clock estimates against extraction
+    make top-clock-estimates # each register group's clock on the final top, placement estimates against extraction
 
 Every stage writes a database under `build/` and is redone when the content
 of its inputs changes. `make -k -j4 signoff SIGNOFF_ARGS="--record -j 12"` runs
