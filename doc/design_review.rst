@@ -99,7 +99,8 @@ counts per edge and the IR-drop split.
        0 ps.
      - The cross-tile timing script (``make top-cross-tile``) at SS and FF on
        flat timing of the final top: all 48 neighbour links pass, worst hold
-       46.4 ps at FF and worst setup 393.2 ps at SS (runs/top_signoff_6).
+       46.4 ps at FF and worst setup 393.2 ps at SS (runs/top_signoff_6, and
+       the same figures in runs/top_signoff_8).
    * - DR-9
      - serious
      - A core reset finds A's skid buffer holding the last beat of block n
@@ -140,7 +141,8 @@ counts per edge and the IR-drop split.
      - The top's sign-off ir check, which adds each tile instance's own
        sign-off power (11.32 mW, runs/tile_signoff_9 and again in
        runs/top_signoff_6) at its supply pins, in 229.3 mW for the top;
-       drop 0.96% on VDD and 0.97% on VSS (runs/top_signoff_6).
+       drop 0.96% on VDD and 0.97% on VSS (runs/top_signoff_6), 0.965% and
+       0.966% in runs/top_signoff_8.
    * - DR-13
      - minor
      - After a cfg reset alone the cfg copy of the core state reads 'in
