@@ -271,6 +271,28 @@ foreach net [$block getNets] {
 }
 puts "cts: rule htree (width x$htree_ndr_width, spacing x$htree_ndr_spacing on $htree_ndr_layers) on [llength $htree_nets] nets: [lsort $htree_nets]"
 
+# Half-row wire rule: wider spacing where the half-row nets run along the channels
+set halfrow_widths {}
+set halfrow_spacings {}
+foreach layer_name $halfrow_ndr_layers {
+    set layer [$tech findLayer $layer_name]
+    lappend halfrow_widths $layer_name [um [$layer getWidth]]
+    lappend halfrow_spacings $layer_name [um [expr {$halfrow_ndr_spacing * [$layer getSpacing]}]]
+}
+create_ndr -name halfrow -width $halfrow_widths -spacing $halfrow_spacings
+set halfrow_nets {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[regexp {^clk_row_[0-9]+_half_[0-9]+$} $name]} {
+        assign_ndr -ndr halfrow -net $name
+        lappend halfrow_nets $name
+    }
+}
+if {[llength $halfrow_nets] != 2 * $grid_size} {
+    error "cts: rule halfrow found [llength $halfrow_nets] half-row nets, not [expr {2 * $grid_size}]"
+}
+puts "cts: rule halfrow (spacing x$halfrow_ndr_spacing on $halfrow_ndr_layers) on [llength $halfrow_nets] nets: [lsort $halfrow_nets]"
+
 # Register regions
 # A tree over all of the top's registers from the centre took eight levels, so each
 # region gets a tree of its own from a root at its sinks' centroid. The registers beside

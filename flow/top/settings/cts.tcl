@@ -41,6 +41,15 @@ set clock_wire_layer M5
 set htree_ndr_layers {M4 M5 M6 M7}
 set htree_ndr_width 1
 set htree_ndr_spacing 4
+# The half-row nets (from the row buffers to two tiles' clock pins) run 93 of their 99 um
+# on M4 along the channel above their row. At the default rule, clk_row_3_half_1 took 11.6
+# of its 19.8 fF from signal wires beside it (6.9 fF from one net, 3.9 from a tile's
+# scan_in), its tiles' clock edge was 68.8 ps against 48 in the other rows and the 55 ps at
+# which the tile's Liberty is written, and Liberty against flat timing missed by 0.6 ps at
+# SS (runs/top_signoff_9). They get the same spacing on M4 only, where they run; their
+# drops to the tile pins on M5 keep the default rule.
+set halfrow_ndr_layers {M4}
+set halfrow_ndr_spacing 4
 set clock_root_inset 4.0
 set clock_trunk_step 100.0
 set chain_max 24
