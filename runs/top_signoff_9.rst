@@ -200,8 +200,50 @@ tile (3, 3), where the model reads up to 15.6 ps less slack than flat timing
 (``b_out_data[37]``: 555.4 ps flat, 539.8 ps on the model, 180 crossings over 15 ps). The
 model errs on the safe side there, and its hold differences fell: the largest is now
 -14.7 ps at ``b_in_data[29]`` of tile (0, 1), the tile input with the slowest edge
-(36.7 ps). The cause was not traced in this session; the early twins leave the late arcs
-as they were, so the change of placement and of the H-tree is the first suspect.
+(36.7 ps). The cause was not traced in the session that made this build; the trace
+below followed.
+
+Trace of the miss at SS
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/flat_timing.tcl`` with ``FLAT_DEBUG_PINS`` on
+``g_tile_row[3].g_tile_column[3].u_tile/b_in_data[37]``, functional mode at SS, on the
+model run of this build. The launch and capture clocks run through the same H-tree
+buffers down to the half-row buffers; there the capture tile's clock pin gets a slower
+edge than any other row's::
+
+    clkrow_2_half_1/Y (BUFx12)   23.7 fF  33.7 ps  ->  tile (2, 3) core_clk  48.0 ps
+    clkrow_3_half_1/Y (BUFx12)   35.6 fF  45.1 ps  ->  tile (3, 3) core_clk  68.8 ps
+    library setup time                                                   -73.7 ps
+
+The model's setup values are taken at a 55 ps clock edge (Gallarate-MME hand-off views,
+section Tile views). At 68.8 ps the tile's own tree delays the capturing registers'
+clock more than the model assumes, which flat timing sees and the model does not: the
+model reads those crossings pessimistic by up to 15.6 ps.
+
+The half-row nets of this build have the same routed length (97.7 to 98.6 um, 93 um of
+it on M4) but not the same capacitance in sign-off's SPEF at SS:
+
+================== ========== ==========
+net                this build release 1.2
+================== ========== ==========
+clk_row_0_half_0   7.8 fF     11.2 fF
+clk_row_0_half_1   8.4 fF     15.7 fF
+clk_row_1_half_0   7.9 fF     12.2 fF
+clk_row_1_half_1   7.9 fF     9.8 fF
+clk_row_2_half_0   7.9 fF     7.9 fF
+clk_row_2_half_1   7.9 fF     11.4 fF
+clk_row_3_half_0   11.3 fF    7.9 fF
+clk_row_3_half_1   19.8 fF    9.2 fF
+================== ========== ==========
+
+Of ``clk_row_3_half_1``'s 19.8 fF, 6.9 fF couple to one signal net (``net13109``) and
+3.9 fF to ``scan_in[120]``, which run beside it on M4 in the channel above tile row 3.
+The half-row nets were routed at the default rule, so which signal wires run beside them
+changes from route to route (release 1.2 had 15.7 fF on ``clk_row_0_half_1``). Commit
+2b78d02 gives them four times the spacing on M4, as the nets above them have on M4 to M7
+(``halfrow_ndr_*`` in flow/top/settings/cts.tcl). That was not run on this build; the
+make of release 1.3 carries it.
 
 ``signoff run signoff/gmme_top.toml -j 12`` on this build, 3,656 s::
 
