@@ -179,7 +179,7 @@ top-sources-case: $(TILE)/floorplan.odb
 		echo "bump_sources passed a database without M9 straps"; exit 1; fi
 	@grep "has no M9 strap" $(TOP)/logs/sources_case.log
 
-top-ci: top-fn top-early top-check top-check-case top-sources top-sources-case
+top-ci: top-fn top-early top-check top-check-case top-sources top-sources-case top-pins-case
 
 # Hold census (an analysis, not a check): the endpoints that the tree stage's hold repair
 # works on, with that stage's hold buffers taken out, and every register's clock arrival

@@ -109,3 +109,21 @@ views-check-case: $(VIEWS_TILE)/MANIFEST.txt
 	@for check in present nonempty liberty_corner/TT liberty_pins/SS liberty_order/FF; do \
 		grep "^FAIL $$check:" $(VIEWS_CASE_LOG) || { cat $(VIEWS_CASE_LOG); echo "views_manifest let $$check pass"; exit 1; }; done
 	@echo "views_manifest refused tests/cases/views_bad_tile.toml"
+
+# The top's pin positions by edge and group (scripts/pin_edges.py) from its view folder's
+# LEF, against another LEF if PINS_AGAINST names one (say a former release's abstract)
+.PHONY: top-pins top-pins-case
+PINS_AGAINST ?=
+top-pins: $(VIEWS_TOP)/gmme_top.lef
+	$(PYTHON) scripts/pin_edges.py $< $(PINS_AGAINST) | tee $(VIEWS_DIR)/gmme_top_pins.rpt
+
+# The table must read the matched case and refuse a pin off the outline and a line that it
+# does not read
+top-pins-case:
+	@$(PYTHON) scripts/pin_edges.py tests/cases/pin_edges_good.lef > /dev/null \
+		|| { echo "pin_edges refused tests/cases/pin_edges_good.lef"; exit 1; }
+	@for case in inside unparsed; do \
+		if $(PYTHON) scripts/pin_edges.py tests/cases/pin_edges_$$case.lef > /dev/null 2>&1; then \
+			echo "pin_edges passed tests/cases/pin_edges_$$case.lef"; exit 1; fi; \
+	done
+	@echo "pin_edges refused tests/cases/pin_edges_inside.lef and pin_edges_unparsed.lef"
