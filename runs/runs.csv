@@ -71,3 +71,10 @@ top_signoff_9,2026-12-24,uncommitted,top,eco_clock,28.9,0.0,-11.1,n/a,0,112417.4
 top_signoff_9,2026-12-24,uncommitted,top,eco_func,n/a,n/a,n/a,n/a,1,n/a,n/a
 top_signoff_9,2026-12-24,fea6f45,top,eco_shift,782.3,0.0,10.0,n/a,0,n/a,n/a
 top_signoff_9,2026-12-24,fea6f45,top,signoff,28.9,0.0,10.0,0,0,6414.4,n/a
+top_signoff_10,2026-12-25,2b78d02,tile,signoff,10.1,0.0,13.4,0,0,3778.1,62.15
+top_signoff_10,2026-12-25,2b78d02,top,groute_func,-14.1,-61.0,11.2,0,n/a,112417.7,63.13
+top_signoff_10,2026-12-25,2b78d02,top,route,17.5,0.0,-29.0,n/a,0,112418.7,63.13
+top_signoff_10,2026-12-25,2b78d02,top,eco_clock,17.5,0.0,-11.6,n/a,0,112417.6,63.13
+top_signoff_10,2026-12-25,2b78d02,top,eco_func,17.5,0.0,10.3,n/a,0,112418.7,63.13
+top_signoff_10,2026-12-25,2b78d02,top,eco_shift,782.4,0.0,10.3,n/a,0,112419.0,63.13
+top_signoff_10,2026-12-25,2b78d02,top,signoff,17.5,0.0,10.3,0,0,112419.0,63.13

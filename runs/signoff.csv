@@ -14,16 +14,16 @@ gmme_tile,wire_length_um,129780
 gmme_top,bench_block_cycles,8464
 gmme_top,bench_block_k,512
 gmme_top,block_time_ratio,0.958333
-gmme_top,cell_area_um2,6529.06
-gmme_top,core_area_um2,183714
-gmme_top,die_area_um2,185574
+gmme_top,cell_area_um2,6414.4
+gmme_top,core_area_um2,178087
+gmme_top,die_area_um2,179918
 gmme_top,excepted_endpoints,686
 gmme_top,exceptions,20
-gmme_top,hold_slack_ns,0.010128
+gmme_top,hold_slack_ns,0.010319
 gmme_top,max_delays_ns,5
 gmme_top,period_ns,1
-gmme_top,power_mw,229.286
-gmme_top,setup_slack_ns,0.031882
+gmme_top,power_mw,228.147
+gmme_top,setup_slack_ns,0.017464
 gmme_top,synth_cells,28835
 gmme_top,timed_endpoints,28197
-gmme_top,wire_length_um,314660
+gmme_top,wire_length_um,314317
