@@ -158,7 +158,7 @@ Top outline
 -----------
 
 Five faults of the top's outline were found after release 1.2. The last column names
-what has run so far; the top in the new outline has not yet signed off.
+the runs that cover each; release 1.3 signs the new outline off (runs/top_signoff_10).
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +180,7 @@ what has run so far; the top in the new outline has not yet signed off.
      - ``make top-check`` (items outline and settings.outline, its bad case
        asks for 450 x 500 um): 399.978 x 449.820 um (runs/top_outline_1).
        The integration notes give the array and the placement pitch.
-       Sign-off's die figure waits for the top's sign-off.
+       Sign-off of release 1.3: die_area_um2 179,918 (runs/top_signoff_10).
    * - RO-2
      - serious
      - ``scripts/bump_sources.py`` keeps only pads wholly on the die. Below
@@ -193,7 +193,8 @@ what has run so far; the top in the new outline has not yet signed off.
        holds the same bounds; 8 x 9 VDD and 7 x 8 VSS pads, as in release
        1.2. No drop was computed before the route (an estimate of our own
        disagreed with sign-off, runs/top_outline_1). Sign-off's ir on the
-       routed candidate: 0.982% VDD, 1.356% VSS (runs/top_signoff_9).
+       routed candidate: 0.982% VDD, 1.356% VSS (runs/top_signoff_9); on
+       release 1.3: 0.982% VDD, 1.360% VSS (runs/top_signoff_10).
    * - RO-3
      - serious
      - ``north_gated`` is 23.7 ps behind the tiles with no balance link.
@@ -205,9 +206,11 @@ what has run so far; the top in the new outline has not yet signed off.
        skew on extraction after the ECO's clock round.
      - On the routed top of runs/top_signoff_9 ``north_gated`` lies 4.4 ps
        ahead of the tiles on extraction, with its tree unchanged and a
-       shorter branch. After the clock round, tile inputs within 36.7 ps,
-       insertion 557.6 ps and port skew 35.8 ps; the flat comparison fails
-       at SS by 0.6 ps on setup (runs/top_signoff_9): open.
+       shorter branch. Release 1.3 (runs/top_signoff_10): ``north_gated``
+       4.3 ps ahead and unchanged by the clock round; after it, tile inputs
+       within 36.4 ps, insertion 560.2 ps, port skew 36.1 ps, and flat
+       timing of the B lanes into tile row 0 within 14.6 ps of the model
+       (hold at FF on flat timing at least 14.2 ps there).
    * - RO-4
      - minor
      - Fixed distances of the flow fill a narrow strip: the ECO's 5 um
@@ -228,6 +231,8 @@ what has run so far; the top in the new outline has not yet signed off.
      - Traced in runs/top_flat_trace_1: the tile's model held only the late
        clock-to-output for hold. Each such arc now has an early twin, and
        the scan-out difference fell from 14.3 to 2.8 ps on release 1.2's
-       databases. On the routed candidate it fails at SS, -15.6 ps on setup
-       from tile (2, 3) to (3, 3), hold within 14.7 ps (runs/top_signoff_9):
-       open.
+       databases. On the routed candidate it failed at SS, -15.6 ps on setup
+       from tile (2, 3) to (3, 3), traced to the half-row clock net of tile
+       row 3, coupled to signal wires (runs/top_signoff_9). With that net's
+       spacing rule, release 1.3 agrees within 14.6 ps in both modes at SS
+       and 11.4 ps at FF (runs/top_signoff_10).

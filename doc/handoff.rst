@@ -1,8 +1,8 @@
 Gallarate-MME hand-off views
 ============================
 
-``gmme_top`` goes to the accelerator's owner as a hard block of 405.972 x
-457.110 um, which the owner places 64 times on the die. Inside it are 16
+``gmme_top`` goes to the accelerator's owner as a hard block of 399.978 x
+449.820 um, which the owner places 64 times on the die. Inside it are 16
 copies of the hardened tile ``gmme_tile`` (82.944 x 77.760 um) and two
 ``fakeram_256x128`` SRAMs. The owner gets the views of both levels. The top's
 views serve to place, route and time the block, and the tile's serve flat
@@ -125,11 +125,11 @@ the functional SDC without its ``set_driving_cell`` line, because the model
 would otherwise count the driving cell of each clock port into every arc.
 Both clocks are propagated through the built trees, so every arc counts from
 the block's clock pins and includes the block's own insertion delay. At SS
-the model gives ``core_clk`` 416 to 552 ps from the pin to the registers
+release 1.3's model gives ``core_clk`` 418 to 532 ps from the pin to the registers
 (rising edge, ``min_clock_tree_path`` and ``max_clock_tree_path``), of which
 the tile's own tree is about 220 ps. That delay is why the setup values of the
-``core_clk`` inputs are negative and their hold values are large (about
-290 ps on ``a_first`` at SS). The die's tree must deliver ``core_clk`` to the
+``core_clk`` inputs are negative and their hold values are large (354 ps on
+``a_first`` at SS for a rising input). The die's tree must deliver ``core_clk`` to the
 block early by about that much, or the die must hold the data for it.
 
 The edges at the pins are chosen as in the tile's model:
@@ -205,35 +205,60 @@ Content stamps in ``VIEWS_DIR/work`` hold the scripts, the constraints, the
 settings and the source paths, so the views are rebuilt when any of those
 change, and not when only their dates do.
 
-Views of release 1.2
+Views of release 1.3
 --------------------
 
-The views of release 1.2 were built by one ``make signoff`` at commit a73c696 from an
-empty build folder (runs/top_signoff_8), which ends with ``make views``. The top's folder
-comes from ``build/gmme_top/final.odb`` (SHA-256 ``c3826c3c...``), the tile's from
-``build/gmme_tile/final.odb`` (SHA-256 ``17876725...``), both written by that make, and
-both manifests were written at a73c696. Each ``MANIFEST.txt`` gives the full checksums;
-those of the tile's views begin:
+The views of release 1.3 were built by one ``make signoff`` at commit 2b78d02 from an
+empty build folder (runs/top_signoff_10), which ends with ``make views``. The top's folder
+comes from ``build/gmme_top/final.odb`` (SHA-256 ``8916842a...``), the tile's from
+``build/gmme_tile/final.odb`` (``9469a1ab...``), both written by that make, and both
+manifests were written at 2b78d02. Each ``MANIFEST.txt`` gives the full checksums. The
+tile's views against release 1.2's (a73c696, runs/top_signoff_8):
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - SHA-256
+     - release 1.2
+     - release 1.3
+     - difference
    * - ``gmme_tile.lef``
      - ``bc9a981e...``
-   * - ``gmme_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - ``77132692...``, ``665f9850...``, ``6a77d012...``
+     - ``bc9a981e...``
+     - none
    * - ``gmme_tile.v``
      - ``70cfaf4c...``
+     - ``70cfaf4c...``
+     - none
    * - ``gmme_tile.pins``
      - ``e1384b6e...``
+     - ``e1384b6e...``
+     - none
+   * - ``gmme_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``77132692...``, ``665f9850...``, ``6a77d012...``
+     - ``21949de6...``, ``0fb49e79...``, ``4fd10652...``
+     - each clock-to-output arc has an early twin (``when`` on the clock's level), so
+       that the top reads hold out of a tile from the early clock-to-output
+       (runs/top_flat_trace_1); every other value is as before
    * - ``gmme_tile.gds``
      - ``7d00b757...``
+     - ``ad1b3ad8...``
+     - the dates in the library and structure records, now fixed; ``scripts/gds_xor.py``
+       finds all 37 layers the same as in release 1.2's GDS
+   * - ``gmme_tile.spef``
+     - ``7364ac65...``
+     - ``f58035b9...``
+     - the ``*DATE`` line only
 
-Release 1.1's folders were not kept, so these were not compared with its checksums. The
-top's Liberty corners took 138, 155 and 108 s at SS, TT and FF on 4 threads, and the
-abstract 20 s.
+The tile's ``final.odb`` differs from release 1.2's (``17876725...``) in pin-access data,
+which the tree stage's mirroring changes from one build to the next (runs/views_repeat_1);
+the LEF, netlist, pin order and layout written from it do not. The top's views are new
+with the outline: GDS ``673580fa...``, LEF ``644fd82b...``, Liberty ``dfa54d04...``,
+``e7e9e3fe...`` and ``8c1ff728...`` at SS, TT and FF. Its Liberty corners took 147, 170
+and 159 s on 4 threads, and the abstract 18 s.
+
+Release 1.2's folders (``c3826c3c...`` for its top's ``final.odb``) are rebuilt by
+``make signoff`` at a73c696.
 
 Manifest and checks
 -------------------

@@ -12,11 +12,10 @@ feed its power and budget its ports. Port behaviour is specified in the
 Gallarate-MME interface.
 
 The figures below are from the floorplan on the tile's LEF (82.944 x 77.760
-um), in the outline of release 1.3, which is routed but not yet signed off
-(runs/top_signoff_9). Release 1.2 (405.972 x 457.110 um, runs/top_signoff_8)
-is the signed-off block until then; its floorplan differs only in the strips
-and the outline. The flow derives every size below from that LEF, so they follow the
-tile when it changes.
+um), in the outline of release 1.3, signed off in runs/top_signoff_10. Release 1.2
+(405.972 x 457.110 um, runs/top_signoff_8) differs only in the strips, the outline and
+hence the pins' positions (section Pin positions). The flow derives every size below from
+that LEF, so they follow the tile when it changes.
 
 Floorplan
 ---------
@@ -244,7 +243,10 @@ Every pad covers M8 and M9 straps of its own net, and the sign-off IR-drop analy
 feeds each net at points of its M9 straps under its pads (``scripts/bump_sources.py``
 writes them into signoff/gmme_top.power.toml). The top's share of the specification's
 3% static drop is 2%. The tiles' drop comes on top of it, and each SRAM is counted at
-6 mW, which is an estimate.
+6 mW, which is an estimate. On release 1.3 sign-off reads 0.982% on VDD, worst inside tile
+(3, 2), and 1.360% on VSS, worst at a clock buffer of the reconstruction in the south band
+below the first row of VSS pads at y = 50 um (runs/top_signoff_10, with maps of both
+rails).
 
 Ports
 -----
@@ -308,6 +310,75 @@ top's ``cfg_clk`` chain, and every other chain is on ``core_clk``.
 Pins are on M4 on the east and west edges and on M5 on the north and south
 edges. Signals route up to M7. M8 and M9 carry only power.
 
+Pin positions
+-------------
+
+``make top-pins`` lists each group of pins from the view folder's LEF
+(``scripts/pin_edges.py``): its edge, layer, count, span along the edge in um from the
+block's origin (y on the west and east edges, x on the north and south edges) and the
+pitch between neighbours. A bus split over several places is listed once for each run of
+pins. Release 1.3 (runs/top_signoff_10), with release 1.2's span beside it
+(``PINS_AGAINST`` naming its LEF):
+
+.. code-block:: text
+
+    group              edge   layer  pins   span, um             pitch, um             release 1.2, um
+    a_data[96:127]     west   M4       32   162.060 - 165.036    0.096                 165.708 - 168.684
+    a_data[64:95]      west   M4       32   223.404 - 226.380    0.096                 227.052 - 230.028
+    a_data[32:63]      west   M4       32   262.860 - 265.836    0.096                 266.508 - 269.484
+    a_data[0:31]       west   M4       32   350.604 - 353.580    0.096                 354.252 - 357.228
+    a_blk              west   M4        2   428.364 - 429.228    0.864                 432.684 - 432.780
+    a_first            west   M4        1   428.460                                    432.588
+    a_last             west   M4        1   428.556                                    432.492
+    a_mod              west   M4        4   428.652 - 428.940    0.096                 432.108 - 432.396
+    a_ready            west   M4        1   429.036                                    432.012
+    a_valid            west   M4        1   429.132                                    432.876
+    b_blk              north  M5        2    26.700 -  27.276    0.576                  23.820 -  24.396
+    b_ready            north  M5        1    26.796                                     23.916
+    b_mod              north  M5        4    26.892 -  27.564    0.192 (least 0.096)    24.012 -  24.684
+    b_first            north  M5        1    27.084                                     24.204
+    b_valid            north  M5        1    27.180                                     24.300
+    b_last             north  M5        1    27.468                                     24.588
+    b_data[0:63]       north  M5       64   104.460 - 110.508    0.096                 101.580 - 107.628
+    b_data[64:127]     north  M5       64   197.004 - 203.052    0.096                 194.316 - 200.364
+    b_data[128:191]    north  M5       64   213.132 - 219.180    0.096                 210.252 - 216.300
+    b_data[192:255]    north  M5       64   305.868 - 311.916    0.096                 302.988 - 309.036
+    scan_in[128:143]   east   M4       16     5.100 -   6.540    0.096                   5.100 -   6.540
+    scan_en            east   M4        1    85.644                                     89.292
+    test_mode          east   M4        1    85.740                                     89.388
+    scan_out[96:143]   east   M4       48    85.836 -  90.348    0.096                  89.484 -  93.996
+    scan_in[96:127]    east   M4       32   162.060 - 165.036    0.096                 165.708 - 168.684
+    scan_out[64:95]    east   M4       32   175.116 - 178.092    0.096                 178.764 - 181.740
+    scan_in[64:95]     east   M4       32   249.804 - 252.780    0.096                 253.452 - 256.428
+    core_rst_n         east   M4        1   255.948                                    259.596
+    core_clk           east   M4        1   256.044                                    259.692
+    scan_out[32:63]    east   M4       32   262.860 - 265.836    0.096                 266.508 - 269.484
+    scan_in[32:63]     east   M4       32   337.548 - 340.524    0.096                 341.196 - 344.172
+    scan_out[0:31]     east   M4       32   350.604 - 353.580    0.096                 354.252 - 357.228
+    scan_in[0:31]      east   M4       32   425.292 - 428.268    0.096                 428.940 - 431.916
+    cfg_wdata          east   M4       32   428.364 - 435.756    0.192 (least 0.096)   432.012 - 439.404
+    cfg_rdata          east   M4       32   428.460 - 435.468    0.192 (least 0.096)   432.108 - 439.116
+    cfg_addr           east   M4       12   429.612 - 436.044    0.288 (least 0.096)   433.260 - 439.692
+    cfg_req            east   M4        1   430.476                                    434.124
+    cfg_rst_n          east   M4        1   430.572                                    434.220
+    cfg_clk            east   M4        1   430.860                                    434.508
+    cfg_we             east   M4        1   434.316                                    437.964
+    cfg_ack            east   M4        1   435.852                                    439.500
+    res_data           south  M5       64   257.388 - 263.820    0.096                 254.508 - 260.940
+    res_ready          south  M5        1   260.556                                    257.676
+    res_blk[1]         south  M5        1   260.652                                    257.772
+    res_first          south  M5        1   262.572                                    259.692
+    res_valid          south  M5        1   262.764                                    259.884
+    res_blk[0]         south  M5        1   263.916                                    261.036
+
+Against release 1.2 every pin keeps its edge and layer. The pins beside the tiles and the
+register port move with the grid's origin, the west and east pins 3.648 um lower and the
+north and south pins 2.880 um further east. The top's own scan inputs stay at the south
+end of the east edge. The A stream's control pins stay within 0.9 um of each other, level
+with the north strip, in a new order, with ``a_blk`` at both ends of the group. The register
+port's buses interleave with each other (pitch 0.192 um), and ``res_data`` spans the
+result's control pins, as the pin placer put them.
+
 Clock
 -----
 
@@ -343,7 +414,10 @@ tiles' clock pins. From the centre the tree goes 87.7 um up to the channel above
 and 87.7 um down to the channel above row 3, and each of those feeds its own row and the
 row above it. The row beside the buffer gets one buffer more, which stands in for the
 longer wire to the other row. In each row two BUFx12 half-row buffers drive two tile pins
-each.
+each. The trunk and H-tree nets have four times the layer's spacing on M4 to M7, and the
+half-row nets four times on M4, where they run along the channels: at the default rule the
+wires beside them took up to two thirds of their capacitance, which delayed the lower half
+and slowed the edge at some tile pins (runs/top_clock_balance_1, runs/top_signoff_9).
 
 The top's own registers get trees of their own, one for each region: the west, north and
 east strips, the south band, and each horizontal channel, where the tiles' reset copies
@@ -426,15 +500,15 @@ found that register 65.4 ps after the mean of the port registers at SS, against 
 (runs/top_signoff_4). The leaf buffers and the leaf balance above were added after that
 run.
 
-The signed-off top (runs/top_signoff_8) has the leaf balance of runs/top_route_6 and an
+The signed-off top (runs/top_signoff_10) has the leaf balance of runs/top_route_6 and an
 ECO clock round on the routed database. The round first times each register group (the
 tree from one root ``core_clk_GROUP`` of the tree stage) on the extraction against the
 tiles' registers, and adds ``BUFx12`` links of about 19.5 ps ahead of a group's root or
 takes out links of its balance chain, at most three a group, within the group's setup at
 SS and the hold that the hold rounds can mend (runs/top_clock_balance_1). It then delays
 the clock of any port register that the extraction still puts more than 40 ps ahead of
-the mean (none in runs/top_signoff_8; five in runs/top_signoff_7, before the groups were
-balanced). Its figures from ``make top-clock-check`` on the final database and its
+the mean (none in runs/top_signoff_8 and runs/top_signoff_10; five in runs/top_signoff_7,
+before the groups were balanced). Its figures from ``make top-clock-check`` on the final database and its
 extraction, late with the 5% derate:
 
 .. list-table::
@@ -444,17 +518,17 @@ extraction, late with the 5% derate:
      - SS
      - FF
    * - top's own registers
-     - 480.5 to 567.2 (mean 519.5)
-     - up to 381.2
+     - 453.3 to 560.2 (mean 521.4)
+     - 324.9 to 390.8
    * - tile clock pins
-     - 253.9 to 297.7
-     - 186.4 to 227.4
+     - 272.2 to 288.3
+     - 208.0 to 217.8
    * - insertion, top pin to every register
-     - 567.2, against 595
-     - 383.6
+     - 560.2, against 595
+     - 390.8
    * - skew across tiles
-     - 43.8
-     - 41.0
+     - 16.1
+     - 9.8
 
 Sign-off found every port register within 50 ps of the mean arrival at SS. The figures
 in the table further up are those of the earlier top of runs/top_route_5.
@@ -641,11 +715,11 @@ layout, so every figure in these notes that rests on the SRAMs is an estimate:
    * - setup and hold of the paths into and out of the SRAMs, at every corner
      - the typical view, which both SDCs read at SS, TT and FF alike, with the SRAM's
        cells derated by 10% in place of the 5% of the rest
-   * - the block's power (220.7 mW in runs/top_signoff_4) and the IR drop under Power
-       (2.44% on VDD and 2.41% on VSS, runs/top_signoff_4)
+   * - the block's power (228.15 mW in runs/top_signoff_10) and the IR drop under Power
+       (0.982% on VDD and 1.360% on VSS, runs/top_signoff_10)
      - 6 mW for each SRAM, stated in sign-off's limits
-   * - drc and lvs in and around the SRAM outlines (both passed in runs/top_signoff_4,
-       drc on a draw of 378 of the 1,886 windows)
+   * - drc and lvs in and around the SRAM outlines (both passed in runs/top_signoff_10,
+       drc on a draw of 360 of the 1,800 windows)
      - the SRAM's LEF, that is its outline, its M4 pins and its obstructions
 
 The SRAM's cell in the top's GDS is empty. The macro grid under Power puts vias from its

@@ -1,18 +1,65 @@
-Gallarate-MME release 1.2
+Gallarate-MME release 1.3
 =========================
 
 Gallarate-MME computes a 16 x 32 block of an FP64 matrix product exactly with
-int8 arithmetic on residues. Release 1.2 is the hardened top ``gmme_top``
-(405.972 x 457.110 um on ASAP7, 1.0 GHz at SS, 0.63 V, 100 C) with its 16
+int8 arithmetic on residues. Release 1.3 is the hardened top ``gmme_top``
+(399.978 x 449.820 um on ASAP7, 1.0 GHz at SS, 0.63 V, 100 C) with its 16
 copies of the hardened tile ``gmme_tile`` (82.944 x 77.760 um), and the views
 that the accelerator's owner needs to place the top 64 times on the die.
 
 The figures below come from one ``make -k -j4 signoff SIGNOFF_ARGS="--record -j 12"`` on
-a clean checkout at commit a73c696, from an empty build folder and without a stop, in
-2 h 33 min (runs/top_signoff_8).
+a clean checkout at commit 2b78d02, from an empty build folder and without a stop, in
+2 h 56 min (runs/top_signoff_10).
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
+
+Release 1.3 changes the top's outline and clock wiring and the tile's Liberty. The RTL,
+the testbenches, the constraints and the tile's layout are release 1.2's.
+
+- Outline and pad sites. The top is 399.978 x 449.820 um (179,918 um2), the largest
+  outline on the site and row grid within 400 x 450 um; release 1.2 was 405.972 x
+  457.110 um (185,574 um2). On the die's bump array (a 16 um pad a rail on a 50 um grid,
+  Gallarate-MME integration notes, section Power) a copy now takes eight by nine pad
+  sites, 400 x 450 um, where release 1.2 took nine by ten, 450 x 500 um: 11.52 mm2 for the
+  64 copies against 14.40 mm2, 20% less. The strips are sized from their content
+  (flow/top/settings/floorplan.tcl, runs/top_outline_1): west 27.648 um, north 21.468 um,
+  east 11.178 um, south band 87.360 um. The tile grid, its channels and each port group's
+  edge are as before. The pads over the block are as in release 1.2, 72 VDD (8 x 9) and
+  56 VSS (7 x 8), and signoff/gmme_top.power.toml is unchanged.
+- Pin positions. Every pin keeps its edge and layer. The pins beside the tiles and the
+  register port move with the grid, which now starts 27.648 um from the west edge
+  (24.768 um) and 87.360 um above the south edge (91.008 um): the west and east pins lie
+  3.648 um lower and the north and south pins 2.880 um further east. The top's own scan
+  ports (``scan_in[128:143]``) stay at 5.100 to 6.540 um. The A stream's control pins
+  stay together level with the north strip (428.364 to 429.228 um, from 432.012 to
+  432.876 um) in a new order. The integration notes give every group's position (section
+  Pin positions).
+- Clock. The H-tree's trunk and row nets have four times the layer's spacing on M4 to M7
+  and the half-row nets four times on M4, so that no wire couples to them closely. The
+  lower half of the H-tree no longer trails the upper half: the 16 tile clock pins arrive
+  within 15.7 ps on the extraction, where release 1.2's spread over 42 ps, and the skew
+  across tiles is 16.1 ps at SS (43.8 ps). Insertion to the latest register is 560.2 ps
+  at SS (567.2 ps) and 390.8 ps at FF (383.6 ps), against the 595 ps limit.
+- ECO. The clock round may move a register group whose only paths below the bound are its
+  own, and a hold round that leaves a router violation beside its new cells starts again
+  with them eight rows further in (two before).
+- The tile's Liberty gives each clock-to-output arc an early twin, so the top reads hold
+  out of a tile from the early clock-to-output (runs/top_flat_trace_1). The tile's layout,
+  LEF, netlist and pin order are release 1.2's (Gallarate-MME hand-off views, section
+  Views of release 1.3).
+- Both levels write their GDS with fixed dates, so one commit gives the same GDS bytes.
+- Static drop 0.982% on VDD and 1.360% on VSS (0.965% and 0.966%): VSS is worst at a clock
+  buffer in the south band below the first row of VSS pads. Power 228.15 mW (229.29 mW),
+  wire 314,317 um (314,660 um), 48,708 cells with taps left out (50,044), 10,180 hold
+  buffers from the tree stage and 19 from the ECO (11,508 and 16).
+- Setup at SS is +17.5 ps (+31.9 ps), on the reconstruction's adder in the south band
+  (``u_recon.product_select[5]`` to ``u_recon.add_sum[25]``). The same placement gave
+  +27.7 ps in an earlier make that differed only in the half-row nets' rule
+  (runs/top_signoff_9); the margin was not won back.
+
+Changes from release 1.1 to 1.2
+-------------------------------
 
 - The ECO's clock round balances each group of the top's registers (the tree from one
   root of the tree stage) against the tiles' registers on the routed database's
@@ -32,7 +79,7 @@ Changes from release 1.1
   compared with them; doc/handoff.rst gives release 1.2's.
 
 Changes from release 1.0 to 1.1
-------------------------
+-------------------------------
 
 - The flow's shift-mode timing sessions time the registers behind the clock gates. The
   kit's ICG views pass falls only while ``scan_en`` holds a gate open, so those
@@ -93,33 +140,35 @@ Sign-off
    * - ``gmme_tile``
      - SIGNOFF PASS: setup +10.1 ps at SS, hold +13.4 ps at FF, outputs at 15.1 ps
        against 20 ps
-     - runs/tile_signoff_9, again in runs/top_signoff_6, runs/top_signoff_7 and
-       runs/top_signoff_8
+     - runs/tile_signoff_9, again from an empty folder in runs/top_signoff_6 to
+       runs/top_signoff_10
    * - ``gmme_top``
-     - SIGNOFF PASS: setup +31.9 ps at SS, hold +10.1 ps at FF in both modes, port skew
-       36.1 ps at SS, drop 0.965% on VDD and 0.966% on VSS, 229.3 mW
-     - runs/top_signoff_8
+     - SIGNOFF PASS: setup +17.5 ps at SS, hold +10.3 ps at FF in both modes, port skew
+       36.1 ps at SS, drop 0.982% on VDD and 1.360% on VSS, 228.15 mW
+     - runs/top_signoff_10
 
-The project's own checks pass on the same databases: insertion 567.2 ps at SS against
-595 ps, skew across tiles 43.8 ps, every tile input within 40 ps, Liberty within 14.3 ps
-of flat timing in both modes at SS and FF, 48 of 48 links between tiles, every scan
-chain flushed, and no unknown control output after reset. The README's table gives
-every target with its figure and run.
+The project's own checks pass on the same databases: insertion 560.2 ps at SS against
+595 ps, skew across tiles 16.1 ps, every tile input within 40 ps (worst 36.4 ps), Liberty
+within 14.6 ps of flat timing in both modes at SS and 11.4 ps at FF, 48 of 48 links
+between tiles, every scan chain flushed, and no unknown control output after reset. The
+README's table gives every target with its figure and run.
 
 Open items
 ----------
 
+- Setup at SS fell from +31.9 ps in release 1.2 to +17.5 ps, on a path inside the
+  reconstruction that came out 10 ps apart in two makes of the same placement
+  (runs/top_signoff_9, runs/top_signoff_10); why it varies that much was not read.
+- The worst tile input's edge rose from 32.2 ps to 36.4 ps (limit 40), on the B lanes into
+  tile row 0, and the largest difference of Liberty against flat timing from 14.3 ps to
+  14.6 ps (limit 15), on hold at that same input; neither was traced.
+- The VSS drop rose from 0.966% to 1.360% (limit 2%), worst in the south band below the
+  first row of VSS pads.
 - The trees are balanced on placement estimates of the clock wires; the ECO's clock round
-  balances the register groups again on the extraction, by whole links. ``north_gated``
-  stays 23.7 ps behind the tiles' registers, since its tree has no link to take out, and
-  the H-tree's lower half reaches its tiles 15 to 40 ps after the upper half, from a net
-  that runs back beside the trunk (runs/top_clock_balance_1).
-- The tree stage's hold repair buffers 7,866 endpoints, the paths without logic
-  (runs/top_hold_census_1). The ECO rounds on the routed database correct the groups'
-  clock and the hold that remains.
-- Flat timing reads +3.7 ps of hold at FF into one tile input where the tile's Liberty
-  reads +10.5 ps, and Liberty against flat timing passes with 0.7 ps to spare; the cause
-  of a 0.4 ps miss on an earlier placement was never traced.
+  balances the register groups again on the extraction, by whole links of about 19.5 ps.
+- The tree stage's hold repair buffers about 7,900 endpoints, the paths without logic
+  (runs/top_hold_census_1, on release 1.2). The ECO rounds on the routed database correct
+  the groups' clock and the hold that remains.
 
 Known hazards
 -------------

@@ -1,5 +1,5 @@
 top_signoff_9: the 400 x 450 um outline from an empty folder, stopped in the ECO's clock round
-=============================================================================================
+==============================================================================================
 
 One ``make -k -j4 signoff SIGNOFF_ARGS="--record -j 12"`` on a clean clone of commit
 43dd3c6 at ``/work/release``, from an empty build folder. It carried the outline of
