@@ -77,11 +77,11 @@ set_max_delay -ignore_clock_latency 4000 -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # Crossings between core_clk and cfg_clk
-# The clocks are asynchronous. Every crossing lands on a two-flop synchronizer, or is
-# data held stable under a synchronized handshake (STATUS request, write and clear one
-# way, acknowledge, value and core state the other). The bound keeps each path within
-# one core_clk cycle, well inside two synchronizer stages. Hold between the two clocks
-# has no meaning.
+# The clocks are asynchronous. Every crossing lands on a two-flop synchronizer (STATUS
+# request one way, acknowledge and core state the other), or is data that its receiver
+# reads only once the synchronized handshake has been seen (write and clear one way,
+# value the other). The bound keeps each path within one core_clk cycle, inside the two
+# synchronizer stages ahead of the read. Hold between the two clocks has no meaning.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]

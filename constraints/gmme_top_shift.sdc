@@ -62,7 +62,7 @@ set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # Crossings between core_clk and cfg_clk
 # The clocks are asynchronous. Every functional crossing lands on a two-flop
-# synchronizer or is data held under a synchronized handshake, and no scan chain
+# synchronizer or is data read only behind a synchronized handshake, and no scan chain
 # crosses. The bound keeps each path within one core_clk cycle of the functional mode.
 # Hold between the two clocks has no meaning.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks cfg_clk] -to [get_clocks core_clk]

@@ -48,7 +48,9 @@ module gmme_core_regs (
   );
 
   // Handshake
-  // status_write and status_clear are held by the cfg domain from before the request rises.
+  // status_write and status_clear load at the cfg_clk edge that may also raise status_req.
+  // They are read only once request_seen is high, two core_clk edges after the first
+  // synchronizer stage took the request, and the SDC bounds their path to one cycle.
   assign serve = request_seen & !status_ack;
   assign clear_tag = serve & status_write & status_clear[0];
   assign clear_order = serve & status_write & status_clear[1];

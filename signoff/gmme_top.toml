@@ -68,7 +68,7 @@ reason = "the STATUS request level, through u_core_regs.u_req_sync"
 [[crossing]]
 scheme = "qualified"
 from = ["status_write*", "status_clear*"]
-reason = "held by the cfg domain from before the request rises until the acknowledge returns, and read only when the synchronized request is seen"
+reason = "loaded at the cfg_clk edge that may also raise status_req, and read only once the synchronized request is seen, two core_clk edges after the first synchronizer stage takes the request; the SDC bounds the path to one core_clk cycle, and the cfg domain holds both until the acknowledge returns"
 
 # Register handshake, core_clk to cfg_clk
 [[crossing]]
