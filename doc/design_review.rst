@@ -149,8 +149,9 @@ counts per edge and the IR-drop split.
        reset' for two or three cycles, so a STATUS read in the first cycle
        returns the reset value while the core runs with an error flag set,
        and a write is dropped.
-     - After a cfg reset, core accesses wait three cfg_clk cycles for the
-       copy to refresh, then complete normally or with the reset value.
+     - After a cfg reset, core accesses wait for the copy to refresh (a
+       request rises no earlier than the seventh cfg_clk edge after the
+       release), then complete normally or with the reset value.
      - top: cfg_reset (core running with a flag set, read in the first
        cycle after the cfg reset).
 

@@ -205,7 +205,7 @@ d = 1, so B discards block n+1, and both then start at block n+2.
 Results
 -------
 
-Each block gives 64C results in row-major order: output s = 32i + j for row i
+Each block gives 64C results in row-major order: output s = 4C i + j for row i
 (0 to 15) and column j (0 to 4C-1), with ``res_first`` set on s = 0 and
 ``res_blk`` equal to the block's number. Every result is the exact sum
 Σ_k A[i][k] B[k][j], with A and B the signed integers whose residues were
@@ -234,7 +234,8 @@ request, so at most one request completes every two cycles. A request to a
 cfg-domain register completes in the cycle after it starts. One to a core
 register takes a handshake through two synchronizers each way and completes
 within 4 cfg_clk cycles plus 4 core_clk cycles, or at once (cfg-domain
-timing) while the core is seen in reset.
+timing) while the core is seen in reset. At the rated clocks a core request
+completes by the fifth cfg_clk edge after the edge at which it starts.
 
 .. list-table::
    :header-rows: 1
@@ -281,10 +282,13 @@ has no effect. Writes to read-only registers are likewise ignored.
 
 ``STATUS.busy`` is set while any beat of a block is inside the block (from
 the join to the last result at the port), as seen two core_clk cycles
-later. ``tag_mismatch`` and
+later. For a dropped block, busy stays set until the residues of its
+finished passes have left the tiles, at most 2 x (64C + 17) cycles after the
+error while ``res_ready`` is high. ``tag_mismatch`` and
 ``order_error`` are sticky and are cleared by writing 1 to them.
 ``blocks_done`` counts, modulo 65,536, the blocks whose last result has left
-the result port. A core reset clears ``STATUS``.
+the result port. A block is counted at the core_clk edge after its last
+result's transfer. A core reset clears ``STATUS``.
 
 While the core domain is in reset, a read of ``STATUS`` returns 0x8000_0000
 (bit 31 only exists in this value), and a write is acknowledged and dropped.
@@ -297,14 +301,14 @@ Requests that meet
 - A read of ``STATUS`` gives the value at one core_clk edge between the start
   and the completion of the request, and a write acts at one such edge.
   Which edge is not defined.
-- A core reset during a core request completes it normally, with the reset
-  value above, or, for a read whose data is captured in the same cycle as the
+- A core reset during a core request completes it normally, with
+  0x8000_0000 or 0, or, for a read whose data is captured in the same cycle as the
   reset clears ``STATUS``, with any mix of the old bits and zeros. A write
   that meets a core reset may or may not act, and the flags are cleared by
   the reset in either case.
 - A cfg reset during an open request abandons it with no ``cfg_ack``. The core
   side finishes its half of the handshake on its own, and a new request
-  waits until it has.
+  waits until it has. A write abandoned by a cfg reset may or may not act.
 
 Resets
 ------
@@ -313,7 +317,8 @@ Both resets are asserted asynchronously and released through a synchronizer
 in their own domain: two flops cleared asynchronously, then two plain flops,
 so that both assertion and release reach the logic on a clock edge. Both
 clocks must run during reset, and a reset must be held low for at least 8
-cycles of its own clock. With ``test_mode`` high the synchronizers are
+cycles of its own clock. ``cfg_clk`` may stop outside a cfg reset while no
+request is open, and the engine runs on. With ``test_mode`` high the synchronizers are
 bypassed and the reset pins drive their output directly.
 
 In the core domain the synchronized reset then passes two levels of
@@ -332,8 +337,13 @@ window of the first):
      - from edge 4
      - cleared at edge 5
    * - rises
-     - free again from edge 6
+     - ``a_ready`` and ``b_ready`` high again from edge 6, because the buffers
+       are empty, so that a waiting beat transfers at edge 7
      - runs from edge 7
+
+With ``test_mode`` high the ports are low from edge 2 after the fall, and
+the logic is cleared at edge 3. After the rise ``a_ready`` and ``b_ready``
+are high again from edge 2, and the logic runs from edge 3.
 
 In the cfg domain the synchronizer's output acts directly: ``cfg_ack`` is held
 low from the second rising edge of cfg_clk after ``cfg_rst_n`` falls, and the
@@ -354,8 +364,11 @@ A cfg reset alone returns the registers to their reset values and lets the
 engine run on undisturbed. No register access is needed for the engine to
 run. The cfg domain's copy of the core reset state resets to 'in reset'.
 After a cfg reset, a core request waits until that copy has been refreshed
-through its synchronizer (three cfg_clk cycles after release), and then
-completes normally or, if the core is in reset, with the reset value. An
+through its synchronizer, and then completes normally or, if the core is in
+reset, with the reset value. A core request is raised no earlier than the
+seventh cfg_clk edge after ``cfg_rst_n`` rises, and a ``CORE_STATE`` read
+that starts before that edge gives 1. Every core reset shows in
+``CORE_STATE`` for at least two cfg_clk cycles. An
 access in the first cycle after a cfg reset therefore never gets a reset
 value from a core that is running, and never waits on a core that is held in
 reset.

@@ -464,10 +464,11 @@ passes the two levels of the tree, whose flops are scan flops like any other.
 The register file keeps a copy of the core reset state, synchronized into
 cfg_clk. The core side sets it from a flop on the copy of the core registers,
 so it reads 'running' only from the cycle after those registers have left
-reset. It resets to 'in reset', and after a cfg reset a core access waits
-three cfg_clk cycles for the copy to refresh, so that an access just after a
-cfg reset neither waits on a core that is held nor gets the reset value from
-one that runs.
+reset. It resets to 'in reset', and after a cfg reset a core access waits for the
+copy to refresh. Its request is raised no earlier than the seventh cfg_clk
+edge after ``cfg_rst_n`` rises, so that an access just after a cfg reset
+neither waits on a core that is held nor gets the reset value from one that
+runs.
 
 Cross-tile timing
 -----------------

@@ -63,8 +63,8 @@ one change made since is recorded there.
 | tile timing, sign-off | 1.0 GHz at SS | setup +10.1 ps at SS, hold +13.4 ps at FF, SIGNOFF PASS; outputs at 15.1 ps against 20 ps | runs/tile_signoff_9 (commit 9e2759b), again from an empty folder in runs/top_signoff_6 to runs/top_signoff_10 (commit 2b78d02) |
 | tile insertion and skew | 350 ps, 80 ps | 274.1 / 31.3 ps at SS, 161.7 / 18.8 ps at FF | scripts/clock_tree.tcl (the recipe of `make tile-clock-check`) on the tile of runs/tile_signoff_9 |
 | top insertion | 595 ps to every register | 560.2 ps at SS (top registers 560.2, tile registers 288.3 + 254.3), 390.8 ps at FF | `make top-clock-check` on the final top, runs/top_signoff_10 |
-| top timing, sign-off | 1.0 GHz at SS | setup +17.5 ps at SS, hold +10.3 ps at FF in both modes, port skew 36.1 ps at SS, SIGNOFF PASS | runs/top_signoff_10 |
-| top static IR drop | 2% (the top's share of 3%) | 0.982% VDD, 1.360% VSS | sign-off's ir, runs/top_signoff_10 |
+| top timing, sign-off (estimate: the SRAM paths are timed on its typical view) | 1.0 GHz at SS | setup +17.5 ps at SS, hold +10.3 ps at FF in both modes, port skew 36.1 ps at SS, SIGNOFF PASS | runs/top_signoff_10 |
+| top static IR drop (estimate: rests on the SRAMs' stated power) | 2% (the top's share of 3%) | 0.982% VDD, 1.360% VSS | sign-off's ir, runs/top_signoff_10 |
 | skew across tiles | 100 ps | 16.1 ps at SS, 9.8 ps at FF | `make top-clock-check`, runs/top_signoff_10 |
 | channels between tiles | at most 10 um | 9.792 (x), 9.984 (y) | `make top-check` |
 | SLVT share | at most 35% of cells | tile 21.3% of 28,265 cells (runs/tile_signoff_9), top 13.3% of 48,708 cells (taps left out) after the last ECO round (its stage report, runs/top_signoff_10) | scripts/check_placed.py (the recipe of `make tile-final-check`) |
