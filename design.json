@@ -78,7 +78,8 @@
       "+test=reset_edge",
       "+test=registers",
       "+test=tag_errors",
-      "+test=cfg_reset"
+      "+test=cfg_reset",
+      "+test=tag_starts +scan_shift"
     ]
   },
   "spec": "doc/interface.rst",

@@ -180,18 +180,23 @@ A beat that fails the first rule sets ``STATUS.tag_mismatch``, and one that
 fails the second sets ``STATUS.order_error``. In both cases the block in
 flight is dropped, the failing beats are not used, and the streams are
 realigned (below). A failing beat that is itself a block start is kept, and
-its block starts afresh if realignment pairs it. The dropped block gives no result at all, because results
-leave only in pass 15. Passes of the dropped block that had already finished
-change nothing that is seen.
+its block starts afresh if realignment pairs it. The exception is a tag
+mismatch between two block starts with the same ``blk`` (they differ only in
+``last``): both beats are discarded, because realignment would pair them
+again. The dropped block gives no result at all, because results leave only in
+pass 15. Passes of the dropped block that had already finished change nothing
+that is seen.
 
 Realignment
 ~~~~~~~~~~~
 
 After a core reset and after each tag error, each stream discards beats on
 its own up to its next block start, which it keeps. A head beat that is
-itself a block start is kept. Discarding takes one beat a cycle with ready
-high, and the other stream is held at its block start meanwhile. When both
-streams hold a block start, their ``blk`` numbers are compared. With
+itself a block start is kept, except after a tag mismatch between two block
+starts with the same ``blk``, where both streams discard their head and seek
+the next block start. Discarding takes one beat a cycle with ready high, and
+the other stream is held at its block start meanwhile. When both streams hold
+a block start, their ``blk`` numbers are compared. With
 d = (``a_blk`` - ``b_blk``) modulo 4, d = 0 joins, d = 1 or 2 discards B up to
 its next block start, and d = 3 discards A, and the comparison repeats.
 Realignment itself flags nothing, but a ``blk`` difference found at a block

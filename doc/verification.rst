@@ -21,7 +21,9 @@ operand at -2^53, every operand at 2^53 - 1, A at -2^53 against B at 2^53 - 1,
 and mixed extremes, and on one block of wide operands with K = 1. It also holds
 the tag check and realignment rules of the interface as a beat-level ingress
 model, and checks the restart rule below against it on 300 random restart
-positions.
+positions. The ingress model discards both heads after a tag mismatch between
+two block starts of the same ``blk``, and its self-check sends one block of
+each short fault through it.
 
 ``make model`` runs the self-check (about 30 s) and then ``model/gen_cases.py``,
 which writes one case file per run into ``tests/cases``. The listed block of
@@ -116,6 +118,10 @@ then ``extremes_listed.hex`` (block 10).
    * - skip
      - pass p sent with modulus index p + 1 on both streams
      - ``order_error``
+   * - short A, short B
+     - pass p of one stream sent as a single beat with ``first`` and ``last``
+       set
+     - ``tag_mismatch``
 
 Checks in every run
 -------------------
@@ -297,6 +303,27 @@ the workload use K of 1 to 64.
        first cycle after it, ``SCRATCH`` back to 0, the block still bit-exact;
        a cfg reset during an open request, then a new request
      - DR-7, interface, Resets
+   * - ``tag_starts``, with ``+scan_shift``
+     - 7 (3): good, short A in pass 0, two good, short B in pass 0, two good
+     - first a scan shift: ``test_mode`` high, both clocks at 10 ns,
+       ``scan_en`` high for 450 cycles with random ``scan_in``, then the
+       normal clocks, ``test_mode`` low and both resets. Then the blocks, where
+       each short fault makes two block starts of the same ``blk`` that
+       differ only in ``last``. Both are dropped, the flag is read and
+       cleared after each, and the other five blocks are bit-exact
+     - interface, Tag check, Realignment and Test
+
+Sign-off takes at most twelve bench runs, so the scan shift is not a run of
+its own. It runs ahead of ``tag_starts`` when ``+scan_shift`` is given, and
+the sources offer nothing until both resets after it. The port checks are off
+from the shift until each reset has acted, because the interface defines no
+output while the chains shift, nor after the shift until a reset.
+``+test=tag_starts`` alone leaves the shift out.
+
+An ingress that keeps both failing block starts pairs them again at once and
+holds ``a_ready`` and ``b_ready`` low, so ``tag_starts`` ends at the watchdog
+with A and B at block 1. Assertions that stay armed through scan shift fail in
+the collector about 20 shift cycles in.
 
 The converter normalizes in 16-bit blocks of the magnitude, so each block
 takes its own arm of the coarse shift. ``model/gen_cases.py`` refuses to write the
@@ -472,9 +499,9 @@ apart from a write acting one cycle later.
 Results
 -------
 
-All eleven runs pass on the RTL in the sign-off bench check, with the kit's
+All twelve runs pass on the RTL in the sign-off bench check, with the kit's
 clock gate and a fakeram model that replaces the word on a write. Run one
-after another on one thread they take about 13 s in Verilator (table below).
+after another on one thread they take about 14 s in Verilator (table below).
 The ``extremes`` row was measured again after the listed block was added.
 Sign-off's ``rtl_simulation_s`` then gave 12.9 s
 (``signoff run signoff/gmme_top.toml --only lock,design,bench,coverage``),
@@ -519,6 +546,9 @@ with other jobs on the machine.
    * - ``cfg_reset``
      - 18,000
      - 0.7 s
+   * - ``tag_starts``, with ``+scan_shift``
+     - 47,000
+     - 1.2 s
 
 The workload measures 8,464 cycles a block at K = 512, which is 16 x 529
 against the goal of 16 x (512 + 40) = 8,832.

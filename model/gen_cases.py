@@ -58,6 +58,15 @@ RUNS = {
         Block(10001, 64, R, R),
         Block(10002, 16, R, R),
     ],
+    "tag_starts": [
+        Block(12000, 3, R, R),
+        Block(12001, 3, R, R, fault=gm.FAULT_SHORT_A, fault_pass=0),
+        Block(12002, 3, R, R, wild=1),
+        Block(12003, 3, X, R),
+        Block(12004, 3, R, R, fault=gm.FAULT_SHORT_B, fault_pass=0),
+        Block(12005, 3, R, R),
+        Block(12006, 3, R, X, wild=1),
+    ],
 }
 
 

@@ -55,6 +55,8 @@ FAULT_MOD = 1      # B beat carries mod + 1: tag mismatch
 FAULT_BLK = 2      # B beat carries blk + 1: tag mismatch
 FAULT_FIRST = 3    # B beat has first inverted: tag mismatch
 FAULT_SKIP = 4     # both streams send pass p with mod p + 1: order error
+FAULT_SHORT_A = 5  # A sends pass p as one beat with first and last set: tag mismatch
+FAULT_SHORT_B = 6  # B sends pass p as one beat with first and last set: tag mismatch
 
 STATUS_BUSY = 1 << 0
 STATUS_TAG_MISMATCH = 1 << 1
@@ -221,11 +223,19 @@ def direct_sums(block):
 Beat = namedtuple("Beat", "block pass_index k mod first last blk")
 
 
+def pass_beats(block, pass_index, stream):
+    """Beats that a stream sends in one pass of the block."""
+    short = FAULT_SHORT_A if stream == "a" else FAULT_SHORT_B
+    if block.fault == short and pass_index == block.fault_pass:
+        return 1
+    return block.k
+
+
 def beat_tags(block, index, pass_index, k, stream):
     """Tags of one beat, with the block's fault applied."""
     mod = pass_index
     first = k == 0
-    last = k == block.k - 1
+    last = k == pass_beats(block, pass_index, stream) - 1
     blk = index % 4
     if block.fault == FAULT_SKIP and pass_index == block.fault_pass:
         mod = (pass_index + 1) % PASSES
@@ -244,7 +254,7 @@ def stream_beats(blocks, stream, start=0):
     for index in range(start, len(blocks)):
         block = blocks[index]
         for p in range(PASSES):
-            for k in range(block.k):
+            for k in range(pass_beats(block, p, stream)):
                 mod, first, last, blk = beat_tags(block, index, p, k, stream)
                 yield Beat(index, p, k, mod, first, last, blk)
 
@@ -321,10 +331,14 @@ def ingress(a_beats, b_beats):
             error = 0 if not a.first and a.mod == pass_index and a.blk == block_blk else STATUS_ORDER_ERROR
 
         if error:
-            # Realignment discards the failing beats, but keeps one that is a block start
+            # Realignment discards the failing beats, but keeps one that is a block start.
+            # Two starts of the same blk would meet again, so both are discarded.
             flags |= error
             realign = True
             current = None
+            if error == STATUS_TAG_MISMATCH and is_block_start(a) and is_block_start(b) and a.blk == b.blk:
+                a_head = next(a_iter, None)
+                b_head = next(b_iter, None)
             continue
 
         a_head = next(a_iter, None)
@@ -457,6 +471,12 @@ def check_ingress(rng):
     done, flags = ingress(stream_beats(blocks, "a"), stream_beats(blocks, "b"))
     assert done == [(n, n) for n in (0, 2, 4, 6, 8)]
     assert flags == STATUS_TAG_MISMATCH | STATUS_ORDER_ERROR
+
+    # Block starts that differ only in last are both discarded
+    blocks = [Block(0, 3), Block(1, 3, fault=FAULT_SHORT_A), Block(2, 3), Block(3, 3),
+              Block(4, 3, fault=FAULT_SHORT_B), Block(5, 3), Block(6, 3)]
+    done, flags = ingress(stream_beats(blocks, "a"), stream_beats(blocks, "b"))
+    assert done == [(n, n) for n in (0, 2, 3, 5, 6)] and flags == STATUS_TAG_MISMATCH
 
     # Example of the specification: A restarts at block n+1 beat 1, B at n+1 beat 0
     assert restart_block(3, 1, 3, 0) == (4, 4)

@@ -153,14 +153,17 @@ module gmme_collector
   end
 
   // Residues reach the chains only after the last beat of their pass has left a record.
-  // The check waits for the first reset, since before it the unit's registered reset copy
-  // can read high over power-on state. reset_seen serves the assertion alone.
+  // The check waits for a reset, since before it the unit's registered reset copy can read
+  // high over power-on state. Scan shift opens every clock gate and leaves arbitrary state,
+  // so scan_en disarms the check until the next reset. reset_seen serves the assertion alone.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (scan_en)
+      reset_seen <= 1'b0;
+    else if (!rst_n)
       reset_seen <= 1'b1;
-    if (rst_n && reset_seen)
+    if (rst_n && reset_seen && !scan_en)
       assert (!(|head_valid) || record_valid);
   end
 

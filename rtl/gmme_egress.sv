@@ -130,13 +130,15 @@ module gmme_egress #(
   assign busy = res_valid || filled;
 
   // Credits bound the occupancy, so a push always finds a free slot. The checks wait for
-  // the first reset, as in the collector.
+  // a reset and are disarmed by scan shift until the next one, as in the collector.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (scan_en)
+      reset_seen <= 1'b0;
+    else if (!rst_n)
       reset_seen <= 1'b1;
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_seen && !scan_en) begin
       assert (!push || count != COUNT_BITS'(SLOTS) || load);
       assert (!take || credit_available);
     end

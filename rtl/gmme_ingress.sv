@@ -87,6 +87,7 @@ module gmme_ingress
   logic                aligned;
   logic                both_valid;
   logic                tags_agree;
+  logic                start_clash;
   logic                join_clk;
 
   // Skid buffers
@@ -174,8 +175,11 @@ module gmme_ingress
   assign candidate_blk = a_head_blk;
 
   // Failing beats stay at the heads, so a block start among them is kept by the realignment.
-  assign a_pop = take | a_discard | a_behind;
-  assign b_pop = take | b_discard | b_behind;
+  // Two block starts of the same blk that fail (they differ only in last) would be paired
+  // again at once, so both are popped and each stream seeks its next block start.
+  assign start_clash = tag_error & a_start & b_start & (a_head_blk == b_head_blk);
+  assign a_pop = take | a_discard | a_behind | start_clash;
+  assign b_pop = take | b_discard | b_behind | start_clash;
 
   // Join register
   gmme_clock_gate u_join_gate (

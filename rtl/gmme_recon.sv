@@ -218,15 +218,18 @@ module gmme_recon
       .read_data  (read_data[bank])
     );
 
-    // Acceptance holds every read off the bank being written. The check waits for the first
-    // reset, because before it the pipeline holds power-on state and rst_n, a registered copy
-    // of the reset, can already read high. reset_seen serves the assertion alone.
+    // Acceptance holds every read off the bank being written. The check waits for a reset,
+    // because before it the pipeline holds power-on state and rst_n, a registered copy of the
+    // reset, can already read high. Scan shift leaves arbitrary state in the pipeline, so
+    // scan_en disarms the check until the next reset. reset_seen serves the assertion alone.
     logic reset_seen = 1'b0;
 
     always_ff @(posedge clk) begin
-      if (!rst_n)
+      if (scan_en)
+        reset_seen <= 1'b0;
+      else if (!rst_n)
         reset_seen <= 1'b1;
-      if (rst_n && reset_seen)
+      if (rst_n && reset_seen && !scan_en)
         assert (!(read_enable && write_enable));
     end
   end

@@ -249,15 +249,18 @@ module gmme_tile
   end
 
   // A load may meet the take of the last sum, which leaves the shadow bank on that edge. The
-  // check waits for the first reset, because before it the shadow control holds power-on state
-  // and the top's registered reset copy can already read high. reset_seen serves the assertion
-  // alone.
+  // check waits for a reset, because before it the shadow control holds power-on state and the
+  // top's registered reset copy can already read high. Scan shift opens every clock gate and
+  // leaves arbitrary state, so scan_en disarms the check until the next reset. reset_seen
+  // serves the assertion alone.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n)
+    if (scan_en)
+      reset_seen <= 1'b0;
+    else if (!core_rst_n)
       reset_seen <= 1'b1;
-    if (core_rst_n && reset_seen)
+    if (core_rst_n && reset_seen && !scan_en)
       assert (!(load && shadow_full && !take_last));
   end
 
