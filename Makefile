@@ -31,7 +31,7 @@ CI_OPERAND := OPERAND_DB=build/gmme_tile/global.odb
 ci-operand: build/gmme_tile/global.odb
 	$(MAKE) --no-print-directory tile-operand-check tile-operand-check-case $(CI_OPERAND)
 
-test: lib-gate-case tile-ci top-ci ci-operand top-fold-proof top-fold-proof-case tile-mutants top-mutants
+test: lib-gate-case tile-ci top-ci ci-operand top-fold-proof top-fold-proof-case views-sdc-check-case tile-mutants top-mutants
 
 # Both levels from a clean checkout to GDS, the whole sign-off of each, and the project's
 # own checks of the targets that signoff does not measure. The top is built by a make of
@@ -67,5 +67,6 @@ own-checks-flat: top-built
 # The hand-off views of both levels, from the final databases of this make
 handoff: top-built
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views-sdc-check
 
 signoff: signoff-top own-checks handoff

@@ -43,9 +43,11 @@ Top views
      - copy of the SPEF of the routed top after its last ECO round (``build/gmme_top/eco_shift.spef``)
      - every corner
    * - ``gmme_top_func.sdc``, ``gmme_top_shift.sdc``
-     - constraints of the functional and the scan shift mode
-     - copies of ``constraints``
-     - 
+     - constraints of the functional and the scan shift mode, clocks
+       propagated and port budgets tied to a named register (see Constraints)
+     - ``flow/common/handoff_sdc.tcl`` from ``constraints`` on the final
+       database and SPEF
+     - SS, TT, FF
    * - ``MANIFEST.txt``
      - every file above with its size, checksum and origin, the database and
        the commit
@@ -62,6 +64,37 @@ The abstract obstructs every layer that the top draws on over its whole
 outline. M1 to M7 carry its signals, and M8 and M9 its supply grid. The die
 owner therefore routes nothing over the block and joins its supply on the M9
 straps that the abstract gives as VDD and VSS pins.
+
+Constraints
+-----------
+
+The SDCs in ``constraints`` serve the flow and sign-off. They source the
+sign-off command's helper on the build machine, which propagates the clocks
+only in a flow session and ties each port budget to the register whose clock
+arrival is nearest the mean of all registers (``at_mean_arrival``). A die
+owner's session has neither, so the views carry copies that need nothing else.
+``flow/common/handoff_sdc.tcl`` writes them on the final database and SPEF in
+one OpenROAD session with SS, TT and FF loaded. It drops the ``source`` line,
+adds ``set_propagated_clock [all_clocks]`` after the clocks, and replaces
+each helper call with the register that the helper picks in that session,
+the one nearest the mean at all three corners together:
+
+.. code-block:: tcl
+
+   set core_outside [list -clock core_clk -reference_pin [get_pins {u_seq/u_state_reg/CLK}]]
+
+(the register named here is an example). Every input and output delay of the
+group then counts from the clock edge at that register's clock pin. A comment
+above each budget gives the mean arrival at each corner and the reference's
+offset from it, and the SRAM's and the tile's Liberty are needed as for the
+netlist. The lines are otherwise those of ``constraints``.
+
+``make views-sdc-check`` reads each copy with ``sta`` alone, on the delivered
+netlist and SPEF with the SS Liberty (``scripts/handoff_sdc_check.tcl``). A
+copy must source nothing and call no helper, read without an error, give
+every clock propagated, and give the worst setup and hold slack of the
+project's SDC on the same layout within 1 ps. ``make views-sdc-check-case``
+shows that it refuses the project's own SDCs, and runs in CI.
 
 Tile views
 ----------
@@ -102,9 +135,10 @@ tile, as the Gallarate-MME integration notes describe under Tile views.
      - ``flow/tile/views.tcl``
      - every corner
    * - ``gmme_tile_func.sdc``, ``gmme_tile_shift.sdc``
-     - constraints of the two modes
-     - copies of ``constraints``
-     - 
+     - constraints of the two modes, written as the top's are
+     - ``flow/common/handoff_sdc.tcl`` from ``constraints`` on the final
+       database and SPEF
+     - SS, TT, FF
    * - ``MANIFEST.txt``
      - as for the top
      - ``scripts/views_manifest.py``

@@ -252,7 +252,9 @@ Ports
 -----
 
 Every budget counts from the mean clock arrival at the top's registers, with
-a BUFx2_ASAP7_75t_L driving each input and 4 fF on each output. In the shift
+a BUFx2_ASAP7_75t_L driving each input and 4 fF on each output. The hand-off
+SDCs give that arrival as the clock pin of the register nearest it at SS, TT
+and FF (Gallarate-MME hand-off views, section Constraints). In the shift
 mode (both clocks at 100 MHz, ``scan_en`` high) every port has 30% of the
 period on each side.
 

@@ -92,7 +92,7 @@ $(TILE)/final.odb $(TILE)/final.gds &: $(TILE)/route.odb $(TILE)/final.inputs
 # netlist, the two mode SDCs and the pin-order file.
 TILE_VIEWS := $(TILE)/views
 $(TILE)/views.inputs: FORCE
-	$(call stamp,flow/tile/views.tcl flow/tile/pin_order.py $(TILE_SDC) $(TILE_SETTINGS_ALL),$(TOOL_VERSIONS))
+	$(call stamp,flow/tile/views.tcl flow/tile/pin_order.py flow/common/handoff_sdc.tcl $(TILE_SDC) $(TILE_SETTINGS_ALL),$(TOOL_VERSIONS))
 
 $(TILE_VIEWS)/gmme_tile.lef: $(TILE)/final.odb $(TILE)/views.inputs
 	$(call run,env VIEW=lef $(OPENROAD) flow/tile/views.tcl,$(TILE)/logs/views_lef.log)
@@ -115,9 +115,14 @@ $(TILE_VIEWS)/gmme_tile.v: $(TILE)/final.odb
 	@mkdir -p $(@D)
 	cp $(TILE)/final.v $@
 
-$(TILE_VIEWS)/gmme_tile_%.sdc: constraints/gmme_tile_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Each mode's SDC with its clocks propagated and its port budgets tied to a register of the
+# final layout, for a session without the sign-off helper. The project SDC's slack on the
+# same layout goes beside it, for the check of the copy.
+$(TILE_VIEWS)/gmme_tile_%.sdc: constraints/gmme_tile_%.sdc $(TILE)/final.odb $(TILE_VIEWS)/gmme_tile.spef \
+		$(TILE)/views.inputs $(LIB_READY)
+	$(call run,env HANDOFF_LEVEL=tile HANDOFF_DB=$(TILE)/final.odb HANDOFF_SPEF=$(TILE_VIEWS)/gmme_tile.spef \
+		HANDOFF_SDC=$< HANDOFF_OUT=$@ HANDOFF_SLACK=$(TILE)/handoff_$*.slack \
+		$(OPENROAD) flow/common/handoff_sdc.tcl,$(TILE)/logs/views_sdc_$*.log)
 
 $(TILE_VIEWS)/gmme_tile.pins: $(TILE_VIEWS)/gmme_tile.lef $(TILE)/views.inputs
 	$(PYTHON) flow/tile/pin_order.py $< $@

@@ -135,7 +135,9 @@ from the final database: `gmme_tile.gds`, the LEF abstract `gmme_tile.lef`
 (M1 to M5 obstructed, M6 open in the free bands), Liberty at SS, TT and FF
 (`gmme_tile_SS.lib` and so on, one corner a session, no driving cell), the
 pin-order file `gmme_tile.pins`, the netlist `gmme_tile.v`, the extracted
-`gmme_tile.spef`, both mode SDCs and the mean clock arrival at each corner.
+`gmme_tile.spef`, both mode SDCs with propagated clocks and their port budgets tied to
+a named register (doc/handoff.rst, section Constraints) and the mean clock arrival at
+each corner.
 The Liberty files' setup and hold values are taken from the derated timing of
 the tile (OpenSTA's `write_timing_model` leaves derates out), at a 40 ps edge
 on the data inputs, which each input states as its `max_transition`, and at
@@ -167,6 +169,7 @@ Tools: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, KLayout and
     make top-final     # top through routing, fill and GDS
     make signoff       # both levels from a clean checkout, both sign-off runs and the own checks
     make views         # the hand-off folders of both levels, build/views (doc/handoff.rst)
+    make views-sdc-check # the hand-off SDCs in sta alone on the delivered netlists and SPEF
     make top-fold-proof  # the proof that the fold tree's surviving mutant is equivalent
     make top-hold-census # the tree stage's hold endpoints and the clock estimates against extraction
     make top-clock-estimates # each register group's clock on the final top, placement estimates against extraction
