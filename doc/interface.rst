@@ -177,14 +177,16 @@ At the join, the A and B beats must agree in ``mod``, ``first``, ``last`` and
 - every beat of a block has the block's ``blk``.
 
 A beat that fails the first rule sets ``STATUS.tag_mismatch``, and one that
-fails the second sets ``STATUS.order_error``. In both cases the block in
+fails the second sets ``STATUS.order_error``. A pair that fails the tag check
+is not checked for order. In both cases the block in
 flight is dropped, the failing beats are not used, and the streams are
 realigned (below). A failing beat that is itself a block start is kept, and
 its block starts afresh if realignment pairs it. The exception is a tag
 mismatch between two block starts with the same ``blk`` (they differ only in
 ``last``): both beats are discarded, because realignment would pair them
 again. The dropped block gives no result at all, because results leave only in
-pass 15. Passes of the dropped block that had already finished change nothing
+pass 15. A block whose last beat of pass 15 has joined is complete, and gives
+all its results whatever fails after it. Passes of the dropped block that had already finished change nothing
 that is seen.
 
 Realignment
