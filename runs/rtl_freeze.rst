@@ -33,6 +33,20 @@ Changes made after freeze:
        signoff/gmme_tile.toml`` on the same tile with the new RTL passes again, its
        rtl check (final netlist against the RTL, by proof) included (runs/tile_signoff_2)
 
-A fresh synthesis of the changed tile RTL gives a different but equivalent netlist (ABC
-maps it differently), so a rebuild of the tile from this commit gives a new tile; the
-signed-off tile was built from commit 62c1396's RTL.
+   * - ``gmme_ingress``: a tag mismatch between two block starts with the same ``blk``
+       discards both beats (``start_clash`` pops both skid-buffer heads)
+     - the top bench's ``tag_starts`` run, whose pass 0 of block 1 is one beat on A
+       (``first`` and ``last`` set) against three on B: both streams stopped for good at
+       ``tag_mismatch`` and the watchdog ended the run (60,000 cycles, 512 results)
+     - made; the top is laid out again (runs/top_signoff_11)
+   * - ``gmme_collector``, ``gmme_egress``, ``gmme_recon``, ``gmme_tile``: ``scan_en``
+       clears ``reset_seen`` and disarms the assertion until a reset after the shift
+     - the same run with ``+scan_shift``: the collector's assertion failed about 20 shift
+       cycles in, since in RTL ``scan_en`` opens every clock gate while the chains exist
+       only in the netlist
+     - made; the flag drives nothing, but the tile's synthesis maps differently with it
+       (25,082 cells against 25,024), so the tile is laid out again (runs/top_signoff_11)
+
+Each change leaves a different synthesis of the tile, because ABC maps the same logic
+differently once the RTL around an unused flag changes. Both the reset_seen change and
+the scan change did so, and the tile of release 1.4 is built from the current RTL.
