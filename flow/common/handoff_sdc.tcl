@@ -61,7 +61,7 @@ foreach line $lines {
             error "handoff_sdc: $clock has no propagated arrival in this session"
         }
         set pin [lindex $words [expr {$at + 1}]]
-        set pin_name [get_full_name $pin]
+        set pin_name [sta::get_full_name $pin]
         set means [lindex [::clock_arrival::measure $clock] 2]
         set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
         set figures {}
