@@ -320,10 +320,9 @@ from the shift until each reset has acted, because the interface defines no
 output while the chains shift, nor after the shift until a reset.
 ``+test=tag_starts`` alone leaves the shift out.
 
-An ingress that keeps both failing block starts pairs them again at once and
-holds ``a_ready`` and ``b_ready`` low, so ``tag_starts`` ends at the watchdog
-with A and B at block 1. Assertions that stay armed through scan shift fail in
-the collector about 20 shift cycles in.
+The run fails at the watchdog, with both streams at block 1, if the ingress
+pairs the two failing block starts again, and at once if an assertion of the
+design fires during the shift or before the resets after it.
 
 The converter normalizes in 16-bit blocks of the magnitude, so each block
 takes its own arm of the coarse shift. ``model/gen_cases.py`` refuses to write the
