@@ -11,7 +11,7 @@ TILE_SDC := constraints/gmme_tile_func.sdc constraints/gmme_tile_shift.sdc /opt/
 TILE_CORNERS ?= SS TT FF
 
 .PHONY: tile-synth tile-floorplan tile-global tile-place tile-views tile-image
-.PHONY: tile-cts tile-route tile-final
+.PHONY: tile-cts tile-route tile-eco tile-final
 .PHONY: tile-fn tile-early tile-check tile-check-case tile-ci
 
 tile-synth: $(TILE)/synth.v
@@ -20,6 +20,7 @@ tile-global: $(TILE)/global.odb
 tile-place: $(TILE)/place.odb
 tile-cts: $(TILE)/cts.odb
 tile-route: $(TILE)/route.odb
+tile-eco: $(TILE)/eco.odb
 tile-final: $(TILE)/final.odb
 
 # Synthesis
@@ -78,11 +79,19 @@ TILE_ROUTE_THREADS := 8
 $(TILE)/route.odb: $(TILE)/groute.odb
 	$(call run,env ROUTE_STEP=detail $(subst -threads 4,-threads $(TILE_ROUTE_THREADS),$(OPENROAD)) flow/tile/route.tcl,$(TILE)/logs/route.log)
 
+# Setup ECO on the routed tile: cells on paths below the margin at SS are resized in place
+# and their nets routed again with every other wire held
+$(TILE)/eco.inputs: FORCE
+	$(call stamp,flow/tile/eco.tcl flow/tile/settings/eco.tcl scripts/eco_wires.tcl $(TILE_LATE),$(TOOL_VERSIONS))
+
+$(TILE)/eco.odb: $(TILE)/route.odb $(TILE)/eco.inputs
+	$(call run,env $(subst -threads 4,-threads $(TILE_ROUTE_THREADS),$(OPENROAD)) flow/tile/eco.tcl,$(TILE)/logs/eco.log)
+
 # Fill, final database and GDS
 $(TILE)/final.inputs: FORCE
 	$(call stamp,flow/tile/finish.tcl flow/common/stream.py $(TILE_LATE) $(call tile_settings,final),$(TOOL_VERSIONS))
 
-$(TILE)/final.odb $(TILE)/final.gds &: $(TILE)/route.odb $(TILE)/final.inputs
+$(TILE)/final.odb $(TILE)/final.gds &: $(TILE)/eco.odb $(TILE)/final.inputs
 	$(call run,$(OPENROAD) flow/tile/finish.tcl,$(TILE)/logs/final.log)
 
 # Hand-off views from the final tile

@@ -2,7 +2,7 @@
 source flow/common/settings.tcl
 source flow/tile/settings.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set block [ord::get_db_block]
 
 # Fill
