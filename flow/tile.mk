@@ -79,13 +79,14 @@ TILE_ROUTE_THREADS := 8
 $(TILE)/route.odb: $(TILE)/groute.odb
 	$(call run,env ROUTE_STEP=detail $(subst -threads 4,-threads $(TILE_ROUTE_THREADS),$(OPENROAD)) flow/tile/route.tcl,$(TILE)/logs/route.log)
 
-# Setup ECO on the routed tile: cells on paths below the margin at SS are resized in place
-# and their nets routed again with every other wire held
+# Setup ECO on the routed tile: cells on paths below the margin at SS are swapped to a
+# faster threshold flavour, which moves no cell and no wire
 $(TILE)/eco.inputs: FORCE
-	$(call stamp,flow/tile/eco.tcl flow/tile/settings/eco.tcl scripts/eco_wires.tcl $(TILE_LATE),$(TOOL_VERSIONS))
+	$(call stamp,flow/tile/eco.tcl flow/tile/settings/eco.tcl $(TILE_LATE),$(TOOL_VERSIONS))
 
 $(TILE)/eco.odb: $(TILE)/route.odb $(TILE)/eco.inputs
-	$(call run,env $(subst -threads 4,-threads $(TILE_ROUTE_THREADS),$(OPENROAD)) flow/tile/eco.tcl,$(TILE)/logs/eco.log)
+	$(call run,env ECO_STEP=swap $(subst -threads 4,-threads $(TILE_ROUTE_THREADS),$(OPENROAD)) flow/tile/eco.tcl,$(TILE)/logs/eco.log)
+	$(call run,env ECO_STEP=report $(OPENROAD) flow/tile/eco.tcl,$(TILE)/logs/eco_report.log)
 
 # Fill, final database and GDS
 $(TILE)/final.inputs: FORCE

@@ -22,27 +22,44 @@ repair before and after the tree stopped short of its 10 ps margin (-0.9 ps at t
 -8.6 at global route).
 
 The fix is a setup ECO on the routed database, ``flow/tile/eco.tcl``, run between the
-detailed route and the fill: the resizer resizes and swaps threshold on the failing
-paths (no new buffer), the resized cells are legalised with every other cell locked,
-and only their nets are routed again with every other wire held. Two runs on the same
-route.odb:
+detailed route and the fill. Three forms were tried on the same route.odb before the one
+kept:
 
-=====================================  ==========  ==========
-                                        margin 5    margin 15
-=====================================  ==========  ==========
-resizer's own WNS at the end, ps         +6.8
-setup WNS at SS after extraction, ps     -2.1        +7.0
-hold WNS at FF, ps                       10.1        10.0
-resized cells                            3           44
-touched nets                             9           93
-detailed-route violations, antennas      0, 0        0, 0
-stage time                               187 s       276 s
-=====================================  ==========  ==========
+=====================================  ==========  ==========  ==========  ==========
+                                        resize,     resize,     resize,     threshold
+                                        margin 5    margin 15   margin 15,  swaps,
+                                                                whole       margin 15
+                                                                route
+=====================================  ==========  ==========  ==========  ==========
+resizer's own WNS at the end, ps         +6.8        +6.8        +6.8        +6.8
+setup WNS at SS after extraction, ps     -2.1        +7.0        (stopped)   +6.8
+cells changed                            3           44          44          28
+=====================================  ==========  ==========  ==========  ==========
 
-The resizer times the nets that it changes on its own estimate, which read 8.9 ps better
-than the extraction after routing. The stage therefore aims 15 ps above zero, and runs
-up to three rounds, each from the last extraction, while setup at SS stays below 5 ps;
-here one round was enough. Of the 44 cells, 41 are threshold swaps to SLVT and three are
-larger buffers (``place1407`` and ``place1868`` BUFx2 to BUFx3, ``b_edge_data[2]``'s flop
-to SLVT). The tile's sign-off was not run on this scratch build; the release make
-(runs/top_signoff_11) builds the same tile and signs it off.
+The first two sized cells up and swapped thresholds, legalised the changed cells with
+every other cell locked, and routed the nets on their pins while every other net was held
+as special wires, as the top's ECO does. The resizer times the nets that it changes on its
+own estimate, which read 8.9 ps better than the extraction in the first run. The second
+gave +7.0 ps and no violation by the router's count, but sign-off's routing check on the
+tile built from it (``signoff run signoff/gmme_tile.toml`` in the scratch folder, stopped
+after it) found 12 violations beside the new routes: Corner_Spacing on M2 (3) and M4 (1),
+Lef58EolKeepOut on M3 (6) and Lef58SpacingEndOfLine on M3 (2), among them ``net1407`` and
+``net1408`` of the resized ``place1407`` and ``place1408``. The router does not apply those
+rules against special wires. The third destroyed only the changed nets' wires and routed
+the whole tile from its wires; it stopped after 2 minutes on DRT-1231 (the SE pin of
+``g_row[2].g_column[2].u_mac.product[8]``, beside a legalised cell, had no access point).
+
+The kept form swaps thresholds only (``repair_timing -sequence vt_swap``). The kit's
+flavours share one layout apart from the implant, so no cell moves and no wire changes,
+and the extraction of the routed tile stays valid. It swapped 28 cells, and setup at SS
+rose from -7.3 ps to +6.8 ps on the new extraction, where an output path
+(``drain_in_ready``) that no swap improves holds it. Hold at FF stayed +10.1 ps. Its first
+try applied the swaps in the session that chose them: the incremental global route, which
+the resizer needs for its estimates, then rerouted every net on a swapped cell and dropped
+67 detailed wires, which sign-off's routing check found open. The stage now chooses the
+swaps there and applies them to a fresh copy of the routed database, and its report
+session stops on any signal net without a wire.
+
+``signoff run signoff/gmme_tile.toml --only routing,slack,placement`` on the tile built
+from it passed: setup +6.9 ps, hold +10.1 ps, no routing violation. The rest of the
+tile's sign-off comes from the release make (runs/top_signoff_11).
