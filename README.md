@@ -52,12 +52,12 @@ sign-off, and only its SIGNOFF PASS at both levels signs the block off.
 
 RTL freeze is declared at commit 62c1396 (runs/rtl_freeze.rst). After freeze
 an RTL change needs a reason from a report, a review or a failing test; the
-one change made since is recorded there.
+changes made since are recorded there.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | throughput at K = 512 | 16 x (K + 40) = 8,832 cycles a block | 8,464 | top bench `+test=workload` |
-| results | bit-exact | bit-exact in every run (11 top, 12 tile) | `signoff --only design,bench` |
+| results | bit-exact | bit-exact in every run (12 top, 12 tile) | `signoff --only design,bench` |
 | cells, first synthesis | tile about 27,000, total about 450,000 | tile 25,040, top's own 27,505, total 428,145 | doc/plan.rst, section Sizes |
 | tile utilization | 57% | 57.15% at placement (runs/tile_place_4), 62.15% routed without taps | runs/tile_signoff_9 (route.rpt) |
 | tile timing, sign-off | 1.0 GHz at SS | setup +10.1 ps at SS, hold +13.4 ps at FF, SIGNOFF PASS; outputs at 15.1 ps against 20 ps | runs/tile_signoff_9 (commit 9e2759b), again from an empty folder in runs/top_signoff_6 to runs/top_signoff_10 (commit 2b78d02) |
