@@ -326,8 +326,11 @@ foreach iterm $register_pins {
 # Repeater points from the centre to a region's root: along the centre channel and then
 # up or down the strip for the west and east, through the channels above the tile rows
 # and then along the strip or band for the north and south
-proc spaced {x0 y0 x1 y1} {
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+# The last hop of the spacing may carry a jog of up to half a step as well (extra), which
+# the step count must include: west_gated's last hop came to 121 um against the clock-net
+# repair's 120, and the repair cannot buffer a held hop net (RSZ-3006, runs/top_signoff_11).
+proc spaced {x0 y0 x1 y1 {extra 0.0}} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0) + $extra}]
     set steps [expr {max(1, int(ceil($length / $::clock_trunk_step)))}]
     set points {}
     for {set step 1} {$step < $steps} {incr step} {
@@ -345,7 +348,11 @@ proc region_path {region root_x root_y} {
     set points {}
     switch $region {
         west - east {
-            set points [spaced $x $y $root_x $y]
+            set jog [expr {abs($root_y - $y)}]
+            if {$jog > $::clock_trunk_step / 2} {
+                set jog 0.0
+            }
+            set points [spaced $x $y $root_x $y $jog]
             if {abs($root_y - $y) > $::clock_trunk_step / 2} {
                 lappend points [list $root_x $y]
                 lappend points {*}[spaced $root_x $y $root_x $root_y]
