@@ -524,15 +524,17 @@ if {[info exists ::env(ECO_EDIT)]} {
 }
 step_done edit
 
-# Cells that the first attempt left beside a violation stand eco_retry_rows rows further
-# towards the core's centre, so that their pins come under other tracks.
+# Cells that an earlier attempt left beside a violation stand eco_retry_rows rows further
+# towards the core's centre for each attempt made, so that their pins come under other
+# tracks. A violation can follow a cell that moved too little: eco_hold_func_11, moved
+# eight rows below the north edge, met a clock leaf's net there (runs/top_signoff_11).
 foreach name $movers {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "eco: $name, to be moved, is not among this round's cells"
     }
     lassign [$inst getLocation] x y
-    set step [expr {$eco_retry_rows * round($row_height * $dbu)}]
+    set step [expr {$eco_retry_rows * ($attempt - 1) * round($row_height * $dbu)}]
     set centre [expr {([$core yMin] + [$core yMax]) / 2}]
     set y [expr {$y < $centre ? $y + $step : $y - $step}]
     $inst setLocation $x $y

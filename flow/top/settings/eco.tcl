@@ -20,11 +20,13 @@ set eco_route_iterations 10
 # Threads of each corner's hold-list session; the two run side by side
 set eco_list_threads 6
 # A round whose detailed route leaves violations beside its new cells starts again with
-# those cells this many rows further towards the core's centre, up to eco_attempts in all
-# (runs/top_signoff_7: one short on M2 between a held net and a new hold buffer's net).
-# Below the north edge the rows are full, and a cell moved two rows was legalized back
-# onto its first site; eight rows (2.16 um) cleared it (runs/top_signoff_9).
-set eco_attempts 2
+# those cells this many rows further towards the core's centre for each attempt made, up
+# to eco_attempts in all (runs/top_signoff_7: one short on M2 between a held net and a new
+# hold buffer's net). Below the north edge the rows are full, and a cell moved two rows
+# was legalized back onto its first site; eight rows (2.16 um) cleared it
+# (runs/top_signoff_9). In runs/top_signoff_11 a cell eight rows in still met a clock
+# leaf's net, so a third attempt moves the cells sixteen rows.
+set eco_attempts 3
 set eco_retry_rows 8
 # Register groups are balanced again against the tiles on the extraction, by links of
 # the tree stage's balance buffer, whose delay in a chain was 19.4 to 19.8 ps at SS and
