@@ -590,16 +590,20 @@ step_done global_route
 # held wires. The stage then fails and names the new or changed cells beside each one, to
 # be moved by hand (ECO_EDIT). A second detailed_route in the same session starts from the
 # router's own model of the first, not from the database, so the cells are not moved here.
-set held {}
-dict for {name signature} $signatures {
-    if {![dict exists $touched $name]} {
-        dict set held $name [hold_net [$block findNet $name]]
+# A round with nothing to route skips the router, which stops without guides (DRT-0626).
+set violations 0
+if {[dict size $touched]} {
+    set held {}
+    dict for {name signature} $signatures {
+        if {![dict exists $touched $name]} {
+            dict set held $name [hold_net [$block findNet $name]]
+        }
     }
-}
-detailed_route -output_drc $build_dir/${stage}_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
-set violations [drt::detailed_route_num_drvs]
-dict for {name item} $held {
-    release_net [$block findNet $name] $item
+    detailed_route -output_drc $build_dir/${stage}_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    dict for {name item} $held {
+        release_net [$block findNet $name] $item
+    }
 }
 step_done detailed_route
 set beside {}
