@@ -81,12 +81,16 @@ the one nearest the mean at all three corners together:
 
 .. code-block:: tcl
 
-   set core_outside [list -clock core_clk -reference_pin [get_pins {u_seq/u_state_reg/CLK}]]
+   # SS 490.9 (+1.6), TT 395.5 (+0.5), FF 344.5 (-0.8)
+   set core_outside [list -clock core_clk -reference_pin [get_pins {g_tile_reset[6].copy$_DFF_P_/CLK}]]
 
-(the register named here is an example). Every input and output delay of the
-group then counts from the clock edge at that register's clock pin. A comment
-above each budget gives the mean arrival at each corner and the reference's
-offset from it, and the SRAM's and the tile's Liberty are needed as for the
+Every input and output delay of the group then counts from the clock edge at
+that register's clock pin. The comment above each budget gives the mean
+arrival of the clock's registers at each corner in ps and the reference's
+offset from it: in release 1.4 ``core_clk`` is referred to the tile reset copy
+above, ``cfg_clk`` to ``status_clear[0]`` (58.9 ps at SS), and the tile's
+budgets to ``g_row[1].g_column[1].u_mac.shift_in[6]`` (240.4 ps at SS, +0.2).
+A session on the top needs the SRAM's and the tile's Liberty, as for the
 netlist. The lines are otherwise those of ``constraints``.
 
 ``make views-sdc-check`` reads each copy with ``sta`` alone, on the delivered
@@ -159,10 +163,10 @@ the functional SDC without its ``set_driving_cell`` line, because the model
 would otherwise count the driving cell of each clock port into every arc.
 Both clocks are propagated through the built trees, so every arc counts from
 the block's clock pins and includes the block's own insertion delay. At SS
-release 1.3's model gives ``core_clk`` 418 to 532 ps from the pin to the registers
+release 1.4's model gives ``core_clk`` 447 to 560 ps from the pin to the registers
 (rising edge, ``min_clock_tree_path`` and ``max_clock_tree_path``), of which
 the tile's own tree is about 220 ps. That delay is why the setup values of the
-``core_clk`` inputs are negative and their hold values are large (354 ps on
+``core_clk`` inputs are negative and their hold values are large (341 ps on
 ``a_first`` at SS for a rising input). The die's tree must deliver ``core_clk`` to the
 block early by about that much, or the die must hold the data for it.
 
@@ -239,60 +243,67 @@ Content stamps in ``VIEWS_DIR/work`` hold the scripts, the constraints, the
 settings and the source paths, so the views are rebuilt when any of those
 change, and not when only their dates do.
 
-Views of release 1.3
+Views of release 1.4
 --------------------
 
-The views of release 1.3 were built by one ``make signoff`` at commit 2b78d02 from an
-empty build folder (runs/top_signoff_10), which ends with ``make views``. The top's folder
-comes from ``build/gmme_top/final.odb`` (SHA-256 ``8916842a...``), the tile's from
-``build/gmme_tile/final.odb`` (``9469a1ab...``), both written by that make, and both
-manifests were written at 2b78d02. Each ``MANIFEST.txt`` gives the full checksums. The
-tile's views against release 1.2's (a73c696, runs/top_signoff_8):
+The views of release 1.4 were built by ``make signoff`` at commit 1b1339c
+(runs/top_signoff_11), which ends with ``make views`` and ``make views-sdc-check``. The
+top's folder comes from ``build/gmme_top/final.odb`` (SHA-256 ``8f05fbf5...``), the
+tile's from ``build/gmme_tile/final.odb`` (``79e0f8eb...``). Each ``MANIFEST.txt`` gives
+the full checksums, and names the commit as ``1b1339c...-dirty``, because sign-off's
+``--record`` had written ``runs/signoff.csv`` in the checkout by then.
+
+Both levels are new layouts, so every view but the top's LEF differs from release 1.3's. The tile's
+synthesis maps the scan-disarm RTL differently (25,082 cells against 25,024), and its
+setup ECO swapped the threshold of 33 cells (``flow/tile/eco.tcl``, runs/tile_eco_1 and
+runs/top_signoff_11). Its pins keep their edges, layers and order. 46 pins of the north
+edge and their 46 partners on the south edge lie one 0.048 um step east or west of their
+release 1.3 places, which ``make top-check`` (516 pin pairs in line across the channels)
+and ``make tile-final-check`` (114 pairs) accept. The top's outline and pins are release
+1.3's.
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - release 1.2
      - release 1.3
-     - difference
+     - release 1.4
    * - ``gmme_tile.lef``
      - ``bc9a981e...``
-     - ``bc9a981e...``
-     - none
+     - ``155bc24a...``
    * - ``gmme_tile.v``
      - ``70cfaf4c...``
-     - ``70cfaf4c...``
-     - none
+     - ``ae092c88...``
    * - ``gmme_tile.pins``
      - ``e1384b6e...``
-     - ``e1384b6e...``
-     - none
+     - ``808c0697...``
    * - ``gmme_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - ``77132692...``, ``665f9850...``, ``6a77d012...``
      - ``21949de6...``, ``0fb49e79...``, ``4fd10652...``
-     - each clock-to-output arc has an early twin (``when`` on the clock's level), so
-       that the top reads hold out of a tile from the early clock-to-output
-       (runs/top_flat_trace_1); every other value is as before
+     - ``fba8eade...``, ``ccb13406...``, ``1c5cf644...``
    * - ``gmme_tile.gds``
-     - ``7d00b757...``
      - ``ad1b3ad8...``
-     - the dates in the library and structure records, now fixed; ``scripts/gds_xor.py``
-       finds all 37 layers the same as in release 1.2's GDS
+     - ``5f0e2585...``
    * - ``gmme_tile.spef``
-     - ``7364ac65...``
      - ``f58035b9...``
-     - the ``*DATE`` line only
+     - ``32604e90...``
+   * - ``gmme_tile_func.sdc``, ``gmme_tile_shift.sdc``
+     - copies of ``constraints``
+     - ``fb5ba59f...``, ``dc910599...``
+   * - ``gmme_top.gds``
+     - ``673580fa...``
+     - ``1c73f23b...``
+   * - ``gmme_top.lef``
+     - ``644fd82b...``
+     - ``644fd82b...``, the same
+   * - ``gmme_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``dfa54d04...``, ``e7e9e3fe...``, ``8c1ff728...``
+     - ``b37e282c...``, ``f3e80533...``, ``cc217ce2...``
+   * - ``gmme_top_func.sdc``, ``gmme_top_shift.sdc``
+     - copies of ``constraints``
+     - ``9714fbe1...``, ``9966ec19...``
 
-The tile's ``final.odb`` differs from release 1.2's (``17876725...``) in pin-access data,
-which the tree stage's mirroring changes from one build to the next (runs/views_repeat_1);
-the LEF, netlist, pin order and layout written from it do not. The top's views are new
-with the outline: GDS ``673580fa...``, LEF ``644fd82b...``, Liberty ``dfa54d04...``,
-``e7e9e3fe...`` and ``8c1ff728...`` at SS, TT and FF. Its Liberty corners took 147, 170
-and 159 s on 4 threads, and the abstract 18 s.
-
-Release 1.2's folders (``c3826c3c...`` for its top's ``final.odb``) are rebuilt by
-``make signoff`` at a73c696.
+Release 1.3's folders (``8916842a...`` for its top's ``final.odb``) are rebuilt by
+``make signoff`` at 2b78d02.
 
 Manifest and checks
 -------------------

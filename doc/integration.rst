@@ -12,7 +12,7 @@ feed its power and budget its ports. Port behaviour is specified in the
 Gallarate-MME interface.
 
 The figures below are from the floorplan on the tile's LEF (82.944 x 77.760
-um), in the outline of release 1.3, signed off in runs/top_signoff_10. Release 1.2
+um), in the outline of release 1.3, which release 1.4 keeps (runs/top_signoff_11). Release 1.2
 (405.972 x 457.110 um, runs/top_signoff_8) differs only in the strips, the outline and
 hence the pins' positions (section Pin positions). The flow derives every size below from
 that LEF, so they follow the tile when it changes.
@@ -502,14 +502,14 @@ found that register 65.4 ps after the mean of the port registers at SS, against 
 (runs/top_signoff_4). The leaf buffers and the leaf balance above were added after that
 run.
 
-The signed-off top (runs/top_signoff_10) has the leaf balance of runs/top_route_6 and an
+The signed-off top (runs/top_signoff_11) has the leaf balance of runs/top_route_6 and an
 ECO clock round on the routed database. The round first times each register group (the
 tree from one root ``core_clk_GROUP`` of the tree stage) on the extraction against the
 tiles' registers, and adds ``BUFx12`` links of about 19.5 ps ahead of a group's root or
 takes out links of its balance chain, at most three a group, within the group's setup at
 SS and the hold that the hold rounds can mend (runs/top_clock_balance_1). It then delays
 the clock of any port register that the extraction still puts more than 40 ps ahead of
-the mean (none in runs/top_signoff_8 and runs/top_signoff_10; five in runs/top_signoff_7,
+the mean (none in runs/top_signoff_8 to runs/top_signoff_11; five in runs/top_signoff_7,
 before the groups were balanced). Its figures from ``make top-clock-check`` on the final database and its
 extraction, late with the 5% derate:
 
@@ -520,17 +520,17 @@ extraction, late with the 5% derate:
      - SS
      - FF
    * - top's own registers
-     - 453.3 to 560.2 (mean 521.4)
-     - 324.9 to 390.8
+     - 490.6 to 589.7 (mean 526.0)
+     - 335.2 to 404.7
    * - tile clock pins
-     - 272.2 to 288.3
-     - 208.0 to 217.8
+     - 272.4 to 285.1
+     - 206.2 to 214.8
    * - insertion, top pin to every register
-     - 560.2, against 595
-     - 390.8
+     - 589.7, against 595
+     - 404.7
    * - skew across tiles
-     - 16.1
-     - 9.8
+     - 12.8
+     - 8.7
 
 Sign-off found every port register within 50 ps of the mean arrival at SS. The figures
 in the table further up are those of the earlier top of runs/top_route_5.

@@ -225,16 +225,20 @@ bank) failed there in the first four edges of 12 of 32 random starts. A copy
 in which it also waits for a ``reset_seen`` flag, set in the first cycle with
 ``core_rst_n`` low, failed in none, and a copy of the tile whose shadow bank
 never empties still failed that assertion at the next load in ``basic``. The
-flag is not in the repository's tile yet: the routed tile was built from the
-RTL without it, and the change waits for the tile's next build.
+flag is in the RTL, and ``scan_en`` clears it, so that the assertion is off
+from a scan shift until the next reset. The tile bench never raises
+``scan_en``; the top bench's ``tag_starts`` run with ``+scan_shift`` does.
 
 Coverage
 --------
 
-The sign-off coverage check merges the twelve runs and reaches 178 of 178
-lines and 56 of 56 branches (100%) in every module of the tile. The
-package's constant functions other than ``byte_weight`` are excluded,
-because only the top's elaboration evaluates them.
+The sign-off coverage check merges the twelve runs and reaches 178 of 180
+lines (98.9%) and 56 of 57 branches (98.2%) in the tile (runs/top_signoff_11).
+The points left are the ``scan_en`` branch of the assertion's ``reset_seen``
+flag (``rtl/gmme_tile.sv``, lines 259 and 260), because the tile bench never
+shifts. Every other module is covered completely. The package's constant
+functions other than ``byte_weight`` are excluded, because only the top's
+elaboration evaluates them.
 
 Seen to fail
 ------------
