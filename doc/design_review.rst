@@ -195,7 +195,8 @@ the runs that cover each; release 1.3 signs the new outline off (runs/top_signof
        1.2. No drop was computed before the route (an estimate of our own
        disagreed with sign-off, runs/top_outline_1). Sign-off's ir on the
        routed candidate: 0.982% VDD, 1.356% VSS (runs/top_signoff_9); on
-       release 1.3: 0.982% VDD, 1.360% VSS (runs/top_signoff_10).
+       release 1.3: 0.982% VDD, 1.360% VSS (runs/top_signoff_10); on
+       release 1.4: 0.982% VDD, 1.036% VSS (runs/top_signoff_11).
    * - RO-3
      - serious
      - ``north_gated`` is 23.7 ps behind the tiles with no balance link.
@@ -211,7 +212,10 @@ the runs that cover each; release 1.3 signs the new outline off (runs/top_signof
        4.3 ps ahead and unchanged by the clock round; after it, tile inputs
        within 36.4 ps, insertion 560.2 ps, port skew 36.1 ps, and flat
        timing of the B lanes into tile row 0 within 14.6 ps of the model
-       (hold at FF on flat timing at least 14.2 ps there).
+       (hold at FF on flat timing at least 14.2 ps there). Release 1.4
+       (runs/top_signoff_11): ``north_gated`` 49.0 ps behind the tiles, with
+       no link to take out and the H-tree unchanged; tile inputs within
+       32.8 ps, insertion 589.7 ps, Liberty against flat within 13.4 ps.
    * - RO-4
      - minor
      - Fixed distances of the flow fill a narrow strip: the ECO's 5 um
@@ -236,4 +240,65 @@ the runs that cover each; release 1.3 signs the new outline off (runs/top_signof
        from tile (2, 3) to (3, 3), traced to the half-row clock net of tile
        row 3, coupled to signal wires (runs/top_signoff_9). With that net's
        spacing rule, release 1.3 agrees within 14.6 ps in both modes at SS
-       and 11.4 ps at FF (runs/top_signoff_10).
+       and 11.4 ps at FF (runs/top_signoff_10), release 1.4 within 13.4 and
+       11.3 ps (runs/top_signoff_11).
+
+Release 1.4
+-----------
+
+Four faults were found after release 1.3, two in the RTL, one in the hand-off views and
+one in a written reason. Release 1.4 lays the block out again with the fixes
+(runs/top_signoff_11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - RF-1
+     - serious
+     - Block 1 starts with a single beat on A (``first`` and ``last`` set)
+       against three beats on B, with equal ``blk``. The pair fails the tag
+       check, both heads are block starts, d = 0 pairs them again, and the
+       check fails every two cycles: both streams stop for good.
+     - A tag mismatch between two block starts with the same ``blk``
+       discards both, and each stream seeks its next block start
+       (interface, Tag check and Realignment; the model's ingress).
+     - top: ``tag_starts``, a short pass 0 on A in block 1 and on B in
+       block 4; it ends at the watchdog on the RTL before the fix.
+   * - RF-2
+     - serious
+     - In RTL, scan shift opens every clock gate while the chains exist only
+       in the netlist, and the collector's assertion fires about 20 shift
+       cycles in. The four assertions armed by ``reset_seen`` stay armed.
+     - ``scan_en`` clears ``reset_seen`` in the collector, the egress, the
+       reconstruction and the tile, and only a reset after the shift arms
+       the checks again.
+     - top: ``tag_starts`` with ``+scan_shift``, 450 shift cycles at 10 ns
+       in test mode with random ``scan_in``, then both resets and seven
+       blocks; it fails on the assertion on the RTL before the fix.
+   * - RF-3
+     - serious
+     - The four SDCs of the view folders source the sign-off command's helper
+       from the build machine and take every port budget from it, which
+       propagates the clocks only in the flow's sessions. A die owner's
+       session stops at the second line, or times shift on ideal clocks with
+       every budget off by the insertion delay.
+     - The views carry copies with ``set_propagated_clock`` and each budget
+       tied to a named register, written on the final layout
+       (``flow/common/handoff_sdc.tcl``; hand-off views, Constraints).
+     - ``make views-sdc-check``: every copy read by ``sta`` alone on the
+       delivered netlist and SPEF at SS, within 1 ps of the project SDC's
+       slack; ``make views-sdc-check-case`` in CI.
+   * - RF-4
+     - minor
+     - The crossing reason of ``status_write`` and ``status_clear`` said that
+       both are held from before the request rises, but they load at the
+       edge that may also raise ``status_req``.
+     - The reason now names the real one: the core reads them only once the
+       synchronized request is seen, under the SDC's one-cycle bound.
+     - Sign-off's crossings check on the top (runs/top_signoff_11).

@@ -243,9 +243,9 @@ Every pad covers M8 and M9 straps of its own net, and the sign-off IR-drop analy
 feeds each net at points of its M9 straps under its pads (``scripts/bump_sources.py``
 writes them into signoff/gmme_top.power.toml). The top's share of the specification's
 3% static drop is 2%. The tiles' drop comes on top of it, and each SRAM is counted at
-6 mW, which is an estimate. On release 1.3 sign-off reads 0.982% on VDD, worst inside tile
-(3, 2), and 1.360% on VSS, worst at a clock buffer of the reconstruction in the south band
-below the first row of VSS pads at y = 50 um (runs/top_signoff_10, with maps of both
+6 mW, which is an estimate. On release 1.4 sign-off reads 0.982% on VDD, worst inside tile
+(3, 2), and 1.036% on VSS, worst at a clock buffer of the reconstruction in the south band
+below the first row of VSS pads at y = 50 um (runs/top_signoff_11, with maps of both
 rails).
 
 Ports
@@ -717,10 +717,10 @@ layout, so every figure in these notes that rests on the SRAMs is an estimate:
    * - setup and hold of the paths into and out of the SRAMs, at every corner
      - the typical view, which both SDCs read at SS, TT and FF alike, with the SRAM's
        cells derated by 10% in place of the 5% of the rest
-   * - the block's power (228.15 mW in runs/top_signoff_10) and the IR drop under Power
-       (0.982% on VDD and 1.360% on VSS, runs/top_signoff_10)
+   * - the block's power (228.85 mW in runs/top_signoff_11) and the IR drop under Power
+       (0.982% on VDD and 1.036% on VSS, runs/top_signoff_11)
      - 6 mW for each SRAM, stated in sign-off's limits
-   * - drc and lvs in and around the SRAM outlines (both passed in runs/top_signoff_10,
+   * - drc and lvs in and around the SRAM outlines (both passed in runs/top_signoff_11,
        drc on a draw of 360 of the 1,800 windows)
      - the SRAM's LEF, that is its outline, its M4 pins and its obstructions
 

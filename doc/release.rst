@@ -1,18 +1,65 @@
-Gallarate-MME release 1.3
+Gallarate-MME release 1.4
 =========================
 
 Gallarate-MME computes a 16 x 32 block of an FP64 matrix product exactly with
-int8 arithmetic on residues. Release 1.3 is the hardened top ``gmme_top``
+int8 arithmetic on residues. Release 1.4 is the hardened top ``gmme_top``
 (399.978 x 449.820 um on ASAP7, 1.0 GHz at SS, 0.63 V, 100 C) with its 16
 copies of the hardened tile ``gmme_tile`` (82.944 x 77.760 um), and the views
 that the accelerator's owner needs to place the top 64 times on the die.
 
-The figures below come from one ``make -k -j4 signoff SIGNOFF_ARGS="--record -j 12"`` on
-a clean checkout at commit 2b78d02, from an empty build folder and without a stop, in
-2 h 56 min (runs/top_signoff_10).
+The figures below come from ``make -k -j4 signoff SIGNOFF_ARGS="--record -j 12"`` on a
+clean checkout, started from an empty build folder at commit b3145f4. It stopped three
+times on flow faults that the new layout exposed; each fix was committed and the same
+command ran again in the same folder, which kept every stage whose inputs had not changed,
+and the last make ran at commit 1b1339c (runs/top_signoff_11).
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
+
+Release 1.4 mends two faults of the RTL and makes the hand-off SDCs self-contained. Both
+levels are laid out again. The outline, the pins, the floorplan, the grid and the pads
+are release 1.3's.
+
+- Tag check. A tag mismatch between two block starts with the same ``blk``, which can
+  differ only in ``last``, discards both beats, and each stream seeks its next block
+  start. Before, realignment paired the two starts again at once and both streams stopped
+  until a core reset (Gallarate-MME interface, sections Tag check and Realignment). The
+  top testbench's ``tag_starts`` run sends a one-beat pass 0 on A in block 1 and on B in
+  block 4, and checks the other five blocks bit for bit.
+- Scan shift. In RTL, ``scan_en`` opens every clock gate while the chains exist only in
+  the netlist, and the assertions of the collector, the egress, the reconstruction and
+  the tile could fire during a shift. ``scan_en`` now disarms them until a reset after the
+  shift. The same run with ``+scan_shift`` shifts 450 cycles of random ``scan_in`` at
+  10 ns in test mode first, then resets and sends its blocks. Assertions are not
+  synthesized, but the tile's synthesis maps differently with the change (25,082 cells
+  against 25,024), so the tile is a new layout.
+- Tile ECO. The new tile misses setup at SS after detailed route by a few ps, on the
+  B operand's broadcast into the multipliers. A setup ECO on the routed tile
+  (``flow/tile/eco.tcl``) swaps the threshold of the cells on those paths, which moves no
+  cell and no wire (runs/tile_eco_1). In this release it swapped 33 cells and took setup
+  from -4.2 ps to +7.6 ps on the flow's extraction.
+- Hand-off SDCs. The SDCs in both view folders propagate their clocks and tie each port
+  budget to a named register, and read in a plain OpenSTA session without anything from
+  the build machine (Gallarate-MME hand-off views, section Constraints).
+  ``make views-sdc-check`` reads each in ``sta`` on the delivered netlist and SPEF and
+  holds its slack to that of the project's SDC on the same layout.
+- The top's clock tree gives a strip group one more repeater when its last hop would
+  exceed the clock-net repair's 120 um limit with the jog to the group's root
+  (``west_gated`` in this release).
+- The interface states several rules that it had left to the RTL: the result index
+  s = 4C i + j, the bound on a core request in cfg_clk edges, busy for a dropped block,
+  the edge at which ``blocks_done`` counts, the port edges on reset release and with
+  ``test_mode`` high, the first core request after a cfg reset, and when ``cfg_clk`` may
+  stop. The crossing reason of ``status_write`` and ``status_clear`` in the sign-off
+  configuration is corrected.
+- Sign-off against release 1.3: setup at SS +28.1 ps (+17.5), hold at FF +10.4 ps
+  (+10.3), port skew 38.2 ps at SS (36.1), drop 0.982% / 1.036% (0.982% / 1.360%), power
+  228.85 mW (228.15), wire 321,495 um (314,317), insertion 589.7 ps at SS (560.2), skew
+  across tiles 12.8 ps (16.1). ``north_gated`` lies 49.0 ps after the tiles' registers
+  (4.3 ps ahead in release 1.3) and sets the insertion.
+
+Changes from release 1.2 to 1.3
+-------------------------------
 
 Release 1.3 changes the top's outline and clock wiring and the tile's Liberty. The RTL,
 the testbenches, the constraints and the tile's layout are release 1.2's.
@@ -103,7 +150,7 @@ Delivered
 
    * - item
      - where
-   * - RTL, frozen at commit 62c1396
+   * - RTL, frozen at commit 62c1396, with the changes listed in runs/rtl_freeze.rst
      - ``rtl/``
    * - constraints of both levels, functional and scan shift modes
      - ``constraints/``
@@ -138,37 +185,40 @@ Sign-off
      - result
      - run
    * - ``gmme_tile``
-     - SIGNOFF PASS: setup +10.1 ps at SS, hold +13.4 ps at FF, outputs at 15.1 ps
+     - SIGNOFF PASS: setup +7.7 ps at SS, hold +10.3 ps at FF, outputs at 15.0 ps
        against 20 ps
-     - runs/tile_signoff_9, again from an empty folder in runs/top_signoff_6 to
-       runs/top_signoff_10
+     - runs/top_signoff_11
    * - ``gmme_top``
-     - SIGNOFF PASS: setup +17.5 ps at SS, hold +10.3 ps at FF in both modes, port skew
-       36.1 ps at SS, drop 0.982% on VDD and 1.360% on VSS, 228.15 mW
-     - runs/top_signoff_10
+     - SIGNOFF PASS: setup +28.1 ps at SS, hold +10.4 ps at FF in both modes, port
+       skew 38.2 ps at SS, drop 0.982% on VDD and 1.036% on VSS, 228.85 mW
+     - runs/top_signoff_11
 
-The project's own checks pass on the same databases: insertion 560.2 ps at SS against
-595 ps, skew across tiles 16.1 ps, every tile input within 40 ps (worst 36.4 ps), Liberty
-within 14.6 ps of flat timing in both modes at SS and 11.4 ps at FF, 48 of 48 links
-between tiles, every scan chain flushed, and no unknown control output after reset. The
-README's table gives every target with its figure and run.
+The project's own checks pass on the same databases: insertion 589.7 ps at SS against
+595 ps, skew across tiles 12.8 ps, every tile input within 40 ps (worst 32.8 ps), Liberty
+within 13.4 ps of flat timing in both modes at SS and 11.3 ps at FF, 48 of 48 links
+between tiles, every scan chain flushed, no unknown control output after reset, and the
+four hand-off SDCs read by ``sta`` alone with the project SDC's slack. The README's table
+gives every target with its figure and run.
 
 Open items
 ----------
 
-- Setup at SS fell from +31.9 ps in release 1.2 to +17.5 ps, on a path inside the
-  reconstruction that came out 10 ps apart in two makes of the same placement
-  (runs/top_signoff_9, runs/top_signoff_10); why it varies that much was not read.
-- The worst tile input's edge rose from 32.2 ps to 36.4 ps (limit 40), on the B lanes into
-  tile row 0, and the largest difference of Liberty against flat timing from 14.3 ps to
-  14.6 ps (limit 15), on hold at that same input; neither was traced.
-- The VSS drop rose from 0.966% to 1.360% (limit 2%), worst in the south band below the
-  first row of VSS pads.
+- ``north_gated`` lies 49.0 ps after the tiles' registers on the extraction (4.3 ps ahead
+  in release 1.3), with no balance link for the ECO's clock round to take out, and sets
+  the insertion at 589.7 ps at SS, 5.3 ps inside the limit. Why its tree came out later
+  was not traced.
+- The tile's detailed route did not repeat itself between two builds of the same inputs
+  (-7.3 and -4.2 ps at SS), and the tile meets setup through its ECO's threshold swaps.
+- The make stopped three times on flow faults that the new layout exposed, and was run
+  again in the same folder after each fix (runs/top_signoff_11). A make from an empty
+  folder at the final commit was not run.
+- The VSS drop is 1.036% (1.360% in release 1.3, limit 2%), worst at a clock buffer of
+  the reconstruction in the south band below the first row of VSS pads.
 - The trees are balanced on placement estimates of the clock wires; the ECO's clock round
   balances the register groups again on the extraction, by whole links of about 19.5 ps.
-- The tree stage's hold repair buffers about 7,900 endpoints, the paths without logic
-  (runs/top_hold_census_1, on release 1.2). The ECO rounds on the routed database correct
-  the groups' clock and the hold that remains.
+- The tree stage's hold repair buffers the paths without logic (11,837 buffers in this
+  release, runs/top_hold_census_1 on release 1.2). The ECO rounds on the routed database
+  correct the groups' clock and the hold that remains.
 
 Known hazards
 -------------

@@ -632,8 +632,8 @@ fails at the next load in the tile bench's ``basic`` run.
 Coverage
 ~~~~~~~~
 
-The sign-off coverage check merges the eleven runs. In the run above the top
-reaches 608 of 636 lines (95.6%) and 284 of 287 branches (99.0%). Every
+The sign-off coverage check merges the twelve runs. In runs/top_signoff_11 the top
+reaches 616 of 644 lines (95.7%) and 288 of 291 branches (99.0%). Every
 module is covered completely except the two below, whose points no run can
 reach.
 

@@ -81,3 +81,5 @@ top_signoff_10,2026-12-25,2b78d02,top,signoff,17.5,0.0,10.3,0,0,112419.0,63.13
 tile_eco_1,2026-12-25,1cbaa0c,tile,groute,-8.6,-9.4,11.3,0,n/a,3782.2,62.14
 tile_eco_1,2026-12-25,1cbaa0c,tile,route,-7.3,-7.3,10.1,0,0,3782.2,62.14
 tile_eco_1,2026-12-25,1cbaa0c,tile,eco,6.8,0.0,10.1,0,0,3782.2,62.14
+top_signoff_11,2026-12-25,1b1339c,tile,signoff,7.7,0.0,10.3,0,0,3782.2,62.14
+top_signoff_11,2026-12-25,1b1339c,top,signoff,28.1,0.0,10.4,0,0,112528.6,63.19

@@ -9,43 +9,41 @@ each exact sum by Garner's method in two SRAMs and rounds it to FP64. The
 block is built on ASAP7 for 1.0 GHz at SS (0.63 V, 100 C): the tile
 `gmme_tile` is hardened once and placed 16 times under `gmme_top`.
 
-![signed-off top](runs/top_signoff_10.png)
+![signed-off top](runs/top_signoff_11.png)
 
 The top above is 399.978 x 449.820 um after detailed route and fill
-(runs/top_signoff_10): the 16 tiles (82.9 x 77.8 um each) with channels of 9.8
+(runs/top_signoff_11): the 16 tiles (82.9 x 77.8 um each) with channels of 9.8
 and 10.0 um, the ingress and skew registers along the west and north edges,
 and the collector, reconstruction, converter and egress in the south band
 around the two upright SRAMs.
 
 ## State
 
-Release 1.3 (doc/release.rst): both levels are signed off by one
-`make -k -j4 signoff SIGNOFF_ARGS="--record -j 12"` on a clean checkout at commit
-2b78d02, from an empty build folder and without a stop, in 2 h 56 min
-(runs/top_signoff_10). The figures below come from that make unless the table names
+Release 1.4 (doc/release.rst): both levels are signed off by
+`make -k -j4 signoff SIGNOFF_ARGS="--record -j 12"` on a clean checkout, from an empty
+build folder, finished at commit 1b1339c after three stops on flow faults that the new
+layout exposed, each fixed and the make run again in the same folder
+(runs/top_signoff_11). The figures below come from that make unless the table names
 another run.
 
-The tile: SIGNOFF PASS of `signoff run signoff/gmme_tile.toml`, setup +10.1 ps at SS,
-hold +13.4 ps at FF, its outputs at 15.1 ps against the 20 ps bound of its SDC. Rebuilt
-from an empty folder in runs/top_signoff_6 to runs/top_signoff_10, it gave the same
-figures as runs/tile_signoff_9, and its LEF, netlist, pin order and layout are release
-1.2's; its Liberty gained early clock-to-output twins (runs/top_flat_trace_1).
+Release 1.4 mends the tag check (two failing block starts of the same `blk` are both
+discarded, where both streams used to stop for good) and disarms the design's assertions
+during scan shift, and its view folders carry SDCs that a plain OpenSTA session reads
+(doc/handoff.rst, section Constraints). Both levels are laid out again: the tile's
+synthesis maps the changed RTL differently, and a setup ECO of threshold swaps on the
+routed tile closes it (runs/tile_eco_1).
+
+The tile: SIGNOFF PASS of `signoff run signoff/gmme_tile.toml`, setup +7.7 ps at SS,
+hold +10.3 ps at FF, its outputs at 15.0 ps against the 20 ps bound of its SDC, 28,283
+cells, of which 33 took a faster threshold in the ECO.
 
 The top: SIGNOFF PASS of `signoff run signoff/gmme_top.toml` on the top built on the
 tile's views, routed, given three scripted ECO rounds on the routed database (the
 register groups' and port registers' clock, then hold in each mode) and filled: setup
-+17.5 ps at SS, hold +10.3 ps at FF in both modes, port skew 36.1 ps at SS in both modes
-against 50 ps, static drop 0.982% on VDD and 1.360% on VSS against the top's 2%, every
-tile input within the tile's 40 ps at SS, insertion 560.2 ps at SS against 595 ps.
-
-Release 1.3 takes the top's outline to 399.978 x 449.820 um, eight by nine sites of the
-die's bump array (400 x 450 um a copy) where release 1.2 (405.972 x 457.110 um,
-runs/top_signoff_8) took nine by ten (450 x 500 um): 20% less die for the 64 copies.
-Each strip is sized from its content (runs/top_outline_1). The H-tree's nets have a wider
-spacing, which brings the 16 tile clock pins within 15.7 ps of each other on the
-extraction (42 ps in release 1.2) and the skew across tiles to 16.1 ps (43.8 ps). Setup at
-SS fell to +17.5 ps from +31.9 ps, on a reconstruction path that varies by about 10 ps
-from one make to the next (runs/top_signoff_9, runs/top_signoff_10).
++28.1 ps at SS, hold +10.4 ps at FF in both modes, port skew 38.2 ps at SS in the functional
+mode against 50 ps, static drop 0.982% on VDD and 1.036% on VSS against the top's 2%, every
+tile input within the tile's 40 ps at SS (worst 32.8 ps), insertion 589.7 ps at SS against
+595 ps.
 
 The sign-off command `signoff` (installed on the build machine) is the project's
 sign-off, and only its SIGNOFF PASS at both levels signs the block off.
@@ -59,74 +57,81 @@ changes made since are recorded there.
 | throughput at K = 512 | 16 x (K + 40) = 8,832 cycles a block | 8,464 | top bench `+test=workload` |
 | results | bit-exact | bit-exact in every run (12 top, 12 tile) | `signoff --only design,bench` |
 | cells, first synthesis | tile about 27,000, total about 450,000 | tile 25,040, top's own 27,505, total 428,145 | doc/plan.rst, section Sizes |
-| tile utilization | 57% | 57.15% at placement (runs/tile_place_4), 62.15% routed without taps | runs/tile_signoff_9 (route.rpt) |
-| tile timing, sign-off | 1.0 GHz at SS | setup +10.1 ps at SS, hold +13.4 ps at FF, SIGNOFF PASS; outputs at 15.1 ps against 20 ps | runs/tile_signoff_9 (commit 9e2759b), again from an empty folder in runs/top_signoff_6 to runs/top_signoff_10 (commit 2b78d02) |
-| tile insertion and skew | 350 ps, 80 ps | 274.1 / 31.3 ps at SS, 161.7 / 18.8 ps at FF | scripts/clock_tree.tcl (the recipe of `make tile-clock-check`) on the tile of runs/tile_signoff_9 |
-| top insertion | 595 ps to every register | 560.2 ps at SS (top registers 560.2, tile registers 288.3 + 254.3), 390.8 ps at FF | `make top-clock-check` on the final top, runs/top_signoff_10 |
-| top timing, sign-off (estimate: the SRAM paths are timed on its typical view) | 1.0 GHz at SS | setup +17.5 ps at SS, hold +10.3 ps at FF in both modes, port skew 36.1 ps at SS, SIGNOFF PASS | runs/top_signoff_10 |
-| top static IR drop (estimate: rests on the SRAMs' stated power) | 2% (the top's share of 3%) | 0.982% VDD, 1.360% VSS | sign-off's ir, runs/top_signoff_10 |
-| skew across tiles | 100 ps | 16.1 ps at SS, 9.8 ps at FF | `make top-clock-check`, runs/top_signoff_10 |
+| tile utilization | 57% | 57.15% at placement (runs/tile_place_4), 62.14% routed without taps | runs/top_signoff_11 (the tile's eco.rpt) |
+| tile timing, sign-off | 1.0 GHz at SS | setup +7.7 ps at SS, hold +10.3 ps at FF, SIGNOFF PASS; outputs at 15.0 ps against 20 ps | runs/top_signoff_11 |
+| tile insertion and skew | 350 ps, 80 ps | 273.8 / 30.9 ps at SS, 165.8 / 23.3 ps at FF | scripts/clock_tree.tcl (`make tile-clock-check`) on the final tile, runs/top_signoff_11 |
+| top insertion | 595 ps to every register | 589.7 ps at SS (top registers 589.7, tile registers 285.1 + 252.9), 404.7 ps at FF | `make top-clock-check` on the final top, runs/top_signoff_11 |
+| top timing, sign-off (estimate: the SRAM paths are timed on its typical view) | 1.0 GHz at SS | setup +28.1 ps at SS, hold +10.4 ps at FF in both modes, port skew 38.2 ps at SS (functional), SIGNOFF PASS | runs/top_signoff_11 |
+| top static IR drop (estimate: rests on the SRAMs' stated power) | 2% (the top's share of 3%) | 0.982% VDD, 1.036% VSS | sign-off's ir, runs/top_signoff_11 |
+| skew across tiles | 100 ps | 12.8 ps at SS, 8.7 ps at FF | `make top-clock-check`, runs/top_signoff_11 |
 | channels between tiles | at most 10 um | 9.792 (x), 9.984 (y) | `make top-check` |
-| SLVT share | at most 35% of cells | tile 21.3% of 28,265 cells (runs/tile_signoff_9), top 13.3% of 48,708 cells (taps left out) after the last ECO round (its stage report, runs/top_signoff_10) | scripts/check_placed.py (the recipe of `make tile-final-check`) |
-| scan chains | at most 400 flops | tile 8 x 364-365, top 16 of at most 381 | scan_chains.rpt of both levels |
-| scan shift | every chain | tile 8 of 8, top 144 of 144 (all tiles gate-level) | `make tile-scan-sim`, `make top-scan-sim`, runs/top_signoff_10 |
-| four-state run | no unknown control output after reset | tile 5 and top 6 control outputs known, on the netlists | `make tile-xsim`, `make top-xsim`, runs/top_signoff_10 |
-| operand latency | at most 3 cycles, equal on every lane | 2 cycles on every lane and to every MAC | scripts/operand_latency.py (`make tile-target-checks`) on the final tile, runs/top_signoff_10 |
-| pin matching | east at west's offset and layer, south at north's | 114 pairs on the final LEF, 516 across the channels | `make tile-final-check`, `make top-check`, runs/top_signoff_10 |
-| free M6 share | a third of the tile's M6 tracks | the bands (a third) carry no signal metal; 84.9% of M6 tracks carry none | `make tile-final-check`, runs/tile_route_4 |
-| Liberty against flat | within 15 ps | both modes within 14.6 ps at SS and 11.4 ps at FF | `make top-flat-compare` on the final top, runs/top_signoff_10 |
-| cross-tile setup and hold | met at SS and FF | 48 of 48 links; worst hold 80.4 ps at FF, setup 420.6 ps at SS | `make top-cross-tile`, runs/top_signoff_10 |
+| SLVT share | at most 35% of cells | tile 18.4% of 28,283 cells, top 12.9% of 49,978 cells (taps left out), after the last ECO round at each level (its stage report) | runs/top_signoff_11; scripts/check_placed.py (the recipe of `make tile-final-check`) |
+| scan chains | at most 400 flops | tile 8 x 364-365, top 16 of at most 381 | scan_chains.rpt of both levels, runs/top_signoff_11 |
+| scan shift | every chain | tile 8 of 8, top 144 of 144 (all tiles gate-level) | `make tile-scan-sim`, `make top-scan-sim`, runs/top_signoff_11 |
+| four-state run | no unknown control output after reset | tile 5 and top 6 control outputs known, on the netlists | `make tile-xsim`, `make top-xsim`, runs/top_signoff_11 |
+| operand latency | at most 3 cycles, equal on every lane | 2 cycles on every lane and to every MAC | scripts/operand_latency.py (`make tile-target-checks`) on the final tile, runs/top_signoff_11 |
+| pin matching | east at west's offset and layer, south at north's | 114 pairs on the final LEF, 516 across the channels | `make tile-final-check`, `make top-check`, runs/top_signoff_11 |
+| free M6 share | a third of the tile's M6 tracks | the bands (a third) carry no signal metal; 81.7% of M6 tracks carry none | `make tile-final-check`, runs/top_signoff_11 |
+| Liberty against flat | within 15 ps | both modes within 13.4 ps at SS and 11.3 ps at FF | `make top-flat-compare` on the final top, runs/top_signoff_11 |
+| cross-tile setup and hold | met at SS and FF | 48 of 48 links; worst hold 83.3 ps at FF, setup 402.8 ps at SS | `make top-cross-tile`, runs/top_signoff_11 |
 | mutants | 26 of 30, 14 of 20 | tile 30/30 and 20/20, top 29/30 and 19/20 (default draw); both top survivors are equivalent, the fold tree's by a proof in CI (`make top-fold-proof`) | doc/verification_tile.rst, doc/verification.rst |
-| coverage | 90% of lines and branches | tile 100% / 100%, top 95.6% / 98.9% | `signoff --only coverage`, in CI |
+| coverage | 90% of lines and branches | tile 98.9% / 98.2% (the tile bench never shifts), top 95.7% / 99.0% | `signoff --only coverage`, in CI; runs/top_signoff_11 |
 
 Open (signoff/pending holds no row):
 
-- Setup at SS is +17.5 ps in release 1.3 against +31.9 ps in release 1.2, on the
-  reconstruction's adder in the south band (`u_recon.product_select[5]` to
-  `u_recon.add_sum[25]`). The same placement gave +27.7 ps in runs/top_signoff_9, whose
-  make differed only in the half-row clock nets' rule; why that path moves by 10 ps
-  between makes was not read.
-- The worst tile input's edge is 36.4 ps against the tile's 40 ps (32.2 ps in release
-  1.2), at `b_in_data[21]` of tile (0, 1), and Liberty against flat timing differs by
-  14.6 ps against 15 ps on hold at that same input, where the model takes hold at an ideal
-  edge (runs/top_signoff_10). The B lanes into tile row 0 have the slowest edges; that
-  was not traced.
-- The VSS drop is 1.360% (0.966% in release 1.2), worst in the south band below the first
-  row of VSS pads (runs/top_signoff_10).
+- `north_gated` (1,555 registers) lies 49.0 ps after the tiles' registers on the
+  extraction, where release 1.3 had it 4.3 ps ahead. The tree stage put its 208 leaves
+  56 ps late on placement estimates, and it has no balance link for the ECO's clock round
+  to take out. It sets the top's insertion, 589.7 ps at SS against 595 ps
+  (runs/top_signoff_11). Why its tree came out that much later was not traced.
+- Setup at SS is +28.1 ps (+17.5 ps in release 1.3), on the reconstruction's digit fold
+  (`u_recon.control[2][16]` to `u_recon.digit_folded[6]`). The south band's paths came out
+  10 ps apart in two makes of one placement (runs/top_signoff_9, runs/top_signoff_10);
+  why they vary that much was not read.
+- The VSS drop is 1.036% (0.966% in release 1.2, 1.360% in release 1.3), worst at a clock
+  buffer of the reconstruction in the south band below the first row of VSS pads
+  (runs/top_signoff_11).
+- The tile's detailed route did not repeat itself: from the same global route (-8.6 ps) it
+  read -7.3 ps in a scratch build (runs/tile_eco_1) and -4.2 ps in the release make, and
+  the tile's ECO then swapped 28 and 33 cells. The tile therefore depends on its ECO, which
+  meets setup with threshold swaps alone as long as the misses stay on paths that a swap
+  can mend.
 - The band below the north edge, between the tiles' halo and the ECO's keepout, is 14.3 um
-  tall (18.0 um in release 1.2). Both ECO stops of runs/top_signoff_9 were there; the
-  make of release 1.3 had none. The north strip's size was derived from its cells over the
-  full width, which the clusters above the tile columns exceed.
+  tall (18.0 um in release 1.2). Both ECO stops of runs/top_signoff_9 were there, and the
+  functional hold round of release 1.4 routed only at its third attempt, with its new
+  cells sixteen rows in (runs/top_signoff_11). The north strip's size was derived from its
+  cells over the full width, which the clusters above the tile columns exceed.
 - The trees are balanced on placement estimates of the clock wires with M5's values.
   Against the final extraction those read the clock 38 to 95 ps slow at SS, and the error
   differs by up to 45 ps from one group of registers to another; no calibrated wire
   value tried took that spread below 29 ps (runs/top_clock_balance_1). The ECO's clock
   round balances the groups on the extraction instead, by whole links of about 19.5 ps.
-- `north_gated` (1,552 registers) has no balance link to take out. In release 1.2 it stayed
-  23.7 ps behind the tiles' registers; in release 1.3 it lies 4.3 ps ahead of them on the
-  extraction and keeps its tree (runs/top_signoff_10).
 - The tree stage's hold repair buffers the paths without logic, scan links and
   register-to-register transfers, whose one clock-to-output at FF is less than the
   uncertainty, library hold, capture lateness and the stage's 20 ps margin: 7,866
-  endpoints (11,488 buffers) in release 1.2 (runs/top_hold_census_1); release 1.3's final
-  netlist holds 10,180 of that stage's hold buffers (runs/top_signoff_10). Balanced trees would leave the number about as it is; it was not brought
-  down.
+  endpoints (11,488 buffers) in release 1.2 (runs/top_hold_census_1); release 1.4's final
+  netlist holds 11,837 of that stage's hold buffers (runs/top_signoff_11). Balanced trees
+  would leave the number about as it is; it was not brought down.
 - Which of two registers equally near the mean clock arrival the SDC helper takes as the
   port budgets' reference is outside the flow's control. On the top of runs/top_signoff_6
-  the choice moved one scan input's hold by 2.2 ps between sessions.
-- The project's flat sessions read absolute slacks below zero (setup -33.8 ps and hold
-  -37.9 ps at SS in the functional mode in runs/top_signoff_10) that sign-off does not,
+  the choice moved one scan input's hold by 2.2 ps between sessions. The hand-off SDCs
+  name the register that the helper took on the final layout.
+- The project's flat sessions read absolute slacks below zero (setup -17.9 ps and hold
+  -34.3 ps at SS in the functional mode in runs/top_signoff_11) that sign-off does not,
   because their endpoint and crossing rows are taken with CRPR off
   (scripts/flat_timing.tcl gives the reason), so each carries the derates of the clock
   path that launch and capture share. The comparison judges only differences between two
   sessions taken alike.
 - The hold ECO cannot always route a new cell whose pins lie under held wires. A round
-  then starts again once with the cells beside the violation eight rows further in
-  (runs/top_signoff_9); a second failure stops it, and an `ECO_EDIT` moves the cells by
-  hand (runs/top_eco_2).
-- The tile's final database differs from one build to the next in a few bytes of
-  pin-access data, from the tree stage's mirroring; its views do not (runs/views_repeat_1,
-  runs/top_signoff_10).
+  then starts again up to twice, with the cells beside the violation eight and then
+  sixteen rows further in (runs/top_signoff_9, runs/top_signoff_11); a third failure
+  stops it, and an `ECO_EDIT` moves the cells by hand (runs/top_eco_2).
+- The release make stopped three times on flow faults that the new layout exposed (a
+  clock hop over the repair's wire limit, the hold round's third attempt, a round with
+  nothing to route), and each fix was made and the make run again in the same folder
+  (runs/top_signoff_11). A make from an empty folder at the final commit was not run.
+- The hold census, the clock estimates and `make top-regions` were not run on the release
+  build. Sign-off's drc ran on its default draw of windows.
 
 ## Hand-off of the tile
 
