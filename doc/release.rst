@@ -45,7 +45,9 @@ are release 1.3's.
   holds its slack to that of the project's SDC on the same layout.
 - The top's clock tree gives a strip group one more repeater when its last hop would
   exceed the clock-net repair's 120 um limit with the jog to the group's root
-  (``west_gated`` in this release).
+  (``west_gated`` in this release). A hold round of the top's ECO may start again twice,
+  its moved cells eight and then sixteen rows further in, and a round with nothing to
+  mend skips the router.
 - The interface states several rules that it had left to the RTL: the result index
   s = 4C i + j, the bound on a core request in cfg_clk edges, busy for a dropped block,
   the edge at which ``blocks_done`` counts, the port edges on reset release and with
